@@ -1,0 +1,250 @@
+pisanite-cva interface
+======================
+
+This is what the tile shows at its ports and registers. A testbench
+written from it alone, with the reference model's data, verifies the
+tile.
+
+Ports
+-----
+
+All ports are scalars or packed vectors of the top module ``pisanite_cva``.
+
+=================== ====== ====== ========= ======================================
+port                dir    width  clock     meaning
+=================== ====== ====== ========= ======================================
+``clk``             in     1                core clock, 0.909 ns
+``axi_clk``         in     1                register clock, 1.818 ns
+``rst_n``           in     1                core reset, asynchronous, active low
+``axi_rst_n``       in     1                register reset, asynchronous, active low
+``cost_valid``      in     1      clk       cost volume beat valid
+``cost_ready``      out    1      clk       tile accepts a cost beat
+``cost_data``       in     64     clk       one voxel, 8 signed INT8 channels
+``cost_first``      in     1      clk       first beat of a strip
+``cost_last``       in     1      clk       last beat of a slab row
+``agg_valid``       out    1      clk       aggregated beat valid
+``agg_ready``       in     1      clk       sink accepts an aggregated beat
+``agg_data``        out    64     clk       one voxel, 8 INT8 channels, 0 to 127
+``agg_first``       out    1      clk       first beat of a strip
+``agg_last``        out    1      clk       last beat of a slab row
+``wload_valid``     in     1      clk       weight beat valid
+``wload_ready``     out    1      clk       tile accepts a weight beat
+``wload_data``      in     64     clk       a quarter of a weight word
+``wload_first``     in     1      clk       first beat of a load
+``wload_last``      in     1      clk       last beat of a load
+``s_axi_awvalid``   in     1      axi_clk   AXI4-Lite write address
+``s_axi_awready``   out    1      axi_clk
+``s_axi_awaddr``    in     12     axi_clk
+``s_axi_wvalid``    in     1      axi_clk   AXI4-Lite write data
+``s_axi_wready``    out    1      axi_clk
+``s_axi_wdata``     in     32     axi_clk
+``s_axi_wstrb``     in     4      axi_clk
+``s_axi_bvalid``    out    1      axi_clk   AXI4-Lite write response
+``s_axi_bready``    in     1      axi_clk
+``s_axi_bresp``     out    2      axi_clk
+``s_axi_arvalid``   in     1      axi_clk   AXI4-Lite read address
+``s_axi_arready``   out    1      axi_clk
+``s_axi_araddr``    in     12     axi_clk
+``s_axi_rvalid``    out    1      axi_clk   AXI4-Lite read data
+``s_axi_rready``    in     1      axi_clk
+``s_axi_rdata``     out    32     axi_clk
+``s_axi_rresp``     out    2      axi_clk
+``irq``             out    1      axi_clk   interrupt, active high level
+``scan_en``         in     1                scan shift enable
+``test_mode``       in     1                tester controls the resets
+``scan_in``         in     8                scan chain inputs
+``scan_out``        out    8                scan chain outputs
+=================== ====== ====== ========= ======================================
+
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+``scan_out`` carries no functional meaning.
+
+Clocks
+------
+
+``axi_clk`` has half the frequency of ``clk`` and its rising edges fall
+on every second rising edge of ``clk``. Both come from one source, and
+the tile relies on that phase relation.
+
+Streams
+-------
+
+The three streams transfer a beat at a rising ``clk`` edge where valid and
+ready are both 1. A source may raise valid at any time and must then hold
+the beat and valid until the transfer. The tile may change its ready at
+any edge, with or without valid. All stream inputs are sampled at the
+rising edge, with no logic ahead of their first flop.
+
+Cost volume
+~~~~~~~~~~~
+
+A strip is H x 512 beats, rows in order, and in each row x major and d
+minor (beat ``512*y + 32*x + d``). ``cost_first`` is 1 on beat 0 of the
+strip, and ``cost_last`` is 1 on beat 511 of every row.
+
+``cost_ready`` is 1 only while a strip is armed or running, no weight load
+is in progress and the input rows have room. While a strip is armed and
+its first beat has not arrived, beats without ``cost_first`` are accepted
+and dropped, and FRAME_ERROR is set. The beat with ``cost_first`` starts
+the strip. The tile then takes exactly H x 512 beats by count. A
+``cost_last`` on any other beat than 511 of a row, a missing one, or a
+``cost_first`` after the first beat sets FRAME_ERROR and changes nothing
+else. After the strip's last input beat ``cost_ready`` stays 0 until the
+next strip is armed.
+
+Aggregated volume
+~~~~~~~~~~~~~~~~~
+
+The tile sends H x 512 beats in the same order as the input, each the L7
+output voxel, 8 channels of 0 to 127. ``agg_first`` is 1 on the strip's
+first beat and ``agg_last`` on beat 511 of every row. The sink may hold
+``agg_ready`` at 0 for any time. The tile never withdraws a beat that it
+has offered.
+
+Weight load
+~~~~~~~~~~~
+
+A load is 4,584 beats, the 1,146 words of the weight memory in address
+order, four beats a word. Beat ``4a + n`` carries bits ``64n+63 .. 64n``
+of word a. ``wload_first`` is 1 on beat 0 and ``wload_last`` on beat
+4,583.
+
+``wload_ready`` is 1 unless the core is in reset, a strip is running
+(from the accepted ``cost_first`` until the strip's last aggregated beat
+has been transferred), or a strip is armed and no load is in progress.
+The last case keeps ``cost_first`` and ``wload_first`` from being accepted
+at the same edge.
+
+A beat with ``wload_first`` starts a load at word 0, also in the middle
+of another load. After any core reset, and after the end of a load, beats
+without ``wload_first`` are accepted and dropped. A load ends at its first
+beat with ``wload_last``, or at beat 4,583, whichever comes first. If these
+are not the same beat, LOAD_ERROR is set and WEIGHTS_LOADED stays 0.
+Otherwise WEIGHTS_LOADED is set once the last word is written.
+``cost_ready`` is 0 from the accepted ``wload_first`` until the end of the
+load.
+
+A strip runs on whatever the weight memory holds, so software must check
+WEIGHTS_LOADED before it arms a strip.
+
+AXI4-Lite slave
+---------------
+
+The slave takes one write and one read at a time. A write address and
+its data may come in either order or together. The write takes effect
+when both have been accepted, and the response follows. A read returns
+its data one or more cycles after the address is accepted. Writes apply
+the bytes whose ``s_axi_wstrb`` bit is 1. An address that is not in the
+table below reads 0 and answers SLVERR (``2'b10``) on reads and writes,
+and a write there changes nothing. Mapped registers answer OKAY. Bits 1
+and 0 of the address are ignored.
+
+Registers
+~~~~~~~~~
+
+======= ================ ====== ==============================================
+offset  register         access fields
+======= ================ ====== ==============================================
+0x000   ID               RO     0x43564131
+0x004   CONTROL          WO     bit 0 START: writing 1 arms a strip
+0x008   STRIP_CONFIG     RW     bits 4..0 QUADS, the strip height H / 4
+0x00C   STATUS           mixed  see below
+0x010   IRQ_ENABLE       RW     bits 4..1, one for each sticky STATUS bit
+0x014   STRIP_CYCLES     RO     clk cycles of the last completed strip
+0x018   ROWS_OUT         RO     output rows sent in the current strip
+======= ================ ====== ==============================================
+
+CONTROL reads 0. Bits of a register that the table does not name read 0
+and ignore writes. All RW and sticky bits reset to 0.
+
+STATUS:
+
+===== ================ ====== ===============================================
+bit   name             access meaning
+===== ================ ====== ===============================================
+0     BUSY             RO     a strip is armed or running
+1     DONE             W1C    a strip's last aggregated beat was sent
+2     LOAD_ERROR       W1C    a load's last beat was not beat 4,583
+3     START_IGNORED    W1C    START came while busy, or with QUADS 0 or 31
+4     FRAME_ERROR      W1C    a cost beat broke the strip framing
+5     CORE_IN_RESET    RO     the core is in reset
+6     WEIGHTS_LOADED   RO     a load completed without error since the last
+                              core reset or load start
+===== ================ ====== ===============================================
+
+``irq`` is 1 while any sticky STATUS bit and its IRQ_ENABLE bit are both 1.
+It is a registered output.
+
+STRIP_CYCLES counts ``clk`` cycles from the edge that accepts
+``cost_first`` to the edge that transfers the strip's last aggregated beat.
+It is 0 after a core reset and saturates at 2^32 - 1. ROWS_OUT counts the
+``agg_last`` beats transferred since the last accepted ``cost_first``.
+
+Strip control
+~~~~~~~~~~~~~
+
+A START with QUADS from 1 to 30 while the tile is not busy arms a strip of
+4 x QUADS rows. BUSY rises at most four ``axi_clk`` cycles after the write
+response. The strip runs from its accepted ``cost_first`` to its last
+aggregated beat, and BUSY then falls and DONE is set. QUADS is read when
+START acts, so a later write to STRIP_CONFIG affects only the next strip.
+A START that acts sets nothing else. A START while BUSY, or with QUADS 0
+or 31, changes nothing but START_IGNORED.
+
+Events of the core (DONE, LOAD_ERROR, START_IGNORED, FRAME_ERROR) reach
+STATUS exactly once each. Each START write acts at most once.
+
+Where requests meet
+-------------------
+
+=========================================== =================================================
+case                                        outcome
+=========================================== =================================================
+AXI read and write of one register at one   the read returns the value before the write
+edge
+W1C write and a new event at one edge       the event wins, so the bit stays 1
+START while BUSY                            ignored; START_IGNORED
+START while a weight load is in progress    the strip is armed; ``cost_ready`` stays 0
+                                            until the load ends, and ``wload_ready``
+                                            stays 1 until then
+weight beats offered while a strip runs     ``wload_ready`` is 0; they wait
+cost beats offered during a load            ``cost_ready`` is 0; they wait
+START during the core's reset               dropped; the core knows nothing of it
+core event during the register reset        held by the core and set in STATUS once the
+                                            register file leaves reset
+register write during the core's reset      takes effect in the register file
+bank read and bank write to one macro       the read goes first; the write waits in its
+                                            group's queue; the order is invisible outside
+=========================================== =================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so its effect ends two or three edges
+after the pin rises. With ``test_mode`` at 1 the pins act directly, for
+the tester.
+
+A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
+
+- aborts any strip and any load. The weight memory keeps its contents,
+  but WEIGHTS_LOADED is 0 until the next complete load.
+- holds ``cost_ready``, ``wload_ready`` and ``agg_valid`` at 0. A beat
+  offered in mid-transfer is dropped by the tile. The source must not
+  count a beat as sent unless valid and ready were both 1 at the edge.
+- leaves the register file and its AXI port working. STATUS shows
+  CORE_IN_RESET and BUSY at 0. STRIP_CYCLES reads 0.
+
+A register reset alone (``axi_rst_n`` low, ``rst_n`` high):
+
+- clears STRIP_CONFIG, IRQ_ENABLE and the sticky STATUS bits, and holds
+  every AXI ready and valid and ``irq`` at 0. A transfer in progress is
+  dropped with no response.
+- leaves the core working. A running strip completes, and its DONE event
+  waits until the register file leaves reset.
+
+No port accepts a transfer while the logic behind it is in reset. Each
+domain's ready and valid outputs are forced to 0 one edge before that
+domain's logic enters reset, and are released one edge after it leaves
+reset. The first transfer after a reset completes at the first edge where
+its ready is 1, which the bench tests in the first cycle after release.
