@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits and errors,
+and the budgets. Each finding below was shown with a failing case, and the
+plan was fixed before the specification was written. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Transposed convolutions aligned as ``o = 2i + k`` put half row 10
+       (from full rows 19 to 21) on full row 21, one voxel off its skip,
+       and the error grows to three quarter-scale steps on the L5 path. A
+       model with the same definition would not see it.
+     - high
+     - The standard layer (kernel 3, stride 2, padding 1, output padding
+       1, ``o = 2i + k - 1``). It needs thirteen live L1 rows at output
+       row ``4k + 1``, so the thirteenth lives in two spare half slots of
+       HALF.
+     - The model's layers against textbook loops on small volumes; the
+       model's occupancy assertions over whole strips; the workload strip
+       (H = 24) runs through rows ``4k + 1`` in steady state.
+   * - ``rst_n`` falls just after edge n. The synchronized reset asserts
+       at once but ``cost_ready`` holds 1 until edge n + 1, where the
+       source counts a beat that the writer drops in reset. On AXI a
+       write accepted at that edge never gets its response.
+     - high
+     - Each domain's synchronized reset runs down a two-step pipeline.
+       Handshake flops reset one edge before the logic behind them and
+       release one edge after it.
+     - Bench assertion that no port shows valid and ready at an edge where
+       its logic is in reset, in the runs with each reset alone in
+       mid-traffic.
+   * - A core reset after weight beat 1,001 restarts the writer at word 0
+       while the DMA resumes at beat 1,002, so every later weight lands
+       250.5 words early and the scales are never written. A
+       ``cost_first`` in mid-load starts a strip on half-old weights, and
+       a reload at the last input beat overwrites weights that the drain
+       still reads.
+     - high
+     - A ``wload_first`` port; after any reset beats are dropped until a
+       first; a wrong count at ``wload_last`` sets LOAD_ERROR.
+       ``wload_ready`` is 0 while a strip runs, and while one is armed
+       with no load in progress. ``cost_ready`` is 0 during a load.
+     - Bench runs with a core reset in mid-load, a strip offered in
+       mid-load and a reload offered during the drain, each checked
+       against the model.
+   * - With synchronous reset everywhere, a clock gate's enable flop
+       resets to 0 and closes the gate, so the flops behind it keep their
+       power-up values through reset.
+     - medium
+     - Every clock gate's enable is ORed with its domain's reset.
+     - Gate-level simulation from random and all-ones starts; the
+       four-state simulation with no unknown control output after reset;
+       a core reset while the array waits for an input row.
+   * - A strip-done pulse one ``clk`` cycle long falls between two
+       ``axi_clk`` edges on about half the strips, so DONE never sets. A
+       start strobe one ``axi_clk`` cycle long is seen on two ``clk``
+       edges and acts twice.
+     - medium
+     - Core events are request levels held until the register file
+       acknowledges them. Commands are toggles that the core
+       edge-detects once.
+     - Bench runs that end strips on both ``clk`` phases against
+       ``axi_clk``, with DONE and ``irq`` set exactly once, and a START
+       that acts exactly once.
+   * - The south band is eight macros and four channels wide (306 to 326
+       um), while the eastern third of a 400 um edge starts at 267 um, so
+       a keep-out written as "the eastern third" fails at the first
+       floorplan. Freeing the whole third needs a 459 um core at 39%
+       utilization.
+     - medium
+     - The reserved span is the macro-free end of the south edge, east of
+       the last south channel (about 70 um), which lies inside the
+       eastern third. Revision B's 68 pins need under 7 um at two-track
+       spacing.
+     - The floorplan check holds that span free of macros; revision B's
+       pin check holds the pins inside the eastern third.
+   * - The sizing argument rejected 3 columns on throughput, yet 90,720
+       cycles is under 92,000 before overheads, and it packed 3 columns
+       one group to a word but 5 across words.
+     - medium
+     - One packing rule for 3 to 5 columns. With scales, 3 columns need
+       1,288 words against the 1,280 of five macros, and 5 columns need
+       1,430 and save no cycle. Weight storage sets 4 columns.
+     - The model's sizing report; the first synthesis's cell count in
+       the run records.
+   * - The throughput goal counted the decoder's drain as extra work.
+     - low
+     - Every layer computes all rows of a strip, so the drain adds
+       nothing. Three strips of 120 rows in 33.3 ms allow 101,850 cycles
+       a row, and the goal of 92,000 keeps 10%.
+     - The workload's ``FIGURE row_cycles`` against the goal.
