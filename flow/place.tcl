@@ -1,0 +1,41 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+
+read_libraries
+read_db $result_dir/2_floorplan.odb
+read_sdc $sdc_file
+source $rc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source $flow_dir/scan_stitch.tcl
+global_connect
+
+write_db $result_dir/3_1_global.odb
+write_def $result_dir/3_1_global.def
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# RESULTS
+write_db $result_dir/3_place.odb
+write_def $result_dir/3_place.def
+write_verilog $result_dir/3_place.v
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,111 @@
+# DESIGN AND INPUTS
+set design_name pisanite_cva
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/pisanite_cva.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set result_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+file mkdir $result_dir
+
+# Placement and repair give different results at different thread counts, so the count is fixed.
+set thread_count 8
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeram7_256x256.lef $platform_dir/lef/fakeram_256x128.lef]
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+                   SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+    }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram7_256x256.lib $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+set rc_file $platform_dir/setRC.tcl
+
+proc read_libraries {} {
+    foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_aspect 1.5                     ;# width over height
+set core_margin 2.16                    ;# 8 rows and 45 M4 tracks
+set row_height 0.27
+set site_width 0.054
+set site_name asap7sc7p5t
+set macro_height 84.0
+set macro_channel 15.0                  ;# between the pin edges of a pair
+set macro_halo 1.0                      ;# rows kept this far from a macro
+set north_pairs {
+    {half_ram0 half_ram1}
+    {wgt_ram0 wgt_ram1}
+    {wgt_ram2 wgt_ram3}
+    {wgt_ram4 qtr_ram}
+    {half_ram2 half_ram3}
+}
+set south_pairs {
+    {in_ram0 in_ram1}
+    {enc_ram0 enc_ram1}
+    {enc_ram2 enc_ram3}
+    {enc_ram4 enc_ram5}
+}
+set macro_pattern {^u_(act|wgt)[./]([a-z]+_ram[0-9]*)[./]u_macro$}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing_tracks 2
+set west_middle_pins {cost_*}
+set west_lower_pins {scan_en test_mode scan_in* scan_out*}
+set east_middle_pins {agg_*}
+set north_channel_pins {                ;# channel 0 lies inside the westmost pair
+    1 {wload_*}
+    2 {clk axi_clk rst_n axi_rst_n}
+    3 {s_axi_* irq}
+}
+set reserved_span_x 330.0               ;# south edge east of this stays free of macros
+set reserved_span_min 60.0
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 5.4}                 ;# width and pitch, over logic and macros
+set strap_m6 {0.288 10.8}
+set strap_m7 {0.288 10.8}
+set strap_m8 {1.6 21.6}
+set strap_m9 {1.6 21.6}
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+
+# The macro grid's halo stays under the row halo, or the rails beside a band meet no strap.
+set macro_grid_halo 0.2
+
+# PLACEMENT
+set place_density 0.70
+set scan_chains_core 7
+set scan_enable_fanout 64               ;# widest net of the scan_en tree
+set scan_excluded {^u_(core|axi)_reset[./]}
+set scan_swap_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
