@@ -400,7 +400,7 @@ def check_banks(cases, rng):
                        model.run_network(volume, weight_set)[1]))
     for name, volume, weight_set, outputs in strips:
         beats = model.load_beats(model.weight_memory(weight_set))
-        rows, _ = model.run_banked(volume, beats)
+        rows = model.run_banked(volume, beats)
         for layer in model.LAYERS:
             if np.any(rows[layer.name] != outputs[layer.name]):
                 count = int(np.sum(rows[layer.name] != outputs[layer.name]))
@@ -409,7 +409,7 @@ def check_banks(cases, rng):
         lines.append(f"{name} (H={volume.shape[1]})")
 
     name, volume, weight_set, outputs = strips[0]
-    rows, _ = model.run_banked(volume, model.load_beats(model.weight_memory(weight_set)),
+    rows = model.run_banked(volume, model.load_beats(model.weight_memory(weight_set)),
                                locate=wrong_locate)
     wrong = sum(int(np.sum(rows[layer.name] != outputs[layer.name])) for layer in model.LAYERS)
     if wrong == 0:

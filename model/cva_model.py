@@ -441,10 +441,9 @@ def run_banked(volume, beats, ring_sizes=RING_SIZES, locate=slot_location):
         source_scale = 1 if layer.source == "IN" else LAYER[layer.source].scale_out
         rows_in = layer_rows(layer.source, height)
         table = tap_index(layer.transposed, layer.stride, rows_in, layer_rows(name, height))
-        needed = sorted({int(index) for index in table[:, row] if index >= 0})
+        needed = rows_read(layer, row, height)[layer.source]
         local = np.stack([banks.read_row(layer.source, index, source_scale, layer.inputs, ring_sizes)
-                          for index in needed], axis=1) if needed else \
-            np.zeros((layer.inputs, 0, ROW_X // source_scale, ROW_D // source_scale), np.int64)
+                          for index in needed], axis=1)
         local_rows = np.array([[needed.index(index) if index >= 0 else -1]
                                for index in table[:, row]], dtype=np.int64)
 
@@ -463,7 +462,7 @@ def run_banked(volume, beats, ring_sizes=RING_SIZES, locate=slot_location):
             banks.write_row(name, row, value, layer.scale_out, ring_sizes)
 
     return {name: np.stack([rows[index] for index in sorted(rows)], axis=1)
-            for name, rows in written.items()}, banks
+            for name, rows in written.items()}
 
 
 # SIZING

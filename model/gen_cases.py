@@ -35,7 +35,12 @@ def case_input(name, height, seed):
     if name != "extreme":
         return rng.integers(-128, 128, size=shape)
     high_share = np.array([0.5, 0.9, 0.1, 0.7, 0.3, 0.97, 0.03, 0.5]).reshape(8, 1, 1, 1)
-    return np.where(rng.random(shape) < high_share, 127, -128)
+    volume = np.where(rng.random(shape) < high_share, 127, -128)
+
+    # Two uniform blocks drive L1 past 2^21 with both signs.
+    volume[:, :, 2:6, 4:12] = -128
+    volume[:, :, 10:14, 20:28] = 127
+    return volume
 
 
 # SCALE SELECTION
@@ -212,6 +217,8 @@ def activity(case):
             "under": int(np.sum(rounded < -128)),
             "tie_even": int(np.sum(visible & (floor % 2 == 0))),
             "tie_odd": int(np.sum(visible & (floor % 2 == 1))),
+            "low": int(acc.min()),
+            "high": int(acc.max()),
         })
     return rows
 
@@ -231,6 +238,8 @@ def check_activity(case, rows):
         for key, count in totals.items():
             if count == 0:
                 problems.append(f"{case['name']}: no output of kind {key}")
+        if max(row["high"] for row in rows) < 1 << 21 or min(row["low"] for row in rows) > -(1 << 21):
+            problems.append(f"{case['name']}: no accumulator beyond 2^21 of both signs")
         for shift in (0, 31):
             if shift not in shifts:
                 problems.append(f"{case['name']}: no channel with S = {shift}")
@@ -271,10 +280,10 @@ def readme(cases, tables):
         "Test cases",
         "==========",
         "",
-        f"These cases are written by ``{COMMAND}`` (``make model``) from the",
-        "reference model. The generator is deterministic, and its output is",
-        "committed. Regenerate them after any change of the model rather than",
-        "editing a file.",
+        f"These cases are written by ``{COMMAND}``, which ``make model``",
+        "runs after the model's self-checks. The generator is deterministic, and",
+        "its output is committed. Regenerate the cases after any change of the",
+        "model rather than editing a file.",
         "",
         "Every case folder holds four files for ``$readmemh``:",
         "",
@@ -301,21 +310,23 @@ def readme(cases, tables):
         "h4a        4    A      shortest strip, other random inputs",
         "h8b        8    B      other weights, and scales with M below 4,096",
         "extreme    4    C      inputs of -128 and 127 only, weights at the INT8 limits,",
-        "                       rounding ties with odd and even quotients, saturation at",
-        "                       both ends, S = 0 and S = 31, nonzero ignored scale bits",
+        "                       accumulators beyond 2^21 of both signs, rounding ties",
+        "                       with odd and even quotients, saturation at both ends,",
+        "                       S = 0 and S = 31, nonzero ignored scale bits",
         "========== ==== ====== =============================================================",
         "",
         "Set A has Gaussian weights (standard deviation 24) and scales with M of 2^15 or",
         "more. Set B has wider weights (standard deviation 70). In set C every output",
         "channel has one role: all weights 127 or all -128 with S = 31, ties, S = 0",
-        "with three weights of 1 or -1, saturation, or random weights.",
+        "with three weights of 1 or -1, saturation, or random weights. Its input",
+        "holds a block of -128 and a block of 127 through all rows and channels.",
         "",
         "Activity",
         "--------",
         "",
         "Share of output values at 0 and at 127, distinct values, rounded values",
-        "above 127 and below -128 before ReLU, and ties that decide an output (the",
-        "quotient before rounding is even or odd).",
+        "above 127 and below -128 before ReLU, ties that decide an output (the",
+        "quotient before rounding is even or odd), and the accumulator range.",
         "",
     ]
     for case, rows in zip(cases, tables):
@@ -327,10 +338,11 @@ def readme(cases, tables):
 
 def activity_table(rows):
     header = ("layer", "values", "at 0", "at 127", "distinct", "> 127", "< -128",
-              "tie even", "tie odd")
+              "tie even", "tie odd", "acc min", "acc max")
     body = [(row["layer"], f"{row['values']:,}", f"{row['zero']:.1%}", f"{row['full']:.1%}",
              str(row["distinct"]), f"{row['over']:,}", f"{row['under']:,}",
-             f"{row['tie_even']:,}", f"{row['tie_odd']:,}") for row in rows]
+             f"{row['tie_even']:,}", f"{row['tie_odd']:,}", f"{row['low']:,}", f"{row['high']:,}")
+            for row in rows]
     widths = [max(len(item[column]) for item in [header] + body) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule, " ".join(item.ljust(width) for item, width in zip(header, widths)).rstrip(), rule]
