@@ -72,7 +72,8 @@ set pin_spacing_tracks 2
 set west_middle_pins {cost_*}
 set west_lower_pins {scan_en test_mode scan_in* scan_out*}
 set east_middle_pins {agg_*}
-set north_channel_pins {                ;# channel 0 lies inside the westmost pair
+# Channel 0 lies inside the westmost north pair.
+set north_channel_pins {
     1 {wload_*}
     2 {clk axi_clk rst_n axi_rst_n}
     3 {s_axi_* irq}
