@@ -1,0 +1,50 @@
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pisanite_cva.v
+SYNTH_SDC := $(SYNTH_DIR)/pisanite_cva.sdc
+SYNTH_VT ?= RVT LVT
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SYNTHESIZE = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES)
+
+# The netlist is removed first so that a failed run leaves none behind.
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_NETLIST) $(SYNTH_SDC)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/func.sdc $(SYNTH_SDC)
+
+# EQUIVALENCE
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder behind build/ with its inputs in in/.
+EQUIV_DIR := build/eqcheck
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_REMOVED_PORTS ?=
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+    $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
+EQUIV_REFERENCE = gatesyn ref --top pisanite_cva \
+    $(addprefix --lib ,$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)) \
+    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES)
+EQUIV_JOB = sed "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" tools/equiv.yaml
+EQUIV_CHECK = eqcheck --config job.yaml
+
+define run_equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1 || { cat $(EQUIV_DIR)/reference.log; exit 1; }
+	$(if $(EQUIV_REMOVED_PORTS),python3 scripts/remove_outputs.py --top pisanite_cva \
+	    $(addprefix --port ,$(EQUIV_REMOVED_PORTS)) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v,\
+	    cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v)
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_CHECK) > check.log 2>&1; status=$$?; tail -n 3 check.log; exit $$status
+endef
+
+# LAYOUT
+LAYOUT = laypnr -no_init -no_splash -exit -threads 8
+
+# SIMULATION
+SIMULATE = poppy sim
