@@ -52,6 +52,7 @@ module cva_act_banks (
       localparam integer MACROS = (group == 0) ? 2 : (group == 1) ? 6 : (group == 2) ? 4 : 1;
       localparam integer FIRST = (group == 0) ? 0 : (group == 1) ? 2 : (group == 2) ? 8 : 12;
       localparam integer WIDTH = (group == 3) ? 128 : 256;
+      localparam integer DEPTH = (group == 0) ? 2 : 4;
 
       // queue input
       wire             push;
@@ -73,39 +74,54 @@ module cva_act_banks (
 
       // clock gate of the group's wide registers
       reg  read_stage2;
+      reg  writing;
       wire group_clk;
 
       cva_clock_gate u_gate (
         .clk         (clk),
-        .enable      (read_stage2 | push | reset),
+        .enable      (read_stage2 | push | writing | reset),
         .test_enable (test_enable),
         .gated_clk   (group_clk)
       );
 
-      // write queue
-      reg  [WIDTH-1:0] entry_data [0:3];
-      reg  [2:0]       entry_macro [0:3];
-      reg  [7:0]       entry_addr [0:3];
-      reg  [1:0]       write_pointer;
-      reg  [1:0]       read_pointer;
+      // Write queue. Entry 0 is the head and drives the macros' write data
+      // directly. The queue shifts down when the head has been written.
+      // The input writer packs one word from four beats, so two entries
+      // are enough for it.
+      reg  [WIDTH-1:0] entry_data [0:DEPTH-1];
+      reg  [2:0]       entry_macro [0:DEPTH-1];
+      reg  [7:0]       entry_addr [0:DEPTH-1];
       reg  [2:0]       count;
-      reg              writing;
+      reg  [DEPTH-1:0] tail_hold;       // first free entry, one-hot
+      reg  [DEPTH-1:0] tail_pop;        // the same after the head leaves
+      wire [2:0]       count_kept = count - {2'd0, writing};
+      wire [DEPTH-1:0] tail = writing ? tail_pop : tail_hold;
+      integer          entry;
 
       always @(posedge group_clk) begin
-        if (push) begin
-          entry_data[write_pointer] <= push_data;
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+          if (push && tail[entry]) begin
+            entry_data[entry] <= push_data;
+          end else if (writing && entry < 3) begin
+            entry_data[entry] <= entry_data[(entry + 1) % DEPTH];
+          end
         end
       end
 
       always @(posedge clk) begin
-        if (push) begin
-          entry_macro[write_pointer] <= push_macro;
-          entry_addr[write_pointer] <= push_addr;
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+          if (push && tail[entry]) begin
+            entry_macro[entry] <= push_macro;
+            entry_addr[entry] <= push_addr;
+          end else if (writing && entry < 3) begin
+            entry_macro[entry] <= entry_macro[(entry + 1) % DEPTH];
+            entry_addr[entry] <= entry_addr[(entry + 1) % DEPTH];
+          end
         end
       end
 
-      wire [2:0] head_macro = entry_macro[read_pointer];
-      wire [7:0] head_addr = entry_addr[read_pointer];
+      wire [2:0] head_macro = entry_macro[0];
+      wire [7:0] head_addr = entry_addr[0];
       wire       read_here = act_rd_valid & (act_rd_group == group);
 
       // A read takes its macro this cycle, so the head waits only when it
@@ -113,40 +129,40 @@ module cva_act_banks (
       // cycle while the macro takes its data, so writes go every second
       // cycle at most.
       wire       write_issue = (count != 3'd0) & ~writing & ~(read_here & (act_rd_macro == head_macro));
-      wire [2:0] count_next = count + {2'd0, push} - {2'd0, writing};
+      wire [2:0] count_next = count_kept + {2'd0, push};
 
       always @(posedge clk) begin
         if (reset) begin
-          write_pointer <= 2'd0;
-          read_pointer <= 2'd0;
           count <= 3'd0;
+          tail_hold <= {{(DEPTH - 1){1'b0}}, 1'b1};
+          tail_pop <= {DEPTH{1'b0}};
           writing <= 1'b0;
         end else begin
-          if (push) begin
-            write_pointer <= write_pointer + 2'd1;
-          end
-          if (writing) begin
-            read_pointer <= read_pointer + 2'd1;
-          end
           count <= count_next;
+          tail_hold <= {{(DEPTH - 1){1'b0}}, 1'b1} << count_next;
+          tail_pop <= {{(DEPTH - 1){1'b0}}, 1'b1} << (count_next - 3'd1);
           writing <= write_issue;
         end
       end
 
-      assign group_wdata[256*group +: WIDTH] = entry_data[read_pointer];
+      assign group_wdata[256*group +: WIDTH] = entry_data[0];
       assign group_count_next[3*group +: 3] = count_next;
 
       // row ends of the input writer
       if (group == 0) begin : row_end
-        reg [3:0] entry_row_end;
+        reg [DEPTH-1:0] entry_row_end;
 
         always @(posedge clk) begin
-          if (push) begin
-            entry_row_end[write_pointer] <= in_wr_row_end;
+          for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+            if (push && tail[entry]) begin
+              entry_row_end[entry] <= in_wr_row_end;
+            end else if (writing && entry < 3) begin
+              entry_row_end[entry] <= entry_row_end[(entry + 1) % DEPTH];
+            end
           end
         end
 
-        assign in_row_done = writing & entry_row_end[read_pointer];
+        assign in_row_done = writing & entry_row_end[0];
       end
 
       // address, ce and we beside the macros (e+1)
@@ -381,7 +397,7 @@ module cva_act_banks (
       act_wr_hold <= 1'b0;
       act_wr_empty <= 1'b1;
     end else begin
-      in_wr_ready <= (in_count_next != 3'd4);
+      in_wr_ready <= (in_count_next < 3'd2);
       in_row_written <= in_row_done;
       act_wr_hold <= (enc_count_next >= 3'd2) | (half_count_next >= 3'd2) | (qtr_count_next >= 3'd2);
       act_wr_empty <= (enc_count_next == 3'd0) & (half_count_next == 3'd0) & (qtr_count_next == 3'd0);

@@ -129,15 +129,15 @@ module cva_window_former (
   reg         s1_valid;
   reg         s2_valid;
   reg  [5:1]  stage_valid;
+  reg         walk_active;
   reg  [3:0]  credits;
   reg         credit_zero;
   reg  [1:0]  drain_wait;
   reg         quiet_before;
 
   // An output voxel starts only with a free output FIFO entry behind it.
-  wire credit_block = s0_voxel_start & to_out & credit_zero;
-  wire walking = (job_state == JOB_WALK);
-  wire advance = walking & ~act_wr_hold & ~credit_block;
+  wire credit_block = s0_voxel_start & credit_zero;
+  wire advance = walk_active & ~act_wr_hold & ~credit_block;
   wire walk_flushed = (s0_phase == PHASE_DONE) & ~s1_valid;
   wire pipe_busy = s2_valid | (|stage_valid) | tap_valid;
   wire quiet = ~dp_busy & act_wr_empty;
@@ -145,6 +145,7 @@ module cva_window_former (
   always @(posedge clk) begin
     if (reset) begin
       job_state <= JOB_IDLE;
+      walk_active <= 1'b0;
       job_done <= 1'b0;
       drain_wait <= 2'd0;
       quiet_before <= 1'b0;
@@ -155,12 +156,14 @@ module cva_window_former (
         JOB_IDLE: begin
           if (job_start) begin
             job_state <= JOB_WALK;
+            walk_active <= 1'b1;
           end
         end
         JOB_WALK: begin
           drain_wait <= 2'd0;
           if (walk_flushed) begin
             job_state <= JOB_DRAIN;
+            walk_active <= 1'b0;
           end
         end
         default: begin
@@ -180,8 +183,9 @@ module cva_window_former (
     end
   end
 
-  // output credits
-  wire       credit_take = advance & s0_voxel_start & to_out;
+  // Output credits. credit_zero is only raised in an output job, so that
+  // it alone blocks the walk.
+  wire       credit_take = walk_active & ~act_wr_hold & ~credit_zero & s0_voxel_start & to_out;
   wire [3:0] credits_next = credits + {3'd0, out_credit} - {3'd0, credit_take};
 
   always @(posedge clk) begin
@@ -190,7 +194,7 @@ module cva_window_former (
       credit_zero <= 1'b0;
     end else begin
       credits <= credits_next;
-      credit_zero <= (credits_next == 4'd0);
+      credit_zero <= to_out & (credits_next == 4'd0);
     end
   end
 
@@ -365,7 +369,8 @@ module cva_window_former (
   reg  [2:0]  s1_select;
   reg         s1_first;
   reg         s1_last;
-  reg  [10:0] s1_weight_address;
+  reg  [10:0] s1_weight_base;
+  reg  [5:0]  s1_weight_offset;
   reg  [3:0]  s1_x;
   reg  [4:0]  s1_d;
   reg  [1:0]  s1_g;
@@ -395,9 +400,11 @@ module cva_window_former (
       s1_first <= s0_first;
       s1_last <= taps_last;
       if (from_scale) begin
-        s1_weight_address <= scale_address + {10'd0, s0_scale_hi};
+        s1_weight_base <= scale_address;
+        s1_weight_offset <= {5'd0, s0_scale_hi};
       end else begin
-        s1_weight_address <= s0_weight_group + {5'd0, tap_offset};
+        s1_weight_base <= s0_weight_group;
+        s1_weight_offset <= tap_offset;
       end
       s1_x <= s0_x;
       s1_d <= s0_d;
@@ -471,7 +478,7 @@ module cva_window_former (
       s2_weight <= s1_tap | s1_scale;
       s2_scale <= s1_scale;
       s2_scale_hi <= s1_scale_hi;
-      s2_weight_address <= s1_weight_address;
+      s2_weight_address <= s1_weight_base + {5'd0, s1_weight_offset};
       s2_x <= s1_x;
       s2_d <= s1_d;
       s2_g <= s1_g;
@@ -486,7 +493,9 @@ module cva_window_former (
   reg  [20:0] stage2;
   reg  [20:0] stage3;
   reg  [20:0] stage4;
-  reg  [19:0] stage5;
+  reg  [14:0] stage5;
+  reg  [7:0]  stage5_lane;
+  reg  [15:0] stage5_slice;
   reg         stage1_weight;
   reg         stage1_scale;
   reg         stage1_scale_hi;
@@ -494,6 +503,10 @@ module cva_window_former (
 
   // fields: read, tap, skip, slot, select, zero, first, last, x, d, g
   wire [20:0] stage0 = {s2_read, s2_tap, s2_skip, s2_slot, s2_select, s2_zero, s2_first, s2_last, s2_x, s2_d, s2_g};
+  wire        stage4_read = stage_valid[4] & stage4[20];
+  wire        stage4_slot = stage4[17];
+  wire [2:0]  stage4_select = stage4[16:14];
+  wire        stage4_zero = stage4[13];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -503,12 +516,16 @@ module cva_window_former (
     end
   end
 
+  // The staging selects are decoded one edge early to keep the lane
+  // multiplexer shallow.
   always @(posedge clk) begin
     stage1 <= stage0;
     stage2 <= stage1;
     stage3 <= stage2;
     stage4 <= stage3;
-    stage5 <= stage4[19:0];
+    stage5 <= {stage4[19:18], stage4[12:0]};
+    stage5_lane <= (stage4[19] & ~stage4_zero) ? (8'd1 << {stage4_slot, stage4_select[1:0]}) : 8'd0;
+    stage5_slice <= stage4[18] ? (16'd1 << {stage4_slot, stage4_select}) : 16'd0;
     stage1_weight <= s2_weight;
     stage1_scale <= s2_scale;
     stage1_scale_hi <= s2_scale_hi;
@@ -534,8 +551,6 @@ module cva_window_former (
   // PING-PONG STAGING (e+5)
   // ---------------------------------------------------------------------
 
-  wire        stage4_read = stage_valid[4] & stage4[20];
-  wire        stage4_slot = stage4[17];
   wire        ping_clk;
   wire        pong_clk;
   reg [255:0] ping;
@@ -567,41 +582,31 @@ module cva_window_former (
   // TAP REGISTER (e+6)
   // ---------------------------------------------------------------------
 
-  wire        stage5_tap = stage_valid[5] & stage5[19];
-  wire        stage5_skip = stage_valid[5] & stage5[18];
-  wire        stage5_slot = stage5[17];
-  wire [2:0]  stage5_select = stage5[16:14];
-  wire        stage5_zero = stage5[13];
+  wire        stage5_tap = stage_valid[5] & stage5[14];
+  wire        stage5_skip = stage_valid[5] & stage5[13];
   wire        stage5_first = stage5[12];
   wire        stage5_last = stage5[11];
   wire [3:0]  out_x = stage5[10:7];
   wire [4:0]  out_d = stage5[6:2];
   wire [1:0]  out_g = stage5[1:0];
-  wire [255:0] staged = stage5_slot ? pong : ping;
+  wire [511:0] staged = {pong, ping};
 
   reg [63:0] lane;
   reg [31:0] skip_slice;
+  integer    part;
 
   always @(*) begin
-    case (stage5_select[1:0])
-      2'd0:    lane = staged[63:0];
-      2'd1:    lane = staged[127:64];
-      2'd2:    lane = staged[191:128];
-      default: lane = staged[255:192];
-    endcase
+    lane = 64'd0;
+    for (part = 0; part < 8; part = part + 1) begin
+      lane = lane | (staged[64*part +: 64] & {64{stage5_lane[part]}});
+    end
   end
 
   always @(*) begin
-    case (stage5_select)
-      3'd0:    skip_slice = staged[31:0];
-      3'd1:    skip_slice = staged[63:32];
-      3'd2:    skip_slice = staged[95:64];
-      3'd3:    skip_slice = staged[127:96];
-      3'd4:    skip_slice = staged[159:128];
-      3'd5:    skip_slice = staged[191:160];
-      3'd6:    skip_slice = staged[223:192];
-      default: skip_slice = staged[255:224];
-    endcase
+    skip_slice = 32'd0;
+    for (part = 0; part < 16; part = part + 1) begin
+      skip_slice = skip_slice | (staged[32*part +: 32] & {32{stage5_slice[part]}});
+    end
   end
 
   reg [31:0] skip_value;
@@ -632,7 +637,7 @@ module cva_window_former (
   always @(posedge clk) begin
     tap_first <= stage5_first;
     tap_last <= stage5_last;
-    tap_data <= stage5_zero ? 64'd0 : lane;
+    tap_data <= lane;
     tap_tag <= {layer, out_g, skip_add, skip_data, pack_pos, pack_last, to_out, dest[12:8], dest_addr, beat_first, beat_last};
   end
 
