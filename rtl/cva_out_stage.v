@@ -57,8 +57,10 @@ always @(posedge clk) begin
 end
 
 // HOLDING REGISTERS
-reg [65:0] hold_a;
-reg [65:0] hold_b;
+reg [63:0] hold_a;
+reg [63:0] hold_b;
+reg [1:0]  hold_a_flags;                // first, last
+reg [1:0]  hold_b_flags;
 reg        hold_a_valid;
 reg        hold_b_valid;
 reg        head;                        // register offered in the last cycle
@@ -72,7 +74,8 @@ wire taken = agg_ready_q & offered_q;
 wire select = head ^ taken;
 
 assign agg_valid = select ? hold_b_valid : hold_a_valid;
-assign {agg_first, agg_last, agg_data} = select ? hold_b : hold_a;
+assign agg_data = select ? hold_b : hold_a;
+assign {agg_first, agg_last} = select ? hold_b_flags : hold_a_flags;
 
 wire current_valid = agg_valid;
 wire other_valid = select ? (hold_a_valid & ~taken) : (hold_b_valid & ~taken);
@@ -117,15 +120,30 @@ end
 
 always @(posedge clk) begin
     if (fill_a) begin
-        hold_a <= fifo_head;
+        hold_a <= fifo_head[63:0];
     end
     if (fill_b) begin
-        hold_b <= fifo_head;
+        hold_b <= fifo_head[63:0];
+    end
+end
+
+// The flags are reset so that agg_first and agg_last are known from reset on.
+always @(posedge clk) begin
+    if (reset) begin
+        hold_a_flags <= 2'd0;
+        hold_b_flags <= 2'd0;
+    end else begin
+        if (fill_a) begin
+            hold_a_flags <= fifo_head[65:64];
+        end
+        if (fill_b) begin
+            hold_b_flags <= fifo_head[65:64];
+        end
     end
 end
 
 // ROW COUNT
-wire       row_sent = taken & (head ? hold_b[64] : hold_a[64]);
+wire       row_sent = taken & (head ? hold_b_flags[0] : hold_a_flags[0]);
 wire [4:0] quads_less_one = strip_quads - 5'd1;
 reg        on_last_row;
 
