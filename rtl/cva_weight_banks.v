@@ -218,14 +218,17 @@ module cva_weight_banks (
   // MACRO READ CYCLE
 
   reg [4:0] bank_select;
+  reg       bank_valid;     // copy of OR of bank_select, for the W1 gate
   reg       bank_scale;
   reg       bank_scale_hi;
 
   always @(posedge clk) begin
     if (reset) begin
       bank_select <= 5'd0;
+      bank_valid <= 1'b0;
     end else begin
       bank_select <= read_select;
+      bank_valid <= |read_select;
     end
   end
 
@@ -237,7 +240,6 @@ module cva_weight_banks (
   // W1 BANK SELECT
 
   wire w1_clk;
-  wire bank_valid = |bank_select;
 
   wire [255:0] bank_word = ({256{bank_select[0]}} & bank_rdata0)
                          | ({256{bank_select[1]}} & bank_rdata1)
