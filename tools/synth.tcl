@@ -42,6 +42,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # would be charged the estimated depth of the tree.
 set_propagated_clock [all_clocks]
 
+# Synthesis aims 5% beyond the sign-off derate, to leave room for what
+# placement and routing lose. This costs about 3% more cells.
+set_layout_estimate -figures {derate 0.05}
+
 # Clock gates are kept even where an enable turns out constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
