@@ -103,6 +103,13 @@ proc place_band {pairs y} {
         set x [expr {$x + [macro_width $right_inst]}]
         $left_inst setPlacementStatus FIRM
         $right_inst setPlacementStatus FIRM
+
+        # The placer packs the channels with bank select logic and the router then overflows at the
+        # pin edges. A soft blockage keeps global placement out and leaves the rows to repair buffers.
+        set left_box [$left_inst getBBox]
+        set right_box [$right_inst getBBox]
+        set blockage [odb::dbBlockage_create [$left_inst getBlock] [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+        $blockage setSoft
     }
     return $x
 }

@@ -160,15 +160,19 @@ check [expr {[llength $intruders] == 0}] [format "south edge east of x = %.1f um
 check [expr {$reserved_span_x >= 2.0 * $die_width / 3.0}] [format "reserved span starts inside the eastern third (x >= %.1f um)" [expr {2.0 * $die_width / 3.0}]]
 check [expr {$core_right - $reserved_span_x >= $reserved_span_min}] [format "reserved span %.1f um wide, at least %.0f um" [expr {$core_right - $reserved_span_x}] $reserved_span_min]
 
+set halo_boxes {}
+dict for {bank macro} $macros {
+    lassign [box $macro] x0 y0 x1 y1
+    lappend halo_boxes [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+}
 set in_halo {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
     set cell_box [box $inst]
-    dict for {bank macro} $macros {
-        lassign [box $macro] x0 y0 x1 y1
-        if {[overlap $cell_box [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]]} {
+    foreach halo_box $halo_boxes {
+        if {[overlap $cell_box $halo_box]} {
             lappend in_halo [$inst getName]
         }
     }

@@ -1,0 +1,278 @@
+pisanite-cva physical design
+============================
+
+The tile is one flat block in ASAP7 with eighteen SRAM macros in two bands
+and the logic in a band between them. Data enters on the west edge, flows
+east through the logic band and leaves on the east edge. Weights come down
+from the north band into the MAC array below it. These notes derive the
+outline, the macro and pin placement, the power grid, the clock plan and the
+scan chains. The layout scripts are in ``flow/`` and their settings in
+``flow/settings.tcl``, grouped by stage. tools/README.rst says which tool runs
+each stage.
+
+Outline
+-------
+
+The outline is sized once, from the first synthesis, so that standard cells
+and macros fill 52% of the core. The macros are fixed:
+
+================== ===== ============== ===============
+macro              count size (um)      area (um2)
+================== ===== ============== ===============
+fakeram7_256x256   17    33.25 x 84     47,481.0
+fakeram_256x128    1     16.72 x 84     1,404.5
+================== ===== ============== ===============
+
+The current netlist holds 45,066 cells of 6,553 um2 (cell outlines), so
+the core needs (6,553 + 48,886) / 0.52 = 106,600 um2. At 3:2
+that is 399.9 x 266.6 um. We round the width to whole sites (0.054 um) and
+the height to steps of eight rows (2.16 um), because 2.16 um is also 45 M4
+tracks. Both bands then keep their pins on the M4 track grid. The die adds
+a margin of 2.16 um on every side:
+
+============================ ====================
+item                         size
+============================ ====================
+core                         399.924 x 265.680 um
+die                          404.244 x 270.000 um
+north and south bands        84 um each
+logic band                   97.68 um
+utilization at the floorplan 52.2%
+============================ ====================
+
+The floorplan script computes these figures from the netlist it reads, so a
+later netlist gives a slightly different outline until the die area is
+frozen.
+
+Macros
+------
+
+The macros stand in pairs. The left macro of a pair is mirrored (MY), so
+that the two pin edges (all pins are on the west edge, on M4) face a shared
+vertical channel. Neighbouring pairs abut on their pinless edges. Both bands
+start at the core's west edge and are flush with the north or south core
+edge.
+
+============ ======================================================================
+band         pairs, west to east
+============ ======================================================================
+north        half_ram0 half_ram1, wgt_ram0 wgt_ram1, wgt_ram2 wgt_ram3,
+             wgt_ram4 qtr_ram, half_ram2 half_ram3
+south        in_ram0 in_ram1, enc_ram0 enc_ram1, enc_ram2 enc_ram3, enc_ram4 enc_ram5
+============ ======================================================================
+
+The script finds each macro by its instance name (``u_act`` or ``u_wgt``,
+then the bank, then ``u_macro``) and places it by this rule. It stops if a
+macro is missing or an extra one appears.
+
+Each channel is 15 um wide (14.97 um after snapping to sites). A macro has
+523 signal pins on its 84 um pin edge, so a channel takes 1,046 pins from
+its two macros. The channel has 312 M5 tracks for the vertical escape, and
+13 um of rows remain between the 1 um row halos for the bank registers and
+hold buffers. The north band is 9 x 33.25 + 16.72 + 5 x 15 = 391.0 um long
+and fits the core with 9 um to spare at its east end.
+
+The south band is 8 x 33.25 + 4 x 15 = 326.0 um long and ends at
+x = 328.1 um. The south edge from x = 330 um to the core's east edge
+(72 um) stays free of macros for revision B's ``agg_*`` pins and port
+buffers. The eastern third of the die starts at x = 269.5 um, so the span
+lies inside it. The 68 pins need 6.5 um of edge at two M5 tracks.
+
+The placer packed the channels with bank select logic, and the global
+router then overflowed at the pin edges. Every channel therefore carries a
+soft placement blockage over its full height. Global placement keeps out of
+it, while repair buffers and legalization may still use the rows.
+
+Pins
+----
+
+======================================= ========== =====================================
+interface                               edge       place
+======================================= ========== =====================================
+``cost_*``                              west       centred on the edge, M4
+``scan_en``, ``test_mode``,             west       directly below the cost pins, M4
+``scan_in``, ``scan_out``
+``agg_*``                               east       centred on the edge, M4
+``wload_*``                             north      channel of wgt_ram0 and wgt_ram1, M5
+``clk``, ``axi_clk``, ``rst_n``,        north      middle channel (wgt_ram2 and
+``axi_rst_n``                                      wgt_ram3), M5
+``s_axi_*``, ``irq``                    north      channel of wgt_ram4 and qtr_ram, M5
+======================================= ========== =====================================
+
+North pins stand at the top of their channel, so that their nets run down
+the channel into the logic band and not over the macros. Pins are spaced
+at two tracks. The west and east groups lie within the logic band.
+
+Power grid
+----------
+
+======= =========== =========== ==================================================
+layer   width (um)  pitch (um)  use
+======= =========== =========== ==================================================
+M1, M2  0.018       0.54        rails along the rows
+M5      0.12        5.4         straps over the logic, and over each macro to its
+                                M4 supply pins
+M6      0.288       10.8        straps
+M7      0.288       10.8        straps
+M8      1.6         21.6        mesh
+M9      1.6         21.6        mesh, and the block's supply pins
+======= =========== =========== ==================================================
+
+Pitches are per pair of VDD and VSS straps. The vias between M6 and M7 use a
+cut pitch of 0.34 x 0.08 um and those between M8 and M9 0.114 um, because
+the default via arrays break the cut spacing rules there. The macro grid's
+halo (0.2 um) stays under the row halo (1 um), or the rails beside a band
+meet no strap.
+
+We size the grid for static drop at the typical corner (0.7 V), where 3%
+is 21 mV. The block and the SoC grid above it share that budget, so we aim
+the block at 1% (7 mV). The plan's estimate is 160 mW, of which 106 mW is
+in the macros (6 mW per 256x256, 4 mW for the 256x128). Over a macro the
+current density is 8.6 mA / 2,793 um2 = 3.1 uA/um2, and over the logic
+about 1.4 uA/um2. We take the macro figure for every layer above M2.
+
+A strap of width w and sheet resistance Rs, repeated every p and fed every
+L by the layer above, drops J p Rs L² / (8 w) at its middle. M9 is fed
+along its length at the block pins. Sheet resistances follow the kit's
+values (M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40, M8 0.34 ohm/sq):
+
+======= ========================= ============
+layer   fed every                 drop (mV)
+======= ========================= ============
+M1, M2  5.4 um (M5)               0.07
+M5      10.8 um (M6)              0.93
+M6      10.8 um (M7)              0.64
+M7      21.6 um (M8)              2.68
+M8      21.6 um (M9)              0.81
+total                             5.1
+======= ========================= ============
+
+The estimate is 5.1 mV (0.7%), under the 1% aim. Vias are left out.
+Sign-off measures the drop. The figure is an estimate, since the macro
+power rests on the abstract models.
+
+Clock plan
+----------
+
+``clk`` and ``axi_clk`` enter in the middle north channel, at x = 206 um,
+above the weight banks and the MAC array. ``clk`` is built as one tree.
+Register leaves are balanced, and registers on port paths stay within 30 ps
+of the mean arrival. The SRAM clock pins hang on an earlier branch, about
+50 ps ahead of the flops at the fast corner (about 95 ps at the slow
+corner), which covers the macros' 50 ps hold. ``axi_clk`` is a small tree
+balanced to the insertion delay of ``clk``. Clock nets route on M4 to M7
+with double spacing, and clock wires are estimated on M5.
+
+Scan
+----
+
+After the floorplan every flop becomes a scan flop (DFFHQNx1 to SDFHx1,
+and likewise for x2 and x3), with its name and connections kept. The six
+flops of the two reset synchronizers (``u_core_reset`` and ``u_axi_reset``)
+stay out. ASAP7's SDFH cells have only QN, so the data inverts at every
+stage of a chain, and the shift test must expect it.
+
+After global placement the flops are stitched by location:
+
+- chains 0 to 6 take the ``clk`` flops, cut into seven horizontal bands of
+  equal count, from ``scan_in[n]`` to ``scan_out[n]``
+- chain 7 takes the ``axi_clk`` flops, so that no chain crosses a domain
+- each chain snakes through an even number of strips, west to east and
+  back, so that it starts and ends near its pins on the west edge
+
+``scan_out`` leaves synthesis tied low. The stitch removes the tie path and
+connects the last flop of each chain to the port. The order of every chain
+is written to ``build/flow/scan_chains.txt`` for the shift test. Electrical
+repair then gives ``scan_en`` a buffer tree.
+
+================= ======== ==========
+chain             clock    flops
+================= ======== ==========
+0 to 5            clk      1,454 each
+6                 clk      1,453
+7                 axi_clk  89
+================= ======== ==========
+
+Placement
+---------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
+supply mesh. Global placement is timing driven at a target density of 0.7.
+Detailed placement follows the electrical repair. Each stage writes its
+database and a DEF copy to ``build/flow/`` (``2_floorplan``, ``3_1_global``
+after global placement and stitching, ``3_place``) and the placed netlist
+``3_place.v``.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads the placed DEF with the settings and
+the synthesized netlist, and fails on any of the following:
+
+- a starting utilization more than one point from 52%
+- a missing, overlapping, unfixed or misplaced macro, a pair that is not
+  MY and R0, a channel outside 10 to 15 um, a pair that does not abut, or a
+  band that is not flush with its core edge
+- a macro in the reserved span, a span that starts west of the eastern
+  third or is narrower than 60 um, or a cell within 1 um of a macro
+- a port that is unplaced, off its edge, layer or channel, or in no group
+- a chain that does not run from ``scan_in[n]`` to ``scan_out[n]``, mixes
+  clocks or holds a reset synchronizer flop, a scan flop on no chain, or a
+  flop that is not a scan flop
+- a ``scan_en`` tree that misses or inverts a scan enable, or a net in it
+  with more than 64 loads
+- a signal layer above M7, supply pins off M9, or a supply pin left
+  unconnected
+
+``scripts/cell_mix.tcl`` counts the placed cells by threshold voltage and
+fails when SLVT cells exceed 35%. It also prints the utilization.
+
+First placement
+---------------
+
+We placed the current netlist (45,066 cells and the 18 macros) with
+``constraints/func.sdc`` at the slow corner (SS, 0.63 V, 100 C), 8 threads. Clocks are ideal and
+there is no timing repair yet, so the slack shows how far synthesis and the
+floorplan leave the paths, not what the block will close at. SRAM timing
+rests on the typical-only model and is an estimate.
+
+=============================== ================================
+figure                          value
+=============================== ================================
+die                             404.244 x 270.000 um
+utilization at the floorplan    52.2%
+utilization after placement     53.7%
+placed cells                    52,645 (SLVT 3.7%)
+worst setup slack, placed       -346 ps
+total negative slack, placed    -6.69 ns
+global route overflow           254 tracks on 251 edges, none
+                                short of tracks
+worst setup slack, global route -413 ps
+run time, floorplan and place   30 s
+=============================== ================================
+
+All the worst paths end in ``u_act.bank[1].selected``, the group select
+of the six ENC macros. They start at ``u_act.bank[1].macro_stage2`` and
+spend about 560 ps in the buffer tree that carries a decoded macro select
+to the muxes of all 256 bits across the 245 um of the ENC band, before the
+AO221 chain.
+The ENC group spans three south channels, so its select and read data cross
+the band on M6 over the macros.
+
+The channel blockages came from a comparison at global route, on an earlier
+netlist of the same RTL (43,878 cells):
+
+=============================== ==================== ==================
+figure                          channels open        soft blockages
+=============================== ==================== ==================
+worst setup slack, placed       -183 ps              -260 ps
+total overflow                  9,465 tracks, 336    222 tracks, none
+                                edges short          short
+die above 100% of capacity      0.9%                 0.0%
+worst setup slack, global route -818 ps              -223 ps
+total negative slack, route     -64.1 ns             -4.06 ns
+wire length                     1.282 m              1.313 m
+=============================== ==================== ==================
+
+Not run yet: clock tree, timing repair, detailed routing and sign-off's
+early check, which needs the design description that sign-off reads.
