@@ -37,5 +37,12 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CONSTRAINT CHECK
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+    puts "place: the constraints leave endpoints or clock pins untimed"
+    exit 1
+}

@@ -442,7 +442,13 @@ while {[llength $pending] > 0} {
     }
     set widest [expr {max($widest, $loads)}]
 }
-check [expr {$enable_pins == [dict size $on_chain] && $inverted == 0}] "scan_en reaches all $enable_pins scan enables, $inverted inverted"
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+check [expr {$enable_pins == $scan_flops && $inverted == 0}] "scan_en reaches $enable_pins of $scan_flops scan enables, $inverted inverted"
 check [expr {$widest <= $scan_enable_fanout}] "scan_en buffer tree, widest net $widest loads, at most $scan_enable_fanout"
 
 # ROUTING LAYERS
