@@ -23,9 +23,9 @@ fakeram7_256x256   17    33.25 x 84     47,481.0
 fakeram_256x128    1     16.72 x 84     1,404.5
 ================== ===== ============== ===============
 
-The current netlist holds 45,066 cells of 6,553 um2 (cell outlines), so
-the core needs (6,553 + 48,886) / 0.52 = 106,600 um2. At 3:2
-that is 399.9 x 266.6 um. We round the width to whole sites (0.054 um) and
+The current netlist holds 43,632 cells of 6,460 um2 (cell outlines), so
+the core needs (6,460 + 48,886) / 0.52 = 106,430 um2. At 3:2
+that is 399.6 x 266.4 um. We round the width to whole sites (0.054 um) and
 the height to steps of eight rows (2.16 um), because 2.16 um is also 45 M4
 tracks. Both bands then keep their pins on the M4 track grid. The die adds
 a margin of 2.16 um on every side:
@@ -33,11 +33,11 @@ a margin of 2.16 um on every side:
 ============================ ====================
 item                         size
 ============================ ====================
-core                         399.924 x 265.680 um
-die                          404.244 x 270.000 um
+core                         399.600 x 265.680 um
+die                          403.920 x 270.000 um
 north and south bands        84 um each
 logic band                   97.68 um
-utilization at the floorplan 52.2%
+utilization at the floorplan 52.1%
 ============================ ====================
 
 The floorplan script computes these figures from the netlist it reads, so a
@@ -70,12 +70,12 @@ Each channel is 15 um wide (14.97 um after snapping to sites). A macro has
 its two macros. The channel has 312 M5 tracks for the vertical escape, and
 13 um of rows remain between the 1 um row halos for the bank registers and
 hold buffers. The north band is 9 x 33.25 + 16.72 + 5 x 15 = 391.0 um long
-and fits the core with 9 um to spare at its east end.
+and fits the core with 8.7 um to spare at its east end.
 
 The south band is 8 x 33.25 + 4 x 15 = 326.0 um long and ends at
 x = 328.1 um. The south edge from x = 330 um to the core's east edge
-(72 um) stays free of macros for revision B's ``agg_*`` pins and port
-buffers. The eastern third of the die starts at x = 269.5 um, so the span
+(71.8 um) stays free of macros for revision B's ``agg_*`` pins and port
+buffers. The eastern third of the die starts at x = 269.3 um, so the span
 lies inside it. The 68 pins need 6.5 um of edge at two M5 tracks.
 
 The placer packed the channels with bank select logic, and the global
@@ -188,8 +188,8 @@ repair then gives ``scan_en`` a buffer tree.
 ================= ======== ==========
 chain             clock    flops
 ================= ======== ==========
-0 to 5            clk      1,454 each
-6                 clk      1,453
+0 to 5            clk      1,515 each
+6                 clk      1,514
 7                 axi_clk  89
 ================= ======== ==========
 
@@ -230,37 +230,45 @@ fails when SLVT cells exceed 35%. It also prints the utilization.
 First placement
 ---------------
 
-We placed the current netlist (45,066 cells and the 18 macros) with
-``constraints/func.sdc`` at the slow corner (SS, 0.63 V, 100 C), 8 threads. Clocks are ideal and
-there is no timing repair yet, so the slack shows how far synthesis and the
-floorplan leave the paths, not what the block will close at. SRAM timing
+We placed the current netlist (43,632 cells and the 18 macros) with
+``constraints/func.sdc`` at the slow corner (SS, 0.63 V, 100 C) on 8
+threads. Clocks are ideal and there is no timing repair yet, so the slack
+shows how far synthesis and the floorplan leave the paths, not what the
+block will close at. SRAM timing
 rests on the typical-only model and is an estimate.
 
 =============================== ================================
 figure                          value
 =============================== ================================
-die                             404.244 x 270.000 um
-utilization at the floorplan    52.2%
+die                             403.920 x 270.000 um
+utilization at the floorplan    52.1%
 utilization after placement     53.7%
-placed cells                    52,645 (SLVT 3.7%)
-worst setup slack, placed       -346 ps
-total negative slack, placed    -6.69 ns
-global route overflow           254 tracks on 251 edges, none
+placed cells                    51,239 (SLVT 2.8%)
+scan flops                      10,693 in 8 chains
+worst setup slack, placed       -320 ps
+total negative slack, placed    -8.97 ns
+global route overflow           163 tracks on 162 edges, none
                                 short of tracks
-worst setup slack, global route -413 ps
+worst setup slack, global route -384 ps
+total negative slack, route     -10.8 ns
 run time, floorplan and place   30 s
 =============================== ================================
 
 All the worst paths end in ``u_act.bank[1].selected``, the group select
-of the six ENC macros. They start at ``u_act.bank[1].macro_stage2`` and
-spend about 560 ps in the buffer tree that carries a decoded macro select
-to the muxes of all 256 bits across the 245 um of the ENC band, before the
-AO221 chain.
-The ENC group spans three south channels, so its select and read data cross
-the band on M6 over the macros.
+of the six ENC macros. They start at ``u_act.bank[1].macro_stage2``. About
+350 ps go into the buffer tree that carries a decoded macro select to the
+muxes of all 256 bits, and most of the rest into long wires between the
+AO cells of the mux chain, which sit at the pin channels of the three ENC
+pairs. The ENC group spans three south channels and 245 um, so its select
+and read data cross the band on M6 over the macros.
+
+Timing repair on a copy of the placed database (sizing, buffering and Vt
+swaps, ideal clocks) reached +52 ps with no negative slack and 3.8% SLVT
+cells. The misses are within reach of the repair that follows the clock
+tree.
 
 The channel blockages came from a comparison at global route, on an earlier
-netlist of the same RTL (43,878 cells):
+netlist (43,878 cells):
 
 =============================== ==================== ==================
 figure                          channels open        soft blockages
