@@ -82,11 +82,18 @@ edge  where  work
 e     seq    request registers: group, macro, address (window former)
 e+1   banks  per-group address, ce registers beside the group
 e+2   banks  macro latches the address, reads (0.218 ns typical)
-e+3   banks  group select of the group's macros, registered beside the group
-e+4   centre final select of the four groups, registered: ``act_rd_data``
-e+5   window staging slot written (ping or pong)
-e+6   window tap register: 64-bit lane select of a slot, or zero
+e+3   banks  2:1 select of a macro pair, registered at the pair's channel
+e+4   banks  band select, registered: IN and ENC pairs (south), HALF pairs and
+             QTR (north)
+e+5   centre north or south, registered: ``act_rd_data``
+e+6   window staging slot written (ping or pong)
+e+7   window tap register: 64-bit lane select of a slot, or zero
 ===== ====== ==================================================================
+
+A group's macros lie up to 400 um apart, so the read data are selected by
+pair first, where both macros share a pin channel. The pair and band
+registers are clock-gated and load only for a read of their own. Their
+one-hot selects are registered a cycle earlier, one copy per 64 bits.
 
 Weight read, at the issue edge e of the weight request registers:
 
@@ -100,8 +107,8 @@ e+3   banks  W1: 5:1 bank select, registered beside the banks
 e+4   array  W2: weight word registered at the array's north edge
 ===== ====== ==================================================================
 
-The window former issues a tap's weight request two cycles after its
-activation request, so that the tap register (e+6) and W2 (e+4 of the
+The window former issues a tap's weight request three cycles after its
+activation request, so that the tap register (e+7) and W2 (e+4 of the
 weight request) hold the same step. The array then runs:
 
 ===== ==================================================================
@@ -203,7 +210,7 @@ signal                        width meaning
 ``act_rd_group``              2     0 IN, 1 ENC, 2 HALF, 3 QTR
 ``act_rd_macro``              3     macro within the group
 ``act_rd_addr``               8     word address
-``act_rd_data``               256   from the banks, four edges later (QTR in the
+``act_rd_data``               256   from the banks, five edges later (QTR in the
                                     low 128 bits)
 ``wgt_rd_valid``              1     weight read request
 ``wgt_rd_addr``               11    word address, 0 to 1,279

@@ -8,7 +8,7 @@ module cva_act_banks (
   input  wire [1:0]   act_rd_group,
   input  wire [2:0]   act_rd_macro,
   input  wire [7:0]   act_rd_addr,
-  output reg  [255:0] act_rd_data,
+  output wire [255:0] act_rd_data,
 
   input  wire         rq_wr_valid,
   input  wire [1:0]   rq_wr_group,
@@ -34,9 +34,8 @@ module cva_act_banks (
   wire [12:0]       macro_ce;
   wire [12:0]       macro_we;
   wire [8*13-1:0]   macro_addr;
-  wire [256*13-1:0] macro_rdata;
+  wire [256*12+127:0] macro_rdata;
   wire [256*3+127:0] group_wdata;
-  wire [256*4-1:0]  group_rdata;
   wire              in_row_done;
   wire [11:0]       group_count_next;
 
@@ -46,6 +45,7 @@ module cva_act_banks (
 
   genvar group;
   genvar local_macro;
+  genvar slice;
 
   generate
     for (group = 0; group < 4; group = group + 1) begin : bank
@@ -72,14 +72,13 @@ module cva_act_banks (
         assign push_data = rq_wr_data[WIDTH-1:0];
       end
 
-      // clock gate of the group's wide registers
-      reg  read_stage2;
+      // clock gate of the queue data
       reg  writing;
       wire group_clk;
 
       cva_clock_gate u_gate (
         .clk         (clk),
-        .enable      (read_stage2 | push | writing | reset),
+        .enable      (push | writing | reset),
         .test_enable (test_enable),
         .gated_clk   (group_clk)
       );
@@ -88,24 +87,49 @@ module cva_act_banks (
       // directly. The queue shifts down when the head has been written.
       // The input writer packs one word from four beats, so two entries
       // are enough for it.
-      reg  [WIDTH-1:0] entry_data [0:DEPTH-1];
       reg  [2:0]       entry_macro [0:DEPTH-1];
       reg  [7:0]       entry_addr [0:DEPTH-1];
       reg  [2:0]       count;
-      reg  [DEPTH-1:0] tail_hold;       // first free entry, one-hot
-      reg  [DEPTH-1:0] tail_pop;        // the same after the head leaves
+      reg  [DEPTH-1:0] tail;            // first free entry, one-hot
       wire [2:0]       count_kept = count - {2'd0, writing};
-      wire [DEPTH-1:0] tail = writing ? tail_pop : tail_hold;
+      wire [WIDTH-1:0] head_data;
+      wire             write_issue;
+      wire [2:0]       count_next;
       integer          entry;
 
-      always @(posedge group_clk) begin
-        for (entry = 0; entry < DEPTH; entry = entry + 1) begin
-          if (push && tail[entry]) begin
-            entry_data[entry] <= push_data;
-          end else if (writing && entry < 3) begin
-            entry_data[entry] <= entry_data[(entry + 1) % DEPTH];
+      // A head issued now leaves at the next shift, so the next tail already
+      // leaves it out.
+      localparam [DEPTH-1:0] FIRST_ENTRY = 1;
+      wire [DEPTH-1:0] tail_next = FIRST_ENTRY << (count_next - {2'd0, write_issue});
+
+      // queue data by 64-bit slice, each with its own tail and shift flags
+      for (slice = 0; slice < WIDTH / 64; slice = slice + 1) begin : queue_part
+        reg [DEPTH-1:0] slice_tail;
+        reg             shift;
+        reg [63:0]      data [0:DEPTH-1];
+        integer         position;
+
+        always @(posedge clk) begin
+          if (reset) begin
+            slice_tail <= FIRST_ENTRY;
+            shift <= 1'b0;
+          end else begin
+            slice_tail <= tail_next;
+            shift <= write_issue;
           end
         end
+
+        always @(posedge group_clk) begin
+          for (position = 0; position < DEPTH; position = position + 1) begin
+            if (push && slice_tail[position]) begin
+              data[position] <= push_data[64*slice +: 64];
+            end else if (shift && position < 3) begin
+              data[position] <= data[(position + 1) % DEPTH];
+            end
+          end
+        end
+
+        assign head_data[64*slice +: 64] = data[0];
       end
 
       always @(posedge clk) begin
@@ -128,24 +152,22 @@ module cva_act_banks (
       // is bound for the same macro. A write holds the head for one more
       // cycle while the macro takes its data, so writes go every second
       // cycle at most.
-      wire       write_issue = (count != 3'd0) & ~writing & ~(read_here & (act_rd_macro == head_macro));
-      wire [2:0] count_next = count_kept + {2'd0, push};
+      assign write_issue = (count != 3'd0) & ~writing & ~(read_here & (act_rd_macro == head_macro));
+      assign count_next = count_kept + {2'd0, push};
 
       always @(posedge clk) begin
         if (reset) begin
           count <= 3'd0;
-          tail_hold <= {{(DEPTH - 1){1'b0}}, 1'b1};
-          tail_pop <= {DEPTH{1'b0}};
+          tail <= FIRST_ENTRY;
           writing <= 1'b0;
         end else begin
           count <= count_next;
-          tail_hold <= {{(DEPTH - 1){1'b0}}, 1'b1} << count_next;
-          tail_pop <= {{(DEPTH - 1){1'b0}}, 1'b1} << (count_next - 3'd1);
+          tail <= tail_next;
           writing <= write_issue;
         end
       end
 
-      assign group_wdata[256*group +: WIDTH] = entry_data[0];
+      assign group_wdata[256*group +: WIDTH] = head_data;
       assign group_count_next[3*group +: 3] = count_next;
 
       // row ends of the input writer
@@ -196,50 +218,6 @@ module cva_act_banks (
       assign macro_ce[FIRST +: MACROS] = ce;
       assign macro_we[FIRST +: MACROS] = we;
       assign macro_addr[8*FIRST +: 8*MACROS] = addr;
-
-      // read tracking (e+1, e+2)
-      reg       read_stage1;
-      reg [2:0] macro_stage1;
-      reg [2:0] macro_stage2;
-
-      always @(posedge clk) begin
-        if (reset) begin
-          read_stage1 <= 1'b0;
-          read_stage2 <= 1'b0;
-        end else begin
-          read_stage1 <= read_here;
-          read_stage2 <= read_stage1;
-        end
-      end
-
-      always @(posedge clk) begin
-        macro_stage1 <= act_rd_macro;
-        macro_stage2 <= macro_stage1;
-      end
-
-      // group select beside the group (e+3)
-      reg [WIDTH-1:0] selected;
-      reg [WIDTH-1:0] group_read;
-      integer         index;
-
-      always @(*) begin
-        group_read = {WIDTH{1'b0}};
-        for (index = 0; index < MACROS; index = index + 1) begin
-          if (macro_stage2 == index[2:0]) begin
-            group_read = group_read | macro_rdata[256*(FIRST + index) +: WIDTH];
-          end
-        end
-      end
-
-      always @(posedge group_clk) begin
-        selected <= group_read;
-      end
-
-      assign group_rdata[256*group +: WIDTH] = selected;
-
-      if (WIDTH < 256) begin : read_pad
-        assign group_rdata[256*group + WIDTH +: 256 - WIDTH] = {(256 - WIDTH){1'b0}};
-      end
     end
   endgenerate
 
@@ -364,22 +342,180 @@ module cva_act_banks (
     .rdata (macro_rdata[256*12 +: 128])
   );
 
-  assign macro_rdata[256*12 + 128 +: 128] = 128'd0;
 
   // ---------------------------------------------------------------------
-  // FINAL SELECT (e+4)
+  // READ PATH
   // ---------------------------------------------------------------------
 
-  reg [1:0] group_stage1;
-  reg [1:0] group_stage2;
-  reg [1:0] group_stage3;
+  // The read data are selected by macro pair (e+3), by band (e+4) and then
+  // north or south (e+5), because a group's macros lie up to 400 um apart
+  // while the two macros of a pair share one pin channel. Pairs 0 to 5 are
+  // IN, ENC 0/1, ENC 2/3, ENC 4/5, HALF 0/1 (west) and HALF 2/3 (east), and
+  // pair 6 is qtr_ram alone.
+
+  wire [6:0] read_pair;
+
+  assign read_pair[0] = act_rd_valid & (act_rd_group == 2'd0);
+  assign read_pair[1] = act_rd_valid & (act_rd_group == 2'd1) & (act_rd_macro[2:1] == 2'd0);
+  assign read_pair[2] = act_rd_valid & (act_rd_group == 2'd1) & (act_rd_macro[2:1] == 2'd1);
+  assign read_pair[3] = act_rd_valid & (act_rd_group == 2'd1) & (act_rd_macro[2:1] == 2'd2);
+  assign read_pair[4] = act_rd_valid & (act_rd_group == 2'd2) & ~act_rd_macro[1];
+  assign read_pair[5] = act_rd_valid & (act_rd_group == 2'd2) & act_rd_macro[1];
+  assign read_pair[6] = act_rd_valid & (act_rd_group == 2'd3);
+
+  // read tracking
+  reg  [6:0] pair_stage1;
+  reg  [6:0] pair_stage2;
+  reg        odd_stage1;
+  reg        south_stage3;
+  reg        north_stage3;
+  reg        band_stage4;
 
   always @(posedge clk) begin
-    group_stage1 <= act_rd_group;
-    group_stage2 <= group_stage1;
-    group_stage3 <= group_stage2;
-    act_rd_data <= group_rdata[256*group_stage3 +: 256];
+    if (reset) begin
+      pair_stage1 <= 7'd0;
+      pair_stage2 <= 7'd0;
+      south_stage3 <= 1'b0;
+      north_stage3 <= 1'b0;
+      band_stage4 <= 1'b0;
+    end else begin
+      pair_stage1 <= read_pair;
+      pair_stage2 <= pair_stage1;
+      south_stage3 <= |pair_stage2[3:0];
+      north_stage3 <= |pair_stage2[6:4];
+      band_stage4 <= south_stage3 | north_stage3;
+    end
   end
+
+  always @(posedge clk) begin
+    odd_stage1 <= act_rd_macro[0];
+  end
+
+  // clock gates of the read registers
+  wire [6:0] pair_clk;
+  wire       south_clk;
+  wire       north_clk;
+  wire       final_clk;
+
+  genvar pair;
+
+  generate
+    for (pair = 0; pair < 7; pair = pair + 1) begin : pair_gate
+      cva_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (pair_stage2[pair] | reset),
+        .test_enable (test_enable),
+        .gated_clk   (pair_clk[pair])
+      );
+    end
+  endgenerate
+
+  cva_clock_gate u_gate_south (
+    .clk         (clk),
+    .enable      (south_stage3 | reset),
+    .test_enable (test_enable),
+    .gated_clk   (south_clk)
+  );
+
+  cva_clock_gate u_gate_north (
+    .clk         (clk),
+    .enable      (north_stage3 | reset),
+    .test_enable (test_enable),
+    .gated_clk   (north_clk)
+  );
+
+  cva_clock_gate u_gate_final (
+    .clk         (clk),
+    .enable      (band_stage4 | reset),
+    .test_enable (test_enable),
+    .gated_clk   (final_clk)
+  );
+
+  // Every select below is registered one-hot and repeated for each 64-bit
+  // slice, so that no select flop drives more than 64 multiplexer bits.
+  wire [256*6-1:0] pair_data;
+  wire [127:0]     qtr_data;
+
+  generate
+    for (pair = 0; pair < 6; pair = pair + 1) begin : pair_select
+      for (slice = 0; slice < 4; slice = slice + 1) begin : part
+        reg [1:0]  select;              // bit 1 the odd macro
+        reg [63:0] data;
+
+        always @(posedge clk) begin
+          select <= {pair_stage1[pair] & odd_stage1, pair_stage1[pair] & ~odd_stage1};
+        end
+
+        // pair select (e+3)
+        always @(posedge pair_clk[pair]) begin
+          data <= (macro_rdata[256*(2*pair) + 64*slice +: 64] & {64{select[0]}})
+                | (macro_rdata[256*(2*pair + 1) + 64*slice +: 64] & {64{select[1]}});
+        end
+
+        assign pair_data[256*pair + 64*slice +: 64] = data;
+      end
+    end
+
+    for (slice = 0; slice < 2; slice = slice + 1) begin : qtr_read
+      reg [63:0] data;
+
+      always @(posedge pair_clk[6]) begin
+        data <= macro_rdata[256*12 + 64*slice +: 64];
+      end
+
+      assign qtr_data[64*slice +: 64] = data;
+    end
+
+    for (slice = 0; slice < 4; slice = slice + 1) begin : band_select
+      reg  [3:0]  south_select;         // by pair, IN in bit 0
+      reg  [1:0]  north_select;         // HALF west in bit 0
+      reg  [63:0] south_data;
+      reg  [63:0] north_data;
+      reg  [1:0]  final_select;         // north in bit 1
+      reg  [63:0] read_data;
+      wire [63:0] qtr_part;
+
+      always @(posedge clk) begin
+        south_select <= pair_stage2[3:0];
+        north_select <= pair_stage2[5:4];
+        final_select <= {north_stage3, south_stage3};
+      end
+
+      // QTR fills the low 128 bits only
+      if (slice < 2) begin : qtr_slice
+        reg qtr_select;
+
+        always @(posedge clk) begin
+          qtr_select <= pair_stage2[6];
+        end
+
+        assign qtr_part = qtr_data[64*slice +: 64] & {64{qtr_select}};
+      end else begin : qtr_none
+        assign qtr_part = 64'd0;
+      end
+
+      // band select (e+4)
+      always @(posedge south_clk) begin
+        south_data <= (pair_data[256*0 + 64*slice +: 64] & {64{south_select[0]}})
+                    | (pair_data[256*1 + 64*slice +: 64] & {64{south_select[1]}})
+                    | (pair_data[256*2 + 64*slice +: 64] & {64{south_select[2]}})
+                    | (pair_data[256*3 + 64*slice +: 64] & {64{south_select[3]}});
+      end
+
+      always @(posedge north_clk) begin
+        north_data <= (pair_data[256*4 + 64*slice +: 64] & {64{north_select[0]}})
+                    | (pair_data[256*5 + 64*slice +: 64] & {64{north_select[1]}})
+                    | qtr_part;
+      end
+
+      // final select (e+5)
+      always @(posedge final_clk) begin
+        read_data <= (south_data & {64{final_select[0]}}) | (north_data & {64{final_select[1]}});
+      end
+
+      assign act_rd_data[64*slice +: 64] = read_data;
+    end
+  endgenerate
 
   // ---------------------------------------------------------------------
   // QUEUE STATUS

@@ -128,7 +128,7 @@ module cva_window_former (
   reg         s0_voxel_start;
   reg         s1_valid;
   reg         s2_valid;
-  reg  [5:1]  stage_valid;
+  reg  [6:1]  stage_valid;
   reg         walk_active;
   reg  [3:0]  credits;
   reg         credit_zero;
@@ -486,33 +486,38 @@ module cva_window_former (
   end
 
   // ---------------------------------------------------------------------
-  // STEP PIPELINE (e+1 .. e+5)
+  // STEP PIPELINE (e+1 .. e+6)
   // ---------------------------------------------------------------------
 
   reg  [20:0] stage1;
   reg  [20:0] stage2;
   reg  [20:0] stage3;
   reg  [20:0] stage4;
-  reg  [14:0] stage5;
-  reg  [7:0]  stage5_lane;
-  reg  [15:0] stage5_slice;
+  reg  [20:0] stage5;
+  reg  [14:0] stage6;
+  reg  [7:0]  stage6_lane;
+  reg  [15:0] stage6_slice;
   reg         stage1_weight;
   reg         stage1_scale;
   reg         stage1_scale_hi;
   reg  [10:0] stage1_weight_address;
+  reg         stage2_weight;
+  reg         stage2_scale;
+  reg         stage2_scale_hi;
+  reg  [10:0] stage2_weight_address;
 
   // fields: read, tap, skip, slot, select, zero, first, last, x, d, g
   wire [20:0] stage0 = {s2_read, s2_tap, s2_skip, s2_slot, s2_select, s2_zero, s2_first, s2_last, s2_x, s2_d, s2_g};
-  wire        stage4_read = stage_valid[4] & stage4[20];
-  wire        stage4_slot = stage4[17];
-  wire [2:0]  stage4_select = stage4[16:14];
-  wire        stage4_zero = stage4[13];
+  wire        stage5_read = stage_valid[5] & stage5[20];
+  wire        stage5_slot = stage5[17];
+  wire [2:0]  stage5_select = stage5[16:14];
+  wire        stage5_zero = stage5[13];
 
   always @(posedge clk) begin
     if (reset) begin
-      stage_valid <= 5'd0;
+      stage_valid <= 6'd0;
     end else begin
-      stage_valid <= {stage_valid[4:1], s2_valid};
+      stage_valid <= {stage_valid[5:1], s2_valid};
     end
   end
 
@@ -523,32 +528,37 @@ module cva_window_former (
     stage2 <= stage1;
     stage3 <= stage2;
     stage4 <= stage3;
-    stage5 <= {stage4[19:18], stage4[12:0]};
-    stage5_lane <= (stage4[19] & ~stage4_zero) ? (8'd1 << {stage4_slot, stage4_select[1:0]}) : 8'd0;
-    stage5_slice <= stage4[18] ? (16'd1 << {stage4_slot, stage4_select}) : 16'd0;
+    stage5 <= stage4;
+    stage6 <= {stage5[19:18], stage5[12:0]};
+    stage6_lane <= (stage5[19] & ~stage5_zero) ? (8'd1 << {stage5_slot, stage5_select[1:0]}) : 8'd0;
+    stage6_slice <= stage5[18] ? (16'd1 << {stage5_slot, stage5_select}) : 16'd0;
     stage1_weight <= s2_weight;
     stage1_scale <= s2_scale;
     stage1_scale_hi <= s2_scale_hi;
     stage1_weight_address <= s2_weight_address;
+    stage2_weight <= stage1_weight;
+    stage2_scale <= stage1_scale;
+    stage2_scale_hi <= stage1_scale_hi;
+    stage2_weight_address <= stage1_weight_address;
   end
 
-  // weight request, two edges after the activation request
+  // weight request, three edges after the activation request
   always @(posedge clk) begin
     if (reset) begin
       wgt_rd_valid <= 1'b0;
     end else begin
-      wgt_rd_valid <= stage_valid[1] & stage1_weight;
+      wgt_rd_valid <= stage_valid[2] & stage2_weight;
     end
   end
 
   always @(posedge clk) begin
-    wgt_rd_addr <= stage1_weight_address;
-    wgt_rd_scale <= stage1_scale;
-    wgt_rd_scale_hi <= stage1_scale & stage1_scale_hi;
+    wgt_rd_addr <= stage2_weight_address;
+    wgt_rd_scale <= stage2_scale;
+    wgt_rd_scale_hi <= stage2_scale & stage2_scale_hi;
   end
 
   // ---------------------------------------------------------------------
-  // PING-PONG STAGING (e+5)
+  // PING-PONG STAGING (e+6)
   // ---------------------------------------------------------------------
 
   wire        ping_clk;
@@ -558,14 +568,14 @@ module cva_window_former (
 
   cva_clock_gate u_gate_ping (
     .clk         (clk),
-    .enable      ((stage4_read & ~stage4_slot) | reset),
+    .enable      ((stage5_read & ~stage5_slot) | reset),
     .test_enable (test_enable),
     .gated_clk   (ping_clk)
   );
 
   cva_clock_gate u_gate_pong (
     .clk         (clk),
-    .enable      ((stage4_read & stage4_slot) | reset),
+    .enable      ((stage5_read & stage5_slot) | reset),
     .test_enable (test_enable),
     .gated_clk   (pong_clk)
   );
@@ -579,16 +589,16 @@ module cva_window_former (
   end
 
   // ---------------------------------------------------------------------
-  // TAP REGISTER (e+6)
+  // TAP REGISTER (e+7)
   // ---------------------------------------------------------------------
 
-  wire        stage5_tap = stage_valid[5] & stage5[14];
-  wire        stage5_skip = stage_valid[5] & stage5[13];
-  wire        stage5_first = stage5[12];
-  wire        stage5_last = stage5[11];
-  wire [3:0]  out_x = stage5[10:7];
-  wire [4:0]  out_d = stage5[6:2];
-  wire [1:0]  out_g = stage5[1:0];
+  wire        stage6_tap = stage_valid[6] & stage6[14];
+  wire        stage6_skip = stage_valid[6] & stage6[13];
+  wire        stage6_first = stage6[12];
+  wire        stage6_last = stage6[11];
+  wire [3:0]  out_x = stage6[10:7];
+  wire [4:0]  out_d = stage6[6:2];
+  wire [1:0]  out_g = stage6[1:0];
   wire [511:0] staged = {pong, ping};
 
   reg [63:0] lane;
@@ -598,21 +608,21 @@ module cva_window_former (
   always @(*) begin
     lane = 64'd0;
     for (part = 0; part < 8; part = part + 1) begin
-      lane = lane | (staged[64*part +: 64] & {64{stage5_lane[part]}});
+      lane = lane | (staged[64*part +: 64] & {64{stage6_lane[part]}});
     end
   end
 
   always @(*) begin
     skip_slice = 32'd0;
     for (part = 0; part < 16; part = part + 1) begin
-      skip_slice = skip_slice | (staged[32*part +: 32] & {32{stage5_slice[part]}});
+      skip_slice = skip_slice | (staged[32*part +: 32] & {32{stage6_slice[part]}});
     end
   end
 
   reg [31:0] skip_value;
 
   always @(posedge clk) begin
-    if (stage5_skip) begin
+    if (stage6_skip) begin
       skip_value <= skip_slice;
     end
   end
@@ -630,13 +640,13 @@ module cva_window_former (
     if (reset) begin
       tap_valid <= 1'b0;
     end else begin
-      tap_valid <= stage5_tap;
+      tap_valid <= stage6_tap;
     end
   end
 
   always @(posedge clk) begin
-    tap_first <= stage5_first;
-    tap_last <= stage5_last;
+    tap_first <= stage6_first;
+    tap_last <= stage6_last;
     tap_data <= lane;
     tap_tag <= {layer, out_g, skip_add, skip_data, pack_pos, pack_last, to_out, dest[12:8], dest_addr, beat_first, beat_last};
   end
