@@ -1,0 +1,1441 @@
+`timescale 1ns/1ps
+
+module pisanite_cva_tb;
+
+  // FORMATS AND REGISTER MAP
+  localparam int ROW_BEATS = 512;
+  localparam int LOAD_BEATS = 4584;
+  localparam int MAX_ROWS = 120;
+  localparam int MAX_BEATS = MAX_ROWS * ROW_BEATS;
+  localparam int SLOTS = 3;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STRIP_CONFIG = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_STRIP_CYCLES = 12'h014;
+  localparam logic [11:0] ADDR_ROWS_OUT = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h43564131;
+
+  localparam logic [31:0] BUSY = 32'h01;
+  localparam logic [31:0] DONE = 32'h02;
+  localparam logic [31:0] LOAD_ERROR = 32'h04;
+  localparam logic [31:0] START_IGNORED = 32'h08;
+  localparam logic [31:0] FRAME_ERROR = 32'h10;
+  localparam logic [31:0] CORE_IN_RESET = 32'h20;
+  localparam logic [31:0] WEIGHTS_LOADED = 32'h40;
+  localparam logic [31:0] STICKY = DONE | LOAD_ERROR | START_IGNORED | FRAME_ERROR;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  longint edge_count = 0;          // clk rising edges so far, axi_clk rises on the odd ones
+  real period_ns = 0.909;
+  real high_ns;
+  real low_ns;
+
+  // Both clocks change in one process, so that their common edges fall in
+  // one time step and every flop of either domain samples pre-edge values.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      edge_count = edge_count + 1;
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  logic cost_valid = 1'b0;
+  logic cost_ready;
+  logic [63:0] cost_data = '0;
+  logic cost_first = 1'b0;
+  logic cost_last = 1'b0;
+
+  logic agg_valid;
+  logic agg_ready = 1'b0;
+  logic [63:0] agg_data;
+  logic agg_first;
+  logic agg_last;
+
+  logic wload_valid = 1'b0;
+  logic wload_ready;
+  logic [63:0] wload_data = '0;
+  logic wload_first = 1'b0;
+  logic wload_last = 1'b0;
+
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic irq;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  pisanite_cva dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .cost_valid(cost_valid),
+    .cost_ready(cost_ready),
+    .cost_data(cost_data),
+    .cost_first(cost_first),
+    .cost_last(cost_last),
+    .agg_valid(agg_valid),
+    .agg_ready(agg_ready),
+    .agg_data(agg_data),
+    .agg_first(agg_first),
+    .agg_last(agg_last),
+    .wload_valid(wload_valid),
+    .wload_ready(wload_ready),
+    .wload_data(wload_data),
+    .wload_first(wload_first),
+    .wload_last(wload_last),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RESULTS
+  int failures = 0;
+  string test_name = "workload";
+  string step = "reset";
+  longint watchdog_edges = 200000;
+
+  function automatic void fail(input string message);
+    failures = failures + 1;
+    if (failures <= 40)
+      $display("BENCH FAIL at clk edge %0d (%s): %s", edge_count, step, message);
+  endfunction
+
+  always @(posedge clk) begin
+    if (edge_count > watchdog_edges) begin
+      $display("BENCH FAIL watchdog at clk edge %0d (%s): cost %0d of %0d, agg %0d of %0d, weights %0d",
+               edge_count, step, cost_sent, cost_beats, agg_count, agg_beats, wload_sent);
+      $finish;
+    end
+  end
+
+  // RANDOM SOURCES
+  // One xorshift state per source, so that a seed gives the same traffic in
+  // every simulator.
+  int unsigned seed = 1;
+  logic [31:0] cost_random = 32'h1;
+  logic [31:0] agg_random = 32'h1;
+  logic [31:0] wload_random = 32'h1;
+  logic [31:0] axi_random_state = 32'h1;
+
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int roll(inout logic [31:0] state);
+    logic [31:0] value;
+    value = next_random(state);
+    return int'(value % 100);
+  endfunction
+
+  // TEST DATA
+  logic [63:0] weight_memory [0:SLOTS*LOAD_BEATS-1];
+  logic [63:0] input_memory [0:SLOTS*MAX_BEATS-1];
+  logic [63:0] expected_memory [0:SLOTS*MAX_BEATS-1];
+  logic [7:0] quads_word [0:0];
+  string case_root = "tests/cases";
+  int slot_quads [SLOTS];
+  int slot_beats [SLOTS];
+
+  function automatic int count_lines(input string path);
+    int file;
+    int code;
+    int lines;
+    logic [63:0] value;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    lines = 0;
+    code = $fscanf(file, "%h", value);
+    while (code == 1) begin
+      lines = lines + 1;
+      code = $fscanf(file, "%h", value);
+    end
+    $fclose(file);
+    return lines;
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    string directory;
+    int lines;
+    directory = {case_root, "/", name};
+
+    lines = count_lines({directory, "/quads.hex"});
+    if (lines != 1) begin
+      fail($sformatf("%s/quads.hex has %0d lines, 1 expected", directory, lines));
+      finish_run();
+    end
+    $readmemh({directory, "/quads.hex"}, quads_word);
+    slot_quads[slot] = int'(quads_word[0]);
+    slot_beats[slot] = slot_quads[slot] * 4 * ROW_BEATS;
+    if (slot_quads[slot] < 1 || slot_quads[slot] > 30) begin
+      fail($sformatf("%s/quads.hex holds QUADS %0d", directory, slot_quads[slot]));
+      finish_run();
+    end
+
+    lines = count_lines({directory, "/weights.hex"});
+    if (lines != LOAD_BEATS) begin
+      fail($sformatf("%s/weights.hex has %0d lines, %0d expected", directory, lines, LOAD_BEATS));
+      finish_run();
+    end
+    $readmemh({directory, "/weights.hex"}, weight_memory, slot * LOAD_BEATS, slot * LOAD_BEATS + LOAD_BEATS - 1);
+
+    lines = count_lines({directory, "/input.hex"});
+    if (lines != slot_beats[slot]) begin
+      fail($sformatf("%s/input.hex has %0d lines, %0d expected", directory, lines, slot_beats[slot]));
+      finish_run();
+    end
+    $readmemh({directory, "/input.hex"}, input_memory, slot * MAX_BEATS, slot * MAX_BEATS + slot_beats[slot] - 1);
+
+    lines = count_lines({directory, "/expected.hex"});
+    if (lines != slot_beats[slot]) begin
+      fail($sformatf("%s/expected.hex has %0d lines, %0d expected", directory, lines, slot_beats[slot]));
+      finish_run();
+    end
+    $readmemh({directory, "/expected.hex"}, expected_memory, slot * MAX_BEATS, slot * MAX_BEATS + slot_beats[slot] - 1);
+
+    $display("case %s: H = %0d, slot %0d", name, slot_quads[slot] * 4, slot);
+  endtask
+
+  // CORE PORT STATE
+  logic [2:0] core_reset_history = 3'b000;     // rst_n at the last three clk edges
+  wire core_in_reset = (core_reset_history != 3'b111);
+
+  logic cost_enable = 1'b0;
+  int cost_slot = 0;
+  int cost_beats = 0;
+  int cost_next = 0;
+  int cost_limit = 0;
+  int cost_junk = 0;                           // beats without cost_first still to offer ahead of beat 0
+  int cost_gap_pct = 0;
+  int cost_first_error = -1;                   // beat that carries a stray cost_first
+  int cost_last_error_a = -1;                  // beats whose cost_last is inverted
+  int cost_last_error_b = -1;
+  int cost_on_port = 0;                        // -1 for a beat ahead of the strip
+  int cost_sent = 0;
+  int cost_junk_sent = 0;
+  logic cost_allowed = 1'b0;                   // START written, strip input not complete
+
+  logic agg_active = 1'b0;
+  int agg_slot = 0;
+  int agg_beats = 0;
+  int agg_count = 0;
+  int agg_ready_pct = 100;
+  logic agg_bursts = 1'b0;
+  int agg_stall = 0;
+  int agg_hold_at = -1;
+  int end_phase = -1;                          // 1: last beat at an axi_clk rising edge, 0: between them
+  int agg_mismatches = 0;
+  logic agg_waiting = 1'b0;
+  logic [65:0] agg_waiting_beat = '0;
+  logic agg_stray_reported = 1'b0;
+  longint row_end_edge [0:MAX_ROWS-1];
+  longint last_beat_edge = 0;
+  int irq_rises_at_end = 0;
+
+  logic wload_enable = 1'b0;
+  int wload_slot = 0;
+  int wload_next = 0;
+  int wload_limit = 0;
+  int wload_last_at = LOAD_BEATS - 1;
+  int wload_gap_pct = 0;
+  int wload_on_port = 0;
+  int wload_sent = 0;
+  int wload_transfers = 0;
+  longint wload_final_edge = 0;
+  logic load_in_progress = 1'b0;
+  int load_count = 0;
+  longint load_start_edge = 0;
+  longint load_end_edge = 0;
+
+  logic strip_running = 1'b0;
+  longint strip_start_edge = 0;
+
+  // CORE PORTS
+  always @(posedge clk) begin : core_ports
+    logic cost_taken;
+    logic wload_taken;
+    logic agg_taken;
+    logic next_ready;
+    logic [63:0] expected;
+    logic first_expected;
+    logic last_expected;
+    logic [31:0] draw;
+
+    cost_taken = (cost_valid === 1'b1) && (cost_ready === 1'b1);
+    wload_taken = (wload_valid === 1'b1) && (wload_ready === 1'b1);
+    agg_taken = (agg_valid === 1'b1) && (agg_ready === 1'b1);
+    core_reset_history <= {core_reset_history[1:0], rst_n};
+
+    // Reset window
+    if (edge_count > 2) begin
+      if ($isunknown({cost_ready, wload_ready, agg_valid}))
+        fail($sformatf("unknown handshake output: cost_ready %b wload_ready %b agg_valid %b",
+                       cost_ready, wload_ready, agg_valid));
+      if (core_in_reset && (cost_ready === 1'b1 || wload_ready === 1'b1 || agg_valid === 1'b1))
+        fail($sformatf("core port active while the core is in reset: cost_ready %b wload_ready %b agg_valid %b",
+                       cost_ready, wload_ready, agg_valid));
+    end
+    if (core_in_reset) begin
+      strip_running = 1'b0;
+      agg_active = 1'b0;
+      cost_allowed = 1'b0;
+      load_in_progress = 1'b0;
+    end
+
+    // Cost transfers
+    if (cost_taken) begin
+      if (wload_taken)
+        fail("a cost beat and a weight beat were accepted at one edge");
+      if (!cost_allowed)
+        fail($sformatf("cost beat %0d accepted with no strip armed", cost_on_port));
+      if (load_in_progress)
+        fail($sformatf("cost beat %0d accepted during a weight load", cost_on_port));
+      if (cost_on_port < 0) begin
+        cost_junk_sent = cost_junk_sent + 1;
+      end else begin
+        if (cost_on_port == 0 && !strip_running) begin
+          strip_running = 1'b1;
+          strip_start_edge = edge_count;
+        end
+        cost_sent = cost_on_port + 1;
+        if (cost_sent == cost_beats)
+          cost_allowed = 1'b0;
+      end
+    end
+
+    // Weight transfers
+    if (wload_taken) begin
+      if (strip_running)
+        fail($sformatf("weight beat %0d accepted while a strip runs", wload_on_port));
+      wload_sent = wload_on_port + 1;
+      wload_transfers = wload_transfers + 1;
+      wload_final_edge = edge_count;
+      if (wload_first === 1'b1) begin
+        load_in_progress = 1'b1;
+        load_count = 1;
+        load_start_edge = edge_count;
+      end else if (load_in_progress) begin
+        load_count = load_count + 1;
+      end
+      if (load_in_progress && (wload_last === 1'b1 || load_count == LOAD_BEATS)) begin
+        load_in_progress = 1'b0;
+        load_end_edge = edge_count;
+      end
+    end
+
+    // Aggregated transfers
+    if (agg_waiting && !core_in_reset &&
+        (agg_valid !== 1'b1 || {agg_first, agg_last, agg_data} !== agg_waiting_beat))
+      fail("the tile withdrew or changed an aggregated beat that it had offered");
+    agg_waiting = (agg_valid === 1'b1) && (agg_ready !== 1'b1) && !core_in_reset;
+    agg_waiting_beat = {agg_first, agg_last, agg_data};
+
+    if (agg_taken) begin
+      if (!agg_active) begin
+        fail("aggregated beat with no strip expected");
+      end else begin
+        expected = expected_memory[agg_slot * MAX_BEATS + agg_count];
+        first_expected = (agg_count == 0);
+        last_expected = (agg_count % ROW_BEATS == ROW_BEATS - 1);
+        if (agg_data !== expected || agg_first !== first_expected || agg_last !== last_expected) begin
+          agg_mismatches = agg_mismatches + 1;
+          if (agg_mismatches <= 8)
+            fail($sformatf("beat %0d (row %0d, x %0d, d %0d): expected %h first %b last %b, seen %h first %b last %b",
+                           agg_count, agg_count / ROW_BEATS, (agg_count % ROW_BEATS) / 32, agg_count % 32,
+                           expected, first_expected, last_expected, agg_data, agg_first, agg_last));
+        end
+        if (last_expected)
+          row_end_edge[agg_count / ROW_BEATS] = edge_count;
+        agg_count = agg_count + 1;
+        if (agg_count == agg_beats) begin
+          agg_active = 1'b0;
+          strip_running = 1'b0;
+          last_beat_edge = edge_count;
+          irq_rises_at_end = irq_rises;
+          if (end_phase >= 0 && int'(edge_count % 2) != end_phase)
+            fail("the strip's last beat fell on the wrong clock phase");
+        end
+      end
+    end else if (agg_valid === 1'b1 && !agg_active && !core_in_reset && !agg_stray_reported) begin
+      fail("agg_valid raised with no strip expected");
+      agg_stray_reported = 1'b1;
+    end
+
+    // Cost source
+    if (cost_valid !== 1'b1 || cost_taken || !cost_enable) begin
+      cost_valid <= 1'b0;
+      if (cost_enable) begin
+        if (cost_junk > 0) begin
+          cost_valid <= 1'b1;
+          cost_data <= {next_random(cost_random), next_random(cost_random)};
+          cost_first <= 1'b0;
+          cost_last <= 1'b0;
+          cost_on_port = -1;
+          cost_junk = cost_junk - 1;
+        end else if (cost_next < cost_beats && cost_next < cost_limit && roll(cost_random) >= cost_gap_pct) begin
+          cost_valid <= 1'b1;
+          cost_data <= input_memory[cost_slot * MAX_BEATS + cost_next];
+          cost_first <= (cost_next == 0) || (cost_next == cost_first_error);
+          cost_last <= ((cost_next % ROW_BEATS) == ROW_BEATS - 1) ^ (cost_next == cost_last_error_a)
+                       ^ (cost_next == cost_last_error_b);
+          cost_on_port = cost_next;
+          cost_next = cost_next + 1;
+        end
+      end
+    end
+
+    // Weight source
+    if (wload_valid !== 1'b1 || wload_taken || !wload_enable) begin
+      wload_valid <= 1'b0;
+      if (wload_enable && wload_next < wload_limit && roll(wload_random) >= wload_gap_pct) begin
+        wload_valid <= 1'b1;
+        wload_data <= weight_memory[wload_slot * LOAD_BEATS + (wload_next % LOAD_BEATS)];
+        wload_first <= (wload_next == 0);
+        wload_last <= (wload_next == wload_last_at);
+        wload_on_port = wload_next;
+        wload_next = wload_next + 1;
+      end
+    end
+
+    // Aggregated sink
+    next_ready = 1'b1;
+    if (agg_ready_pct < 100)
+      next_ready = (roll(agg_random) < agg_ready_pct);
+    if (agg_bursts) begin
+      draw = next_random(agg_random);
+      if (agg_stall > 0)
+        agg_stall = agg_stall - 1;
+      else if (draw % 3000 == 0)
+        agg_stall = 200 + int'((draw >> 12) % 1000);
+      if (agg_stall > 0)
+        next_ready = 1'b0;
+    end
+    if (agg_active && end_phase >= 0 && agg_count == agg_beats - 1)
+      next_ready = (int'((edge_count + 1) % 2) == end_phase);
+    if (agg_hold_at >= 0 && agg_count >= agg_hold_at)
+      next_ready = 1'b0;
+    agg_ready <= next_ready;
+  end
+
+  // AXI PORT STATE
+  logic [2:0] axi_reset_history = 3'b000;      // axi_rst_n at the last three axi_clk edges
+  wire axi_in_reset = (axi_reset_history != 3'b111);
+
+  logic axi_random = 1'b0;
+  logic write_response_due = 1'b0;
+  logic read_response_due = 1'b0;
+  logic b_waiting = 1'b0;
+  logic [1:0] b_waiting_resp = '0;
+  logic r_waiting = 1'b0;
+  logic [33:0] r_waiting_beat = '0;
+  logic irq_level = 1'b0;
+  int irq_rises = 0;
+  longint aw_edge = 0;
+  longint w_edge = 0;
+  longint ar_edge = 0;
+
+  // AXI PORT CHECKS
+  always @(posedge axi_clk) begin : axi_ports
+    axi_reset_history <= {axi_reset_history[1:0], axi_rst_n};
+
+    if (edge_count > 4) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq}))
+        fail("unknown AXI handshake output or irq");
+      if (axi_in_reset && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_bvalid === 1'b1
+                           || s_axi_arready === 1'b1 || s_axi_rvalid === 1'b1 || irq === 1'b1))
+        fail($sformatf("AXI port or irq active in register reset: aw %b w %b b %b ar %b r %b irq %b",
+                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
+    end
+
+    if (!axi_in_reset) begin
+      if (s_axi_bvalid === 1'b1 && !write_response_due)
+        fail("write response with no write outstanding");
+      if (s_axi_rvalid === 1'b1 && !read_response_due)
+        fail("read data with no read outstanding");
+      if (b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_waiting_resp))
+        fail("the write response was withdrawn or changed before bready");
+      if (r_waiting && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_waiting_beat))
+        fail("the read data was withdrawn or changed before rready");
+    end
+    b_waiting = (s_axi_bvalid === 1'b1) && (s_axi_bready !== 1'b1) && !axi_in_reset;
+    b_waiting_resp = s_axi_bresp;
+    r_waiting = (s_axi_rvalid === 1'b1) && (s_axi_rready !== 1'b1) && !axi_in_reset;
+    r_waiting_beat = {s_axi_rresp, s_axi_rdata};
+
+    if (irq === 1'b1 && !irq_level)
+      irq_rises = irq_rises + 1;
+    irq_level = (irq === 1'b1);
+  end
+
+  // AXI MASTER
+  // Tasks drive at the clk falling edge after an axi_clk rising edge and
+  // sample at the one before the next. Verilator lets a task's assignment at
+  // a clock edge reach flops at that same edge, so tasks never act on one.
+  task automatic axi_drive_point();
+    do @(negedge clk); while (axi_clk !== 1'b1);
+  endtask
+
+  task automatic axi_sample_point();
+    do @(negedge clk); while (axi_clk !== 1'b0);
+  endtask
+
+  // order 0 offers address and data together, 1 offers the data gap cycles
+  // after the address was taken, 2 the address gap cycles after the data.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, input int gap, output logic [1:0] response, output logic completed);
+    int cycles;
+    int aw_at;
+    int w_at;
+    logic aw_done;
+    logic w_done;
+    logic aw_fire;
+    logic w_fire;
+    logic b_fire;
+
+    aw_at = (order == 2) ? -1 : 0;
+    w_at = (order == 1) ? -1 : 0;
+    if (axi_random) begin
+      if (aw_at == 0)
+        aw_at = int'(next_random(axi_random_state) % 4);
+      if (w_at == 0)
+        w_at = int'(next_random(axi_random_state) % 4);
+    end
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    cycles = 0;
+    completed = 1'b0;
+    response = 2'b11;
+
+    axi_drive_point();
+    while (!(aw_done && w_done)) begin
+      if (!aw_done && aw_at >= 0 && cycles >= aw_at) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = address;
+      end
+      if (!w_done && w_at >= 0 && cycles >= w_at) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+      end
+      axi_sample_point();
+      aw_fire = (s_axi_awvalid === 1'b1) && (s_axi_awready === 1'b1);
+      w_fire = (s_axi_wvalid === 1'b1) && (s_axi_wready === 1'b1);
+      axi_drive_point();
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      cycles = cycles + 1;
+      if (aw_fire) begin
+        aw_done = 1'b1;
+        aw_edge = edge_count;
+        s_axi_awvalid = 1'b0;
+        if (order == 1)
+          w_at = cycles + gap;
+      end
+      if (w_fire) begin
+        w_done = 1'b1;
+        w_edge = edge_count;
+        s_axi_wvalid = 1'b0;
+        if (order == 2)
+          aw_at = cycles + gap;
+      end
+      if (cycles > 200) begin
+        fail($sformatf("write to %h not accepted within 200 axi_clk cycles", address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+    end
+
+    write_response_due = 1'b1;
+    cycles = 0;
+    forever begin
+      s_axi_bready = !axi_random || (roll(axi_random_state) < 60);
+      axi_sample_point();
+      b_fire = (s_axi_bvalid === 1'b1) && (s_axi_bready === 1'b1);
+      response = s_axi_bresp;
+      axi_drive_point();
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_bready = 1'b0;
+        write_response_due = 1'b0;
+        return;
+      end
+      if (b_fire)
+        break;
+      cycles = cycles + 1;
+      if (cycles > 200) begin
+        fail($sformatf("no write response for %h within 200 axi_clk cycles", address));
+        s_axi_bready = 1'b0;
+        write_response_due = 1'b0;
+        return;
+      end
+    end
+    s_axi_bready = 1'b0;
+    write_response_due = 1'b0;
+    completed = 1'b1;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, input int ar_delay, input int ready_delay,
+                          output logic [31:0] data, output logic [1:0] response, output logic completed);
+    int cycles;
+    int ar_at;
+    logic ar_done;
+    logic ar_fire;
+    logic r_fire;
+
+    ar_at = ar_delay;
+    if (axi_random)
+      ar_at = ar_at + int'(next_random(axi_random_state) % 4);
+    ar_done = 1'b0;
+    cycles = 0;
+    completed = 1'b0;
+    response = 2'b11;
+    data = '0;
+
+    axi_drive_point();
+    while (!ar_done) begin
+      if (cycles >= ar_at) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = address;
+      end
+      axi_sample_point();
+      ar_fire = (s_axi_arvalid === 1'b1) && (s_axi_arready === 1'b1);
+      axi_drive_point();
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      cycles = cycles + 1;
+      if (ar_fire) begin
+        ar_done = 1'b1;
+        ar_edge = edge_count;
+        s_axi_arvalid = 1'b0;
+      end
+      if (cycles > 200) begin
+        fail($sformatf("read of %h not accepted within 200 axi_clk cycles", address));
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+
+    read_response_due = 1'b1;
+    cycles = 0;
+    forever begin
+      s_axi_rready = (cycles >= ready_delay) && (!axi_random || (roll(axi_random_state) < 60));
+      axi_sample_point();
+      r_fire = (s_axi_rvalid === 1'b1) && (s_axi_rready === 1'b1);
+      data = s_axi_rdata;
+      response = s_axi_rresp;
+      axi_drive_point();
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_rready = 1'b0;
+        read_response_due = 1'b0;
+        return;
+      end
+      if (r_fire)
+        break;
+      cycles = cycles + 1;
+      if (cycles > 200) begin
+        fail($sformatf("no read data for %h within 200 axi_clk cycles", address));
+        s_axi_rready = 1'b0;
+        read_response_due = 1'b0;
+        return;
+      end
+    end
+    s_axi_rready = 1'b0;
+    read_response_due = 1'b0;
+    completed = 1'b1;
+  endtask
+
+  // REGISTER ACCESS
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF, input int order = 0,
+                                input logic [1:0] expected_response = OKAY);
+    logic [1:0] response;
+    logic completed;
+    axi_write(address, data, strobe, order, 2, response, completed);
+    if (!completed)
+      fail($sformatf("write of %h to %h did not complete", data, address));
+    else if (response !== expected_response)
+      fail($sformatf("write to %h answered %b, %b expected", address, response, expected_response));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data,
+                               input logic [1:0] expected_response = OKAY);
+    logic [1:0] response;
+    logic completed;
+    axi_read(address, 0, 0, data, response, completed);
+    if (!completed)
+      fail($sformatf("read of %h did not complete", address));
+    else if (response !== expected_response)
+      fail($sformatf("read of %h answered %b, %b expected", address, response, expected_response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what,
+                                 input logic [1:0] expected_response = OKAY);
+    logic [31:0] value;
+    read_register(address, value, expected_response);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, %h expected", what, address, value, expected));
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_register(ADDR_STATUS, value);
+    if ((value & mask) !== expected)
+      fail($sformatf("%s: STATUS %h, expected %h under mask %h", what, value, expected, mask));
+  endtask
+
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] expected, input int reads,
+                             input string what);
+    logic [31:0] value;
+    for (int read = 0; read < reads; read++) begin
+      read_register(ADDR_STATUS, value);
+      if ((value & mask) === expected)
+        return;
+    end
+    fail($sformatf("%s: STATUS %h after %0d reads, expected %h under mask %h", what, value, reads, expected, mask));
+  endtask
+
+  task automatic expect_irq(input logic level, input int cycles, input string what);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      axi_sample_point();
+      if (irq === level)
+        return;
+    end
+    if (irq !== level)
+      fail($sformatf("%s: irq is %b after %0d axi_clk cycles", what, irq, cycles));
+  endtask
+
+  // READ AND WRITE AT ONE EDGE
+  // The read is delayed by 0 to 3 cycles until its address is taken at the
+  // edge that takes the write's last half.
+  task automatic write_and_read(input logic [11:0] address, input logic [31:0] old_value,
+                                input logic [31:0] new_value);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic write_done;
+    logic read_done;
+    logic [31:0] value;
+    logic met;
+    longint write_edge;
+    met = 1'b0;
+    for (int delay = 0; delay < 4 && !met; delay++) begin
+      write_register(address, old_value);
+      fork
+        axi_write(address, new_value, 4'hF, 0, 0, write_response, write_done);
+        axi_read(address, delay, 0, value, read_response, read_done);
+      join
+      write_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+      if (!write_done || !read_done || write_response !== OKAY || read_response !== OKAY)
+        fail("the concurrent read and write did not both complete with OKAY");
+      if (ar_edge == write_edge) begin
+        met = 1'b1;
+        if (value !== old_value)
+          fail($sformatf("read at the write's edge returned %h, the old value %h expected", value, old_value));
+      end else if (ar_edge + 2 <= write_edge && value !== old_value) begin
+        fail($sformatf("read taken before the write returned %h, %h expected", value, old_value));
+      end
+      expect_register(address, new_value, "value after the concurrent write");
+    end
+    if (!met)
+      fail("no read address was taken at the edge that completed a write of the same register");
+  endtask
+
+  // RESETS
+  longint release_edge = 0;
+
+  task automatic reset_tile();
+    step = "reset";
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    expect_register(ADDR_ID, ID_VALUE, "ID after reset");
+  endtask
+
+  task automatic check_core_in_reset();
+    poll_status(CORE_IN_RESET, CORE_IN_RESET, 8, "CORE_IN_RESET while rst_n is low");
+    expect_status(BUSY | WEIGHTS_LOADED, 32'h0, "BUSY and WEIGHTS_LOADED while rst_n is low");
+    expect_register(ADDR_STRIP_CYCLES, 32'h0, "STRIP_CYCLES while rst_n is low");
+  endtask
+
+  // The weight source holds a beat on the port through the reset. It must be
+  // taken no later than the fifth clk edge after rst_n rises: two or three
+  // edges to leave reset, one more to release the port, one to transfer.
+  task automatic release_core_reset();
+    int transfers_before;
+    logic [31:0] value;
+    @(negedge clk);
+    transfers_before = wload_transfers;
+    release_edge = edge_count;
+    rst_n = 1'b1;
+    fork
+      read_register(ADDR_STATUS, value);
+      begin
+        for (int edge_index = 0; edge_index < 5 && wload_transfers == transfers_before; edge_index++)
+          @(negedge clk);
+        if (wload_transfers == transfers_before)
+          fail("no weight beat taken within five clk edges of the core reset's release");
+        else
+          $display("first weight beat after the core reset taken at clk edge %0d, %0d edges after release",
+                   wload_final_edge, wload_final_edge - release_edge);
+      end
+    join
+  endtask
+
+  // LOADS
+  task automatic start_load(input int slot, input int gap_pct, input int beats, input int last_at);
+    @(negedge clk);
+    wload_slot = slot;
+    wload_next = 0;
+    wload_sent = 0;
+    wload_limit = beats;
+    wload_last_at = last_at;
+    wload_gap_pct = gap_pct;
+    wload_enable = 1'b1;
+  endtask
+
+  task automatic finish_load(input logic without_gaps);
+    wait (wload_sent == wload_limit);
+    @(negedge clk);
+    wload_enable = 1'b0;
+    if (without_gaps && load_end_edge - load_start_edge != LOAD_BEATS - 1)
+      fail($sformatf("wload_ready fell during the load: %0d edges for %0d beats",
+                     load_end_edge - load_start_edge + 1, LOAD_BEATS));
+    poll_status(WEIGHTS_LOADED | LOAD_ERROR, WEIGHTS_LOADED, 16, "WEIGHTS_LOADED after a complete load");
+  endtask
+
+  task automatic load_weights(input int slot, input int gap_pct);
+    start_load(slot, gap_pct, LOAD_BEATS, LOAD_BEATS - 1);
+    finish_load(gap_pct == 0);
+  endtask
+
+  // STRIPS
+  task automatic offer_strip(input int slot, input int gap_pct, input int junk = 0, input int limit = -1);
+    @(negedge clk);
+    cost_slot = slot;
+    cost_beats = slot_beats[slot];
+    cost_next = 0;
+    cost_limit = (limit < 0) ? cost_beats : limit;
+    cost_junk = junk;
+    cost_gap_pct = gap_pct;
+    cost_first_error = -1;
+    cost_last_error_a = -1;
+    cost_last_error_b = -1;
+    cost_sent = 0;
+    cost_junk_sent = 0;
+    cost_enable = 1'b1;
+  endtask
+
+  task automatic expect_strip(input int slot, input int phase);
+    @(negedge clk);
+    agg_slot = slot;
+    agg_beats = slot_beats[slot];
+    agg_count = 0;
+    agg_mismatches = 0;
+    agg_stray_reported = 1'b0;
+    end_phase = phase;
+    for (int row = 0; row < MAX_ROWS; row++)
+      row_end_edge[row] = 0;
+    agg_active = 1'b1;
+  endtask
+
+  task automatic start_strip(input int quads);
+    write_register(ADDR_STRIP_CONFIG, quads);
+    @(negedge clk);
+    cost_allowed = 1'b1;
+    write_register(ADDR_CONTROL, 32'h1);
+    repeat (4) @(posedge axi_clk);
+    expect_status(BUSY | START_IGNORED, BUSY, "BUSY four axi_clk cycles after START");
+  endtask
+
+  task automatic wait_strip_end();
+    wait (agg_count == agg_beats && !agg_active);
+    @(negedge clk);
+  endtask
+
+  // DONE must raise irq once, clear with its W1C write and not come back, and
+  // BUSY must stay low, which it would not if START had acted twice.
+  task automatic finish_strip(input string name);
+    longint cycles;
+    string phase;
+    wait_strip_end();
+    cycles = last_beat_edge - strip_start_edge;
+    phase = (last_beat_edge % 2 == 1) ? "with an axi_clk rising edge" : "between axi_clk rising edges";
+    if (agg_mismatches > 0)
+      fail($sformatf("strip %s: %0d of %0d beats differ from the expected data", name, agg_mismatches, agg_beats));
+    $display("strip %s: %0d beats checked, %0d differ, %0d cycles, last beat at clk edge %0d (%s)",
+             name, agg_beats, agg_mismatches, cycles, last_beat_edge, phase);
+
+    expect_irq(1'b1, 64, "irq after the strip's last beat");
+    expect_status(DONE | BUSY | START_IGNORED, DONE, "DONE set and BUSY low after the strip");
+    expect_register(ADDR_STRIP_CYCLES, 32'(cycles), "STRIP_CYCLES");
+    expect_register(ADDR_ROWS_OUT, 32'(agg_beats / ROW_BEATS), "ROWS_OUT after the strip");
+    write_register(ADDR_STATUS, DONE);
+    expect_irq(1'b0, 4, "irq after DONE was cleared");
+    repeat (100) @(posedge axi_clk);
+    expect_status(DONE | BUSY | START_IGNORED, 32'h0, "DONE set once and START acted once");
+    if (irq_rises - irq_rises_at_end != 1)
+      fail($sformatf("irq rose %0d times after the strip's last beat, once expected", irq_rises - irq_rises_at_end));
+  endtask
+
+  // REGISTER TRAFFIC DURING A STRIP
+  logic traffic_on = 1'b0;
+  logic traffic_running = 1'b0;
+  int traffic_reads = 0;
+
+  function automatic int rows_before(input longint edge_number);
+    int rows;
+    rows = 0;
+    for (int row = 0; row < MAX_ROWS; row++)
+      if (row_end_edge[row] != 0 && row_end_edge[row] < edge_number)
+        rows = row + 1;
+    return rows;
+  endfunction
+
+  task automatic check_rows_out();
+    logic [31:0] value;
+    longint issued;
+    issued = edge_count;
+    read_register(ADDR_ROWS_OUT, value);
+    if (int'(value) < rows_before(issued - 8) || int'(value) > rows_before(edge_count + 1))
+      fail($sformatf("ROWS_OUT reads %0d while %0d to %0d rows were sent", value, rows_before(issued - 8),
+                     rows_before(edge_count + 1)));
+    traffic_reads = traffic_reads + 1;
+  endtask
+
+  task automatic register_traffic();
+    logic [31:0] value;
+    logic [31:0] draw;
+    traffic_running = 1'b1;
+    while (traffic_on) begin
+      draw = next_random(axi_random_state);
+      case (draw % 4)
+        0: check_rows_out();
+        1: expect_status(CORE_IN_RESET | WEIGHTS_LOADED | LOAD_ERROR, WEIGHTS_LOADED, "STATUS during the strip");
+        2: write_register(ADDR_IRQ_ENABLE, DONE, 4'hF, int'((draw >> 4) % 3));
+        default: expect_register(ADDR_ID, ID_VALUE, "ID during the strip");
+      endcase
+      repeat ((draw >> 8) % 16) @(posedge axi_clk);
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  // TESTS
+  // Full rate, no gaps. Output row 4k+1 needs L1 rows up to 4k+13, so rows 1
+  // to 12 leave while L1 still works on the strip and later rows belong to
+  // the drain. Rows 5 and 9 both lie in that steady span away from its ends.
+  task automatic run_workload();
+    longint span;
+    load_case(0, "workload");
+    watchdog_edges = 200000 + longint'(slot_quads[0]) * 4 * 100000;
+    reset_tile();
+    write_register(ADDR_IRQ_ENABLE, DONE);
+
+    step = "weight load";
+    load_weights(0, 0);
+
+    step = "workload strip";
+    offer_strip(0, 0);
+    expect_strip(0, -1);
+    start_strip(slot_quads[0]);
+    write_register(ADDR_STRIP_CONFIG, 32'h1);
+    finish_strip("workload");
+
+    for (int row = 0; row < slot_quads[0] * 4; row++)
+      $display("row %0d: last beat at clk edge %0d", row, row_end_edge[row]);
+    if (slot_quads[0] < 6) begin
+      fail("the workload case is too short for a steady-state figure");
+    end else begin
+      span = row_end_edge[9] - row_end_edge[5];
+      $display("rows 5 to 9: %0d cycles", span);
+      $display("FIGURE row_cycles %0d", (span + 2) / 4);
+    end
+  endtask
+
+  task automatic run_stalls();
+    load_case(0, "h8b");
+    watchdog_edges = 200000 + longint'(slot_quads[0]) * 4 * 160000;
+    reset_tile();
+    axi_random = 1'b1;
+    write_register(ADDR_IRQ_ENABLE, DONE, 4'hF, 1);
+
+    step = "weight load with gaps";
+    load_weights(0, 40);
+
+    step = "strip with back-pressure";
+    offer_strip(0, 50);
+    expect_strip(0, int'(seed % 2));
+    @(negedge clk);
+    agg_ready_pct = 60;
+    agg_bursts = 1'b1;
+    start_strip(slot_quads[0]);
+    traffic_on = 1'b1;
+    fork
+      register_traffic();
+    join_none
+    wait_strip_end();
+    traffic_on = 1'b0;
+    wait (!traffic_running);
+    $display("register accesses during the strip: %0d ROWS_OUT reads", traffic_reads);
+    finish_strip("h8b with back-pressure");
+  endtask
+
+  // A core reset after weight beat 1,001, with the source carrying on from
+  // beat 1,002 as a DMA that did not see the reset. Then a core reset while
+  // the strip's output flows, with a reload waiting on the weight port.
+  task automatic run_core_reset();
+    load_case(0, "h8b");
+    load_case(1, "h4a");
+    load_case(2, "extreme");
+    watchdog_edges = 200000 + longint'(slot_quads[1] + slot_quads[2]) * 4 * 100000;
+    reset_tile();
+    write_register(ADDR_IRQ_ENABLE, DONE);
+
+    step = "first load";
+    load_weights(0, 0);
+
+    step = "core reset in mid-load";
+    start_load(1, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    wait (wload_sent >= 1002);
+    @(negedge clk);
+    rst_n = 1'b0;
+    check_core_in_reset();
+    write_register(ADDR_STRIP_CONFIG, 32'h1);
+    expect_register(ADDR_STRIP_CONFIG, 32'h1, "register write during the core reset");
+    write_register(ADDR_CONTROL, 32'h1);
+    release_core_reset();
+
+    step = "weight beats after the core reset";
+    wait (wload_sent == LOAD_BEATS);
+    @(negedge clk);
+    wload_enable = 1'b0;
+    repeat (16) @(posedge axi_clk);
+    expect_status(32'h7F, 32'h0, "no load, no error and no strip after the reset and the dropped beats");
+
+    step = "full load after the core reset";
+    load_weights(1, 0);
+
+    step = "strip before the second core reset";
+    offer_strip(1, 0);
+    expect_strip(1, -1);
+    start_strip(slot_quads[1]);
+    wait (cost_sent == cost_beats);
+    offer_strip(2, 0);
+    start_load(2, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    while (agg_count < 700)
+      check_rows_out();
+
+    step = "core reset in mid-strip";
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("core reset at clk edge %0d after %0d output beats", edge_count, agg_count);
+    check_core_in_reset();
+    release_core_reset();
+
+    step = "load after the core reset";
+    finish_load(1'b1);
+
+    step = "strip after the core reset";
+    expect_strip(2, 1);
+    start_strip(slot_quads[2]);
+    finish_strip("extreme after a core reset");
+  endtask
+
+  // The strip ends while axi_rst_n is low, so its DONE must wait in the core.
+  task automatic run_register_reset();
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic write_done;
+    logic read_done;
+    int rises;
+    longint cycles;
+    load_case(0, "h4a");
+    watchdog_edges = 200000 + longint'(slot_quads[0]) * 4 * 100000;
+    reset_tile();
+    write_register(ADDR_IRQ_ENABLE, STICKY);
+
+    step = "load";
+    load_weights(0, 0);
+
+    step = "strip";
+    offer_strip(0, 0);
+    expect_strip(0, -1);
+    start_strip(slot_quads[0]);
+    write_register(ADDR_STRIP_CONFIG, 32'h7);
+    write_register(ADDR_CONTROL, 32'h1);
+    poll_status(BUSY | START_IGNORED, BUSY | START_IGNORED, 8, "START_IGNORED after a START while busy");
+    expect_irq(1'b1, 8, "irq from START_IGNORED");
+    @(negedge clk);
+    agg_hold_at = agg_beats - 64;
+    wait (agg_count == agg_beats - 64);
+
+    step = "register reset in mid-traffic";
+    fork
+      axi_write(ADDR_IRQ_ENABLE, DONE, 4'hF, 1, 40, write_response, write_done);
+      axi_read(ADDR_STATUS, 0, 40, value, read_response, read_done);
+      begin
+        repeat (6) @(posedge axi_clk);
+        @(negedge clk);
+        axi_rst_n = 1'b0;
+        $display("register reset at clk edge %0d", edge_count);
+      end
+    join
+    if (write_done || read_done)
+      fail("an AXI access in progress at the register reset still completed");
+    @(negedge clk);
+    agg_hold_at = -1;
+    wait_strip_end();
+    cycles = last_beat_edge - strip_start_edge;
+    if (agg_mismatches > 0)
+      fail($sformatf("%0d of %0d beats differ from the expected data", agg_mismatches, agg_beats));
+    $display("strip h4a ended at clk edge %0d in the register reset, %0d cycles", last_beat_edge, cycles);
+    repeat (40) @(negedge clk);
+
+    step = "access after the register reset";
+    release_edge = edge_count;
+    rises = irq_rises;
+    axi_rst_n = 1'b1;
+    fork
+      axi_read(ADDR_STATUS, 0, 0, value, read_response, read_done);
+      axi_write(ADDR_IRQ_ENABLE, DONE, 4'hF, 0, 0, write_response, write_done);
+    join
+    if (!read_done || !write_done || read_response !== OKAY || write_response !== OKAY)
+      fail("the first read and write after the register reset did not complete with OKAY");
+    if (ar_edge - release_edge > 16 || aw_edge - release_edge > 16 || w_edge - release_edge > 16)
+      fail($sformatf("first accesses taken %0d, %0d and %0d clk edges after the release",
+                     ar_edge - release_edge, aw_edge - release_edge, w_edge - release_edge));
+    $display("first read and write after the register reset taken %0d and %0d clk edges after release",
+             ar_edge - release_edge, w_edge - release_edge);
+    poll_status(DONE, DONE, 8, "DONE held through the register reset");
+    expect_status(32'h7F, DONE | WEIGHTS_LOADED, "register reset cleared the other sticky bits, BUSY low");
+    expect_register(ADDR_STRIP_CONFIG, 32'h0, "STRIP_CONFIG after the register reset");
+    expect_register(ADDR_IRQ_ENABLE, DONE, "IRQ_ENABLE written after the register reset");
+    expect_irq(1'b1, 8, "irq from the held DONE");
+    expect_register(ADDR_STRIP_CYCLES, 32'(cycles), "STRIP_CYCLES of a strip that ended in the register reset");
+    expect_register(ADDR_ROWS_OUT, 32'(agg_beats / ROW_BEATS), "ROWS_OUT");
+    write_register(ADDR_STATUS, DONE);
+    expect_irq(1'b0, 4, "irq after DONE was cleared");
+    repeat (100) @(posedge axi_clk);
+    expect_status(DONE | BUSY, 32'h0, "DONE set once");
+    if (irq_rises - rises != 1)
+      fail($sformatf("irq rose %0d times after the register reset, once expected", irq_rises - rises));
+  endtask
+
+  // A START during a load, a reload offered during the drain, then a strip
+  // on the new weights. The strips end on the two clk phases.
+  task automatic run_reload();
+    int transfers_before;
+    load_case(0, "h4a");
+    load_case(1, "extreme");
+    watchdog_edges = 200000 + longint'(slot_quads[0] + slot_quads[1]) * 4 * 100000;
+    reset_tile();
+    write_register(ADDR_IRQ_ENABLE, DONE);
+
+    step = "START during a load";
+    start_load(0, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    wait (wload_sent >= 1500);
+    offer_strip(0, 0);
+    expect_strip(0, 1);
+    start_strip(slot_quads[0]);
+    finish_load(1'b1);
+    wait (strip_running);
+    $display("cost_first taken %0d clk edges after the load's last beat", strip_start_edge - load_end_edge);
+
+    step = "reload offered during the drain";
+    wait (cost_sent == cost_beats);
+    offer_strip(1, 0);
+    start_load(1, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    transfers_before = wload_transfers;
+    wait_strip_end();
+    for (int edge_index = 0; edge_index < 8 && wload_transfers == transfers_before; edge_index++)
+      @(negedge clk);
+    if (wload_transfers == transfers_before)
+      fail("the waiting weight load did not start within eight clk edges of the strip's last beat");
+    else
+      $display("reload started %0d clk edges after the strip's last beat", load_start_edge - last_beat_edge);
+    finish_strip("h4a on the old weights");
+    finish_load(1'b1);
+
+    step = "strip on the new weights";
+    expect_strip(1, 0);
+    start_strip(slot_quads[1]);
+    wait (strip_running);
+    expect_register(ADDR_ROWS_OUT, 32'h0, "ROWS_OUT after the new strip's cost_first");
+    finish_strip("extreme on the new weights");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] config_before;
+    logic [31:0] enable_before;
+    logic [31:0] status_before;
+    logic [31:0] rows_before_value;
+    logic [11:0] unmapped [4];
+    load_case(0, "h4a");
+    watchdog_edges = 300000 + longint'(slot_quads[0]) * 4 * 100000;
+    reset_tile();
+
+    step = "values after reset";
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(12'h003, ID_VALUE, "ID with address bits 1 and 0 set");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL");
+    expect_register(ADDR_STRIP_CONFIG, 32'h0, "STRIP_CONFIG");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS");
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    expect_register(ADDR_STRIP_CYCLES, 32'h0, "STRIP_CYCLES");
+
+    step = "register fields";
+    write_register(ADDR_STRIP_CONFIG, 32'hFFFF_FFFF);
+    expect_register(ADDR_STRIP_CONFIG, 32'h1F, "STRIP_CONFIG holds bits 4 to 0");
+    write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(ADDR_IRQ_ENABLE, 32'h1E, "IRQ_ENABLE holds bits 4 to 1");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    write_register(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    write_register(ADDR_STRIP_CYCLES, 32'hFFFF_FFFF);
+    expect_register(ADDR_STRIP_CYCLES, 32'h0, "STRIP_CYCLES after a write");
+    read_register(ADDR_ROWS_OUT, rows_before_value);
+    write_register(ADDR_ROWS_OUT, ~rows_before_value);
+    expect_register(ADDR_ROWS_OUT, rows_before_value, "ROWS_OUT after a write");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after writing ones");
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFE);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after a write without START");
+    expect_status(BUSY | START_IGNORED, 32'h0, "a CONTROL write without bit 0 does nothing");
+
+    step = "byte strobes";
+    write_register(ADDR_STRIP_CONFIG, 32'h0000_0015, 4'b0001);
+    expect_register(ADDR_STRIP_CONFIG, 32'h15, "STRIP_CONFIG with byte 0 strobed");
+    write_register(ADDR_STRIP_CONFIG, 32'hFFFF_FF0A, 4'b1110);
+    expect_register(ADDR_STRIP_CONFIG, 32'h15, "STRIP_CONFIG with byte 0 not strobed");
+    write_register(ADDR_STRIP_CONFIG, 32'h0000_000A, 4'b0000);
+    expect_register(ADDR_STRIP_CONFIG, 32'h15, "STRIP_CONFIG with no strobe");
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_001E, 4'b1110);
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE with byte 0 not strobed");
+    write_register(ADDR_CONTROL, 32'h0000_0001, 4'b1110);
+    repeat (8) @(posedge axi_clk);
+    expect_status(BUSY | START_IGNORED, 32'h0, "START with byte 0 not strobed does nothing");
+
+    step = "address and data order";
+    write_register(ADDR_STRIP_CONFIG, 32'h03, 4'hF, 1);
+    expect_register(ADDR_STRIP_CONFIG, 32'h03, "write with the address first");
+    write_register(ADDR_STRIP_CONFIG, 32'h1C, 4'hF, 2);
+    expect_register(ADDR_STRIP_CONFIG, 32'h1C, "write with the data first");
+    write_register(ADDR_STRIP_CONFIG | 12'h3, 32'h11);
+    expect_register(ADDR_STRIP_CONFIG, 32'h11, "write with address bits 1 and 0 set");
+
+    step = "unmapped addresses";
+    unmapped = '{12'h01C, 12'h020, 12'h400, 12'hFFC};
+    write_register(ADDR_IRQ_ENABLE, 32'h0A);
+    read_register(ADDR_STRIP_CONFIG, config_before);
+    read_register(ADDR_IRQ_ENABLE, enable_before);
+    read_register(ADDR_STATUS, status_before);
+    foreach (unmapped[index]) begin
+      expect_register(unmapped[index], 32'h0, "unmapped read", SLVERR);
+      write_register(unmapped[index], 32'hFFFF_FFFF, 4'hF, 0, SLVERR);
+    end
+    expect_register(ADDR_STRIP_CONFIG, config_before, "STRIP_CONFIG after unmapped writes");
+    expect_register(ADDR_IRQ_ENABLE, enable_before, "IRQ_ENABLE after unmapped writes");
+    expect_register(ADDR_STATUS, status_before, "STATUS after unmapped writes");
+
+    step = "read and write at one edge";
+    write_and_read(ADDR_STRIP_CONFIG, 32'h05, 32'h09);
+
+    step = "START_IGNORED and irq";
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    write_register(ADDR_STRIP_CONFIG, 32'h0);
+    write_register(ADDR_CONTROL, 32'h1);
+    poll_status(START_IGNORED, START_IGNORED, 8, "START with QUADS 0");
+    expect_status(BUSY, 32'h0, "START with QUADS 0 does not arm");
+    repeat (8) axi_sample_point();
+    if (irq !== 1'b0)
+      fail("irq raised with IRQ_ENABLE at 0");
+    write_register(ADDR_IRQ_ENABLE, START_IGNORED);
+    expect_irq(1'b1, 4, "irq from START_IGNORED");
+    write_register(ADDR_IRQ_ENABLE, DONE | LOAD_ERROR | FRAME_ERROR);
+    expect_irq(1'b0, 4, "irq with START_IGNORED masked");
+    write_register(ADDR_IRQ_ENABLE, STICKY);
+    expect_irq(1'b1, 4, "irq with every bit enabled");
+    write_register(ADDR_STATUS, START_IGNORED, 4'b0000);
+    write_register(ADDR_STATUS, DONE | LOAD_ERROR | FRAME_ERROR);
+    expect_status(START_IGNORED, START_IGNORED, "W1C of other bits leaves START_IGNORED");
+    write_register(ADDR_STATUS, START_IGNORED);
+    expect_status(START_IGNORED, 32'h0, "W1C clears START_IGNORED");
+    expect_irq(1'b0, 4, "irq after START_IGNORED was cleared");
+    write_register(ADDR_STRIP_CONFIG, 32'h1F);
+    write_register(ADDR_CONTROL, 32'h1);
+    poll_status(START_IGNORED, START_IGNORED, 8, "START with QUADS 31");
+    expect_status(BUSY, 32'h0, "START with QUADS 31 does not arm");
+    write_register(ADDR_STATUS, START_IGNORED);
+
+    step = "load errors";
+    write_register(ADDR_IRQ_ENABLE, LOAD_ERROR);
+    start_load(0, 0, 2000, 1999);
+    wait (wload_sent == 2000);
+    poll_status(LOAD_ERROR | WEIGHTS_LOADED, LOAD_ERROR, 16, "LOAD_ERROR from a short load");
+    expect_irq(1'b1, 4, "irq from LOAD_ERROR");
+    write_register(ADDR_STATUS, LOAD_ERROR);
+    expect_irq(1'b0, 4, "irq after LOAD_ERROR was cleared");
+    start_load(0, 0, LOAD_BEATS + 16, -1);
+    wait (wload_sent == LOAD_BEATS + 16);
+    poll_status(LOAD_ERROR | WEIGHTS_LOADED, LOAD_ERROR, 16, "LOAD_ERROR from a load without wload_last");
+    write_register(ADDR_STATUS, LOAD_ERROR);
+    start_load(0, 0, 1000, LOAD_BEATS - 1);
+    wait (wload_sent == 1000);
+    load_weights(0, 0);
+    expect_status(LOAD_ERROR, 32'h0, "a load restarted by wload_first");
+
+    step = "strip with framing errors";
+    write_register(ADDR_IRQ_ENABLE, FRAME_ERROR | DONE);
+    offer_strip(0, 0, 2, 0);
+    expect_strip(0, 1);
+    start_strip(slot_quads[0]);
+    write_register(ADDR_STRIP_CONFIG, 32'h2);
+    write_register(ADDR_CONTROL, 32'h1);
+    poll_status(START_IGNORED | BUSY, START_IGNORED | BUSY, 8, "START while busy");
+    write_register(ADDR_STATUS, START_IGNORED);
+
+    wait (cost_junk_sent == 2);
+    poll_status(FRAME_ERROR, FRAME_ERROR, 16, "FRAME_ERROR from beats ahead of cost_first");
+    expect_irq(1'b1, 4, "irq from FRAME_ERROR");
+    write_register(ADDR_STATUS, FRAME_ERROR);
+    expect_irq(1'b0, 4, "irq after FRAME_ERROR was cleared");
+    expect_status(FRAME_ERROR, 32'h0, "FRAME_ERROR cleared");
+
+    @(negedge clk);
+    cost_last_error_a = 100;
+    cost_limit = 300;
+    wait (cost_sent == 300);
+    poll_status(FRAME_ERROR, FRAME_ERROR, 16, "FRAME_ERROR from cost_last on beat 100");
+    write_register(ADDR_STATUS, FRAME_ERROR);
+    expect_status(FRAME_ERROR, 32'h0, "FRAME_ERROR cleared");
+
+    @(negedge clk);
+    cost_last_error_b = ROW_BEATS + ROW_BEATS - 1;
+    cost_limit = 1200;
+    wait (cost_sent == 1200);
+    poll_status(FRAME_ERROR, FRAME_ERROR, 16, "FRAME_ERROR from a missing cost_last");
+    write_register(ADDR_STATUS, FRAME_ERROR);
+    expect_status(FRAME_ERROR, 32'h0, "FRAME_ERROR cleared");
+
+    @(negedge clk);
+    cost_first_error = 1500;
+    cost_limit = 1600;
+    wait (cost_sent == 1600);
+    poll_status(FRAME_ERROR, FRAME_ERROR, 16, "FRAME_ERROR from a second cost_first");
+    write_register(ADDR_STATUS, FRAME_ERROR);
+    expect_status(FRAME_ERROR, 32'h0, "FRAME_ERROR cleared");
+
+    @(negedge clk);
+    cost_limit = cost_beats;
+    agg_hold_at = 2 * ROW_BEATS;
+    wait (agg_count == 2 * ROW_BEATS);
+    repeat (40) @(negedge clk);
+    expect_register(ADDR_ROWS_OUT, 32'h2, "ROWS_OUT with the sink stalled after two rows");
+    @(negedge clk);
+    agg_hold_at = -1;
+    finish_strip("h4a with framing errors");
+    expect_status(FRAME_ERROR | START_IGNORED, 32'h0, "no further framing error");
+  endtask
+
+  // RUN
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks in test %s", failures, test_name);
+      $error("testbench failed");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    cost_random = 32'h9E37_79B9 ^ seed;
+    agg_random = 32'h85EB_CA6B ^ (seed << 3);
+    wload_random = 32'hC2B2_AE35 ^ (seed << 7);
+    axi_random_state = 32'h27D4_EB2F ^ (seed << 11);
+    @(negedge clk);
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "core_reset": run_core_reset();
+      "register_reset": run_register_reset();
+      "reload": run_reload();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (10) @(negedge clk);
+    finish_run();
+  end
+
+endmodule
