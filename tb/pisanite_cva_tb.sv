@@ -156,14 +156,6 @@ module pisanite_cva_tb;
       $display("BENCH FAIL at clk edge %0d (%s): %s", edge_count, step, message);
   endfunction
 
-  always @(posedge clk) begin
-    if (edge_count > watchdog_edges) begin
-      $display("BENCH FAIL watchdog at clk edge %0d (%s): cost %0d of %0d, agg %0d of %0d, weights %0d",
-               edge_count, step, cost_sent, cost_beats, agg_count, agg_beats, wload_sent);
-      $finish;
-    end
-  end
-
   // RANDOM SOURCES
   // One xorshift state per source, so that a seed gives the same traffic in
   // every simulator.
@@ -308,6 +300,32 @@ module pisanite_cva_tb;
 
   logic strip_running = 1'b0;
   longint strip_start_edge = 0;
+
+  // AXI PORT STATE
+  logic [2:0] axi_reset_history = 3'b000;      // axi_rst_n at the last three axi_clk edges
+  wire axi_in_reset = (axi_reset_history != 3'b111);
+
+  logic axi_random = 1'b0;
+  logic write_response_due = 1'b0;
+  logic read_response_due = 1'b0;
+  logic b_waiting = 1'b0;
+  logic [1:0] b_waiting_resp = '0;
+  logic r_waiting = 1'b0;
+  logic [33:0] r_waiting_beat = '0;
+  logic irq_level = 1'b0;
+  int irq_rises = 0;
+  longint aw_edge = 0;
+  longint w_edge = 0;
+  longint ar_edge = 0;
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (edge_count > watchdog_edges) begin
+      $display("BENCH FAIL watchdog at clk edge %0d (%s): cost %0d of %0d, agg %0d of %0d, weights %0d",
+               edge_count, step, cost_sent, cost_beats, agg_count, agg_beats, wload_sent);
+      $finish;
+    end
+  end
 
   // CORE PORTS
   always @(posedge clk) begin : core_ports
@@ -475,23 +493,6 @@ module pisanite_cva_tb;
       next_ready = 1'b0;
     agg_ready <= next_ready;
   end
-
-  // AXI PORT STATE
-  logic [2:0] axi_reset_history = 3'b000;      // axi_rst_n at the last three axi_clk edges
-  wire axi_in_reset = (axi_reset_history != 3'b111);
-
-  logic axi_random = 1'b0;
-  logic write_response_due = 1'b0;
-  logic read_response_due = 1'b0;
-  logic b_waiting = 1'b0;
-  logic [1:0] b_waiting_resp = '0;
-  logic r_waiting = 1'b0;
-  logic [33:0] r_waiting_beat = '0;
-  logic irq_level = 1'b0;
-  int irq_rises = 0;
-  longint aw_edge = 0;
-  longint w_edge = 0;
-  longint ar_edge = 0;
 
   // AXI PORT CHECKS
   always @(posedge axi_clk) begin : axi_ports
