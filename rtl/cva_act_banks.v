@@ -366,23 +366,32 @@ module cva_act_banks (
   // read tracking
   reg  [6:0] pair_stage1;
   reg  [6:0] pair_stage2;
+  reg  [6:0] pair_loaded;               // pair register holds a word to clear
   reg        odd_stage1;
   reg        south_stage3;
   reg        north_stage3;
+  reg        south_loaded;
+  reg        north_loaded;
   reg        band_stage4;
 
   always @(posedge clk) begin
     if (reset) begin
       pair_stage1 <= 7'd0;
       pair_stage2 <= 7'd0;
+      pair_loaded <= 7'd0;
       south_stage3 <= 1'b0;
       north_stage3 <= 1'b0;
+      south_loaded <= 1'b0;
+      north_loaded <= 1'b0;
       band_stage4 <= 1'b0;
     end else begin
       pair_stage1 <= read_pair;
       pair_stage2 <= pair_stage1;
+      pair_loaded <= pair_stage2;
       south_stage3 <= |pair_stage2[3:0];
       north_stage3 <= |pair_stage2[6:4];
+      south_loaded <= south_stage3;
+      north_loaded <= north_stage3;
       band_stage4 <= south_stage3 | north_stage3;
     end
   end
@@ -403,7 +412,7 @@ module cva_act_banks (
     for (pair = 0; pair < 7; pair = pair + 1) begin : pair_gate
       cva_clock_gate u_gate (
         .clk         (clk),
-        .enable      (pair_stage2[pair] | reset),
+        .enable      (pair_stage2[pair] | pair_loaded[pair] | reset),
         .test_enable (test_enable),
         .gated_clk   (pair_clk[pair])
       );
@@ -412,14 +421,14 @@ module cva_act_banks (
 
   cva_clock_gate u_gate_south (
     .clk         (clk),
-    .enable      (south_stage3 | reset),
+    .enable      (south_stage3 | south_loaded | reset),
     .test_enable (test_enable),
     .gated_clk   (south_clk)
   );
 
   cva_clock_gate u_gate_north (
     .clk         (clk),
-    .enable      (north_stage3 | reset),
+    .enable      (north_stage3 | north_loaded | reset),
     .test_enable (test_enable),
     .gated_clk   (north_clk)
   );
@@ -431,8 +440,10 @@ module cva_act_banks (
     .gated_clk   (final_clk)
   );
 
-  // Every select below is registered one-hot and repeated for each 64-bit
-  // slice, so that no select flop drives more than 64 multiplexer bits.
+  // A pair or band register that was not read loads zero in the next
+  // cycle, so each band and the final stage are plain ORs with no select.
+  // Only the pair registers select, between the two macros of their own
+  // channel, with a one-hot select repeated for each 64-bit slice.
   wire [256*6-1:0] pair_data;
   wire [127:0]     qtr_data;
 
@@ -457,60 +468,50 @@ module cva_act_banks (
     end
 
     for (slice = 0; slice < 2; slice = slice + 1) begin : qtr_read
+      reg        select;
       reg [63:0] data;
 
+      always @(posedge clk) begin
+        select <= pair_stage1[6];
+      end
+
       always @(posedge pair_clk[6]) begin
-        data <= macro_rdata[256*12 + 64*slice +: 64];
+        data <= macro_rdata[256*12 + 64*slice +: 64] & {64{select}};
       end
 
       assign qtr_data[64*slice +: 64] = data;
     end
 
-    for (slice = 0; slice < 4; slice = slice + 1) begin : band_select
-      reg  [3:0]  south_select;         // by pair, IN in bit 0
-      reg  [1:0]  north_select;         // HALF west in bit 0
-      reg  [63:0] south_data;
-      reg  [63:0] north_data;
-      reg  [1:0]  final_select;         // north in bit 1
+    for (slice = 0; slice < 4; slice = slice + 1) begin : band_merge
+      reg  [63:0] south;
+      reg  [63:0] north;
       reg  [63:0] read_data;
       wire [63:0] qtr_part;
 
-      always @(posedge clk) begin
-        south_select <= pair_stage2[3:0];
-        north_select <= pair_stage2[5:4];
-        final_select <= {north_stage3, south_stage3};
-      end
-
       // QTR fills the low 128 bits only
       if (slice < 2) begin : qtr_slice
-        reg qtr_select;
-
-        always @(posedge clk) begin
-          qtr_select <= pair_stage2[6];
-        end
-
-        assign qtr_part = qtr_data[64*slice +: 64] & {64{qtr_select}};
+        assign qtr_part = qtr_data[64*slice +: 64];
       end else begin : qtr_none
         assign qtr_part = 64'd0;
       end
 
-      // band select (e+4)
+      // band merge (e+4)
       always @(posedge south_clk) begin
-        south_data <= (pair_data[256*0 + 64*slice +: 64] & {64{south_select[0]}})
-                    | (pair_data[256*1 + 64*slice +: 64] & {64{south_select[1]}})
-                    | (pair_data[256*2 + 64*slice +: 64] & {64{south_select[2]}})
-                    | (pair_data[256*3 + 64*slice +: 64] & {64{south_select[3]}});
+        south <= pair_data[256*0 + 64*slice +: 64]
+               | pair_data[256*1 + 64*slice +: 64]
+               | pair_data[256*2 + 64*slice +: 64]
+               | pair_data[256*3 + 64*slice +: 64];
       end
 
       always @(posedge north_clk) begin
-        north_data <= (pair_data[256*4 + 64*slice +: 64] & {64{north_select[0]}})
-                    | (pair_data[256*5 + 64*slice +: 64] & {64{north_select[1]}})
-                    | qtr_part;
+        north <= pair_data[256*4 + 64*slice +: 64]
+               | pair_data[256*5 + 64*slice +: 64]
+               | qtr_part;
       end
 
-      // final select (e+5)
+      // final merge (e+5)
       always @(posedge final_clk) begin
-        read_data <= (south_data & {64{final_select[0]}}) | (north_data & {64{final_select[1]}});
+        read_data <= south | north;
       end
 
       assign act_rd_data[64*slice +: 64] = read_data;
