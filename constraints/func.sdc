@@ -51,19 +51,23 @@ set_output_delay {*}$core_edge -max 591 $cost_outputs
 set_output_delay {*}$core_edge -min 0 $cost_outputs
 
 # aggregated volume, east edge
+# Revision B moves this port and tightens its budget and the weight port's
+# to 455 ps without an RTL change, so revision A is built against 455 ps
+# already. That is tighter than revision A's own 364 ps.
+set stream_budget 455
 set agg_inputs [get_ports -filter "direction == input" agg_*]
 set agg_outputs [get_ports -filter "direction == output" agg_*]
-set_input_delay {*}$core_edge -max 364 $agg_inputs
+set_input_delay {*}$core_edge -max $stream_budget $agg_inputs
 set_input_delay {*}$core_edge -min 0 $agg_inputs
-set_output_delay {*}$core_edge -max 364 $agg_outputs
+set_output_delay {*}$core_edge -max $stream_budget $agg_outputs
 set_output_delay {*}$core_edge -min 0 $agg_outputs
 
 # weight load, north edge
 set wload_inputs [get_ports -filter "direction == input" wload_*]
 set wload_outputs [get_ports -filter "direction == output" wload_*]
-set_input_delay {*}$core_edge -max 364 $wload_inputs
+set_input_delay {*}$core_edge -max $stream_budget $wload_inputs
 set_input_delay {*}$core_edge -min 0 $wload_inputs
-set_output_delay {*}$core_edge -max 364 $wload_outputs
+set_output_delay {*}$core_edge -max $stream_budget $wload_outputs
 set_output_delay {*}$core_edge -min 0 $wload_outputs
 
 # AXI4-Lite slave and interrupt, north edge
