@@ -23,6 +23,19 @@ write_def $result_dir/3_1_global.def
 estimate_parasitics -placement
 repair_design
 
+# TIMING REPAIR
+# Repair at placement sizes and buffers the paths that placement stretched,
+# with margin for the clock tree and routing still to come.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
+
+# Timing repair takes apart the scan_en tree, which case analysis leaves
+# untimed, so the electrical repair runs again with a fanout limit to
+# rebuild it.
+set_max_fanout $scan_enable_fanout [current_design]
+repair_design -case_ports
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose

@@ -97,6 +97,7 @@ set macro_grid_halo 0.2
 
 # PLACEMENT
 set place_density 0.70
+set place_setup_margin 20          ;# ps
 set scan_chains_core 7
 set scan_enable_fanout 64               ;# widest net of the scan_en tree
 set scan_excluded {^u_(core|axi)_reset[./]}
