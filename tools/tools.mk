@@ -6,8 +6,11 @@ SYNTH_VT ?= RVT LVT
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SYNTHESIZE = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES)
 
-# The netlist is removed first so that a failed run leaves none behind.
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+
+# The netlist follows the digest of its inputs (see the Makefile), and is
+# removed first so that a failed run leaves none behind.
+$(SYNTH_NETLIST): build/stamps/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_NETLIST) $(SYNTH_SDC)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
