@@ -1,0 +1,85 @@
+# Stages rebuild when the content of their inputs changes. Each stage keeps
+# a stamp of its inputs' digest under build/stamps, so a fresh checkout with
+# the same content reuses the results in build/.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+STAMP := scripts/content_stamp.sh
+STAMPS := build/stamps
+FLOW_DIR := build/flow
+SIGNOFF_CONFIG := signoff/pisanite_cva.toml
+
+FLOW_SETTINGS := flow/settings.tcl
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc $(FLOW_SETTINGS) \
+    flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETTINGS) \
+    flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: all model synth floorplan place picture check eqcheck early bench ci clean FORCE
+
+all: check eqcheck picture
+
+# REFERENCE MODEL
+model:
+	python3 model/check_model.py
+	python3 model/gen_cases.py
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN AND PLACEMENT
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(PLACE_INPUTS)
+
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(FLOW_DIR)
+	NETLIST=$(SYNTH_NETLIST) SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/floorplan.log; exit 1; }
+
+$(FLOW_DIR)/3_place.def: $(STAMPS)/place.sha
+	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/place.log; exit 1; }
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.def
+
+picture: $(FLOW_DIR)/3_place.png
+
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+	DEF=$< IMAGE=$@ RESOLUTION=0.4 $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# OWN CHECKS OF THE PLACED DESIGN
+check: $(FLOW_DIR)/3_place.def
+	DEF=$< $(LAYOUT) scripts/check_floorplan.tcl | tee $(FLOW_DIR)/check_floorplan.log
+	DEF=$< $(LAYOUT) scripts/cell_mix.tcl | tee $(FLOW_DIR)/cell_mix.log
+
+# EQUIVALENCE OF THE SYNTHESIZED NETLIST
+eqcheck: $(SYNTH_NETLIST)
+	$(run_equivalence)
+
+# SIGN-OFF
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/synth build/flow build/eqcheck build/signoff $(STAMPS)
