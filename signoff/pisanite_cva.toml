@@ -16,6 +16,26 @@ sdc = ["constraints/func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# PORT BUDGETS
+# The interrupt is timed as the AXI4-Lite outputs it sits beside.
+[[timing.port]]
+name = ["irq"]
+modes = ["func*"]
+output_ns = [0.0, 0.818]
+
+# Scan outputs carry nothing in functional use and get half a period.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func*"]
+output_ns = [0.0, 0.455]
+
+# Scan shift gives the tester half of its 10 ns period on every port.
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
