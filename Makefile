@@ -45,11 +45,13 @@ $(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	NETLIST=$(SYNTH_NETLIST) SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/floorplan.log; exit 1; }
+	scripts/check_constraints_log.sh $(FLOW_DIR)/floorplan.log
 
 $(FLOW_DIR)/3_place.def: $(STAMPS)/place.sha
 	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/place.log; exit 1; }
+	scripts/check_constraints_log.sh $(FLOW_DIR)/place.log
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.def
@@ -58,9 +60,12 @@ picture: $(FLOW_DIR)/3_place.png
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# Standard cells show only at about 0.12 um a pixel, so the picture is
+# drawn at that scale and then reduced.
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
-	DEF=$< IMAGE=$@ RESOLUTION=0.4 $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
-	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+	DEF=$< IMAGE=$(FLOW_DIR)/3_place_full.png RESOLUTION=0.12 $(PICTURE) flow/picture.tcl \
+	    > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+	convert $(FLOW_DIR)/3_place_full.png -resize 1000x $@
 
 # OWN CHECKS OF THE PLACED DESIGN
 check: $(FLOW_DIR)/3_place.def
@@ -79,7 +84,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
 ci:
-	bash .ci/run
+	scripts/ci_checks.sh
 
 clean:
 	rm -rf build/synth build/flow build/eqcheck build/signoff $(STAMPS)
