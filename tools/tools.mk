@@ -51,3 +51,21 @@ LAYOUT = laypnr -no_init -no_splash -exit -threads 8
 
 # SIMULATION
 SIMULATE = poppy sim
+SIMULATION_THREADS = 4
+
+# $(call simulate_rtl,TOP,ARGUMENTS) runs from X in four states and exits
+# non-zero on $error, $fatal or a failed assertion. Netlists run without
+# their specify blocks.
+simulate_rtl = $(SIMULATE) --threads $(SIMULATION_THREADS) --top $(1) $(2)
+simulate_netlist = $(SIMULATE) -nospecify --threads $(SIMULATION_THREADS) --top $(1) $(2)
+
+# Zero-delay models of the kit's cells in all three Vt flavours, written from
+# the slow Liberty. Clock gates get none and come from tb/models.
+CELL_MODELS := build/scan_sim/cells.v
+CELL_MODEL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+    $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+$(CELL_MODELS):
+	mkdir -p $(dir $@)
+	gatesyn models $(addprefix --lib ,$(CELL_MODEL_LIBS)) -o $@ > $(dir $@)cells.log 2>&1 \
+	    || { cat $(dir $@)cells.log; rm -f $@; exit 1; }
