@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc $(FLOW_SETTINGS) \
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETTINGS) \
     flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: all model synth floorplan place picture check eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place picture check scan-sim xstate eqcheck early bench ci clean FORCE
 
 all: check eqcheck picture
 
@@ -71,6 +71,29 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 check: $(FLOW_DIR)/3_place.def
 	DEF=$< $(LAYOUT) scripts/check_floorplan.tcl | tee $(FLOW_DIR)/check_floorplan.log
 	DEF=$< $(LAYOUT) scripts/cell_mix.tcl | tee $(FLOW_DIR)/cell_mix.log
+
+# SCAN SHIFT SIMULATION
+# The chain lengths come from the stitch's chain file, held to the netlist.
+SCAN_DIR := build/scan_sim
+SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+TAP_CELL_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SCAN_FILES = tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(TAP_CELL_MODEL) $(wildcard tb/models/*.v)
+
+scan-sim: $(FLOW_DIR)/3_place.def $(CELL_MODELS)
+	mkdir -p $(SCAN_DIR)
+	scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) > $(SCAN_DIR)/chains.f
+	$(call simulate_netlist,scan_shift_tb,$(SCAN_FILES) -f $(SCAN_DIR)/chains.f) > $(SCAN_DIR)/sim.log 2>&1; \
+	    status=$$?; tail -n 12 $(SCAN_DIR)/sim.log; [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
+
+# FOUR-STATE RESET CHECK
+XSTATE_DIR := build/xstate
+XSTATE_RTL ?= $(RTL_FILES)
+
+xstate:
+	mkdir -p $(XSTATE_DIR)
+	$(call simulate_rtl,xstate_tb,tb/xstate_tb.sv $(XSTATE_RTL) $(wildcard tb/models/*.v)) > $(XSTATE_DIR)/sim.log 2>&1; \
+	    status=$$?; tail -n 12 $(XSTATE_DIR)/sim.log; [ $$status -eq 0 ] && grep -q '^XSTATE PASS' $(XSTATE_DIR)/sim.log
 
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
 eqcheck: $(SYNTH_NETLIST)
