@@ -1,5 +1,6 @@
 include = "signoff/pisanite_cva.limits.toml"
 design = "design.json"
+patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
@@ -56,3 +57,13 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each asynchronous reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode hands both reset pins straight to the logic, around the synchronizers, for the tester"
+
+# POWER
+[power]
+workload = "test=workload"
