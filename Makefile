@@ -17,8 +17,10 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc $(FLOW_SETTINGS) \
     flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETTINGS) \
     flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(FLOW_DIR)/3_place.odb constraints/func.sdc $(FLOW_SETTINGS) \
+    flow/cts.tcl flow/clock_measure.tcl
 
-.PHONY: all model synth floorplan place picture check scan-sim xstate eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place cts picture check scan-sim xstate eqcheck early bench ci clean FORCE
 
 all: check eqcheck picture
 
@@ -55,6 +57,18 @@ $(FLOW_DIR)/3_place.def: $(STAMPS)/place.sha
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.def
+
+# CLOCK TREE AND ROUTING
+$(STAMPS)/cts.sha: $(FLOW_DIR)/3_place.def FORCE
+	@$(STAMP) $@ $(CTS_INPUTS)
+
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/cts.log; exit 1; }
+	scripts/check_constraints_log.sh $(FLOW_DIR)/cts.log
+
+cts: $(FLOW_DIR)/4_cts.odb
 
 picture: $(FLOW_DIR)/3_place.png
 

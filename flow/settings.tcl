@@ -111,3 +111,31 @@ set scan_swap_map {
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+
+# CLOCK TREE
+# Both corners are loaded from here on: setup is judged at SS and hold at SS and FF.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
+proc read_corner_libraries {} {
+    foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_ndr_levels full               ;# every tree net above the leaves
+set sram_clock_lead 50.0                ;# ps ahead of the launching flops, at FF
+set sram_lead_tolerance 20.0            ;# ps, for any one macro
+set sram_delay_buffer BUFx2_ASAP7_75t_L
+set axi_delay_buffer BUFx4_ASAP7_75t_L
+set cts_setup_margin 10                 ;# ps
+set cts_hold_margin 15                  ;# ps, for the gap between estimated and extracted wires
