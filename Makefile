@@ -20,7 +20,7 @@ PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETTINGS
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb constraints/func.sdc $(FLOW_SETTINGS) \
     flow/cts.tcl flow/clock_measure.tcl
 
-.PHONY: all model synth floorplan place cts picture check scan-sim xstate eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place cts picture check scan-sim xstate clock-report eqcheck early bench ci clean FORCE
 
 all: check eqcheck picture
 
@@ -108,6 +108,15 @@ xstate:
 	mkdir -p $(XSTATE_DIR)
 	$(call simulate_rtl,xstate_tb,tb/xstate_tb.sv $(XSTATE_RTL) $(wildcard tb/models/*.v)) > $(XSTATE_DIR)/sim.log 2>&1; \
 	    status=$$?; tail -n 12 $(XSTATE_DIR)/sim.log; [ $$status -eq 0 ] && grep -q '^XSTATE PASS' $(XSTATE_DIR)/sim.log
+
+# CLOCK TREE REPORT
+CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
+
+clock-report: $(CLOCK_DB)
+	mkdir -p build/clock_report
+	ODB=$< $(LAYOUT) scripts/clock_report.tcl > build/clock_report/clock_report.log 2>&1; \
+	    status=$$?; grep -v '^read \|^\[INFO\|^\[WARNING STA-11[24]' build/clock_report/clock_report.log; \
+	    [ $$status -eq 0 ] && grep -q '^CLOCK REPORT PASS' build/clock_report/clock_report.log
 
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
 eqcheck: $(SYNTH_NETLIST)
