@@ -258,6 +258,7 @@ module pisanite_cva_tb;
   int cost_limit = 0;
   int cost_junk = 0;                           // beats without cost_first still to offer ahead of beat 0
   int cost_gap_pct = 0;
+  logic cost_bursts = 1'b0;                    // redraw the gap rate every 64 beats
   int cost_first_error = -1;                   // beat that carries a stray cost_first
   int cost_last_error_a = -1;                  // beats whose cost_last is inverted
   int cost_last_error_b = -1;
@@ -307,7 +308,7 @@ module pisanite_cva_tb;
 
   logic axi_random = 1'b0;
   logic write_response_due = 1'b0;
-  logic read_response_due = 1'b0;
+  int reads_outstanding = 0;
   logic b_waiting = 1'b0;
   logic [1:0] b_waiting_resp = '0;
   logic r_waiting = 1'b0;
@@ -450,6 +451,8 @@ module pisanite_cva_tb;
           cost_on_port = -1;
           cost_junk = cost_junk - 1;
         end else if (cost_next < cost_beats && cost_next < cost_limit && roll(cost_random) >= cost_gap_pct) begin
+          if (cost_bursts && cost_next % 64 == 63)
+            cost_gap_pct = (roll(cost_random) < 40) ? 0 : ((roll(cost_random) < 50) ? 30 : 80);
           cost_valid <= 1'b1;
           cost_data <= input_memory[cost_slot * MAX_BEATS + cost_next];
           cost_first <= (cost_next == 0) || (cost_next == cost_first_error);
@@ -510,7 +513,7 @@ module pisanite_cva_tb;
     if (!axi_in_reset) begin
       if (s_axi_bvalid === 1'b1 && !write_response_due)
         fail("write response with no write outstanding");
-      if (s_axi_rvalid === 1'b1 && !read_response_due)
+      if (s_axi_rvalid === 1'b1 && reads_outstanding == 0)
         fail("read data with no read outstanding");
       if (b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_waiting_resp))
         fail("the write response was withdrawn or changed before bready");
@@ -680,7 +683,7 @@ module pisanite_cva_tb;
       end
     end
 
-    read_response_due = 1'b1;
+    reads_outstanding = reads_outstanding + 1;
     cycles = 0;
     forever begin
       s_axi_rready = (cycles >= ready_delay) && (!axi_random || (roll(axi_random_state) < 60));
@@ -691,7 +694,7 @@ module pisanite_cva_tb;
       axi_drive_point();
       if (axi_rst_n !== 1'b1) begin
         s_axi_rready = 1'b0;
-        read_response_due = 1'b0;
+        reads_outstanding = 0;
         return;
       end
       if (r_fire)
@@ -700,13 +703,113 @@ module pisanite_cva_tb;
       if (cycles > 200) begin
         fail($sformatf("no read data for %h within 200 axi_clk cycles", address));
         s_axi_rready = 1'b0;
-        read_response_due = 1'b0;
+        reads_outstanding = 0;
         return;
       end
     end
     s_axi_rready = 1'b0;
-    read_response_due = 1'b0;
+    reads_outstanding = reads_outstanding - 1;
     completed = 1'b1;
+  endtask
+
+  // Two reads, the second address offered as soon as the first is taken,
+  // with rready held low for the first hold cycles. Returns the beats taken.
+  task automatic read_two(input logic [11:0] first_address, input logic [11:0] second_address, input int hold,
+                          output logic [31:0] first_value, output logic [31:0] second_value, output int beats);
+    int cycles;
+    int addresses;
+    logic ar_fire;
+    logic r_fire;
+    logic [31:0] data;
+    addresses = 0;
+    beats = 0;
+    cycles = 0;
+    first_value = '0;
+    second_value = '0;
+    axi_drive_point();
+    while (beats < 2) begin
+      if (addresses < 2) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = (addresses == 0) ? first_address : second_address;
+      end
+      s_axi_rready = (cycles >= hold);
+      axi_sample_point();
+      ar_fire = (s_axi_arvalid === 1'b1) && (s_axi_arready === 1'b1);
+      r_fire = (s_axi_rvalid === 1'b1) && (s_axi_rready === 1'b1);
+      data = s_axi_rdata;
+      if (r_fire && s_axi_rresp !== OKAY)
+        fail($sformatf("pipelined read answered %b", s_axi_rresp));
+      axi_drive_point();
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        reads_outstanding = 0;
+        return;
+      end
+      cycles = cycles + 1;
+      if (ar_fire) begin
+        addresses = addresses + 1;
+        reads_outstanding = reads_outstanding + 1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (r_fire) begin
+        if (beats == 0)
+          first_value = data;
+        else
+          second_value = data;
+        beats = beats + 1;
+        reads_outstanding = reads_outstanding - 1;
+      end
+      if (cycles > 200) begin
+        fail("pipelined reads did not complete within 200 axi_clk cycles");
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        reads_outstanding = 0;
+        return;
+      end
+    end
+    s_axi_rready = 1'b0;
+  endtask
+
+  // A register reset at each of the first cycles of two reads and of a
+  // write whose data follows its address, so that it lands in every phase
+  // of both channels. Nothing may answer after the release but the next
+  // access, which must be taken within eight axi_clk cycles.
+  task automatic register_reset_sweep();
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    int beats;
+    logic [1:0] response;
+    logic completed;
+    logic [31:0] value;
+    for (int delay = 0; delay < 8; delay++) begin
+      write_register(ADDR_STRIP_CONFIG, 32'h0C);
+      fork
+        if (delay % 2 == 0)
+          read_two(ADDR_ID, ADDR_STRIP_CONFIG, 6, first_value, second_value, beats);
+        else
+          axi_write(ADDR_STRIP_CONFIG, 32'h13, 4'hF, 1, 3, response, completed);
+        begin
+          repeat (delay / 2 + 1) axi_drive_point();
+          axi_rst_n = 1'b0;
+        end
+      join
+      repeat (6) @(negedge clk);
+      release_edge = edge_count;
+      axi_rst_n = 1'b1;
+      axi_read(ADDR_ID, 0, 0, value, response, completed);
+      if (!completed || response !== OKAY || value !== ID_VALUE)
+        fail($sformatf("read after register reset %0d returned %h, %b", delay, value, response));
+      else if (ar_edge - release_edge > 16)
+        fail($sformatf("read after register reset %0d taken %0d clk edges after release", delay,
+                       ar_edge - release_edge));
+      expect_register(ADDR_STRIP_CONFIG, 32'h0, "STRIP_CONFIG after a register reset in mid-access");
+    end
+    read_two(ADDR_ID, ADDR_STRIP_CONFIG, 6, first_value, second_value, beats);
+    write_register(ADDR_STRIP_CONFIG, 32'h0C);
+    read_two(ADDR_STRIP_CONFIG, ADDR_ID, 3, first_value, second_value, beats);
+    if (beats != 2 || first_value !== 32'h0C || second_value !== ID_VALUE)
+      fail($sformatf("pipelined reads returned %0d beats, %h and %h", beats, first_value, second_value));
   endtask
 
   // REGISTER ACCESS
@@ -1032,6 +1135,7 @@ module pisanite_cva_tb;
     offer_strip(0, 50);
     expect_strip(0, int'(seed % 2));
     @(negedge clk);
+    cost_bursts = 1'b1;
     agg_ready_pct = 60;
     agg_bursts = 1'b1;
     start_strip(slot_quads[0]);
@@ -1402,6 +1506,9 @@ module pisanite_cva_tb;
     agg_hold_at = -1;
     finish_strip("h4a with framing errors");
     expect_status(FRAME_ERROR | START_IGNORED, 32'h0, "no further framing error");
+
+    step = "register resets in mid-access";
+    register_reset_sweep();
   endtask
 
   // RUN
