@@ -84,9 +84,6 @@ always @(posedge axi_clk) begin
         write_data <= s_axi_wdata[4:0];
         write_byte0 <= s_axi_wstrb[0];
     end
-    if (write_go) begin
-        s_axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
-    end
 end
 
 always @(posedge axi_clk) begin
@@ -94,10 +91,14 @@ always @(posedge axi_clk) begin
         s_axi_awready <= 1'b0;
         s_axi_wready <= 1'b0;
         s_axi_bvalid <= 1'b0;
+        s_axi_bresp <= RESP_OKAY;
     end else begin
         s_axi_awready <= ~write_address_held_next & ~response_valid_next;
         s_axi_wready <= ~write_data_held_next & ~response_valid_next;
         s_axi_bvalid <= response_valid_next;
+        if (write_go) begin
+            s_axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+        end
     end
 end
 
@@ -189,7 +190,6 @@ always @(posedge axi_clk) begin
     end
     if (read_go) begin
         s_axi_rdata <= read_value;
-        s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
     end
 end
 
@@ -197,9 +197,13 @@ always @(posedge axi_clk) begin
     if (axi_port_reset) begin
         s_axi_arready <= 1'b0;
         s_axi_rvalid <= 1'b0;
+        s_axi_rresp <= RESP_OKAY;
     end else begin
         s_axi_arready <= ~read_address_held_next & ~read_valid_next;
         s_axi_rvalid <= read_valid_next;
+        if (read_go) begin
+            s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+        end
     end
 end
 
