@@ -26,7 +26,7 @@ step() {
 
 # The bench, coverage and mutants need only the sources, so they run beside the flow.
 bench() {
-    signoff run signoff/pisanite_cva.toml --only lock,design,bench,mutants --out build/signoff/bench
+    signoff run signoff/pisanite_cva.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 }
 bench > build/ci/bench.log 2>&1 &
 bench_pid=$!
@@ -40,6 +40,8 @@ step cases git diff --exit-code --stat -- tests/cases
 step placement make place
 step floorplan_checks make check
 step equivalence make eqcheck EQUIV_NETLIST=build/flow/3_place.v EQUIV_REMOVED_PORTS=scan_out
+step scan_shift make scan-sim
+step four_state make xstate
 step early_signoff make early
 
 # BENCH
