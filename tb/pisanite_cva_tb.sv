@@ -1150,48 +1150,27 @@ module pisanite_cva_tb;
     finish_strip("h8b with back-pressure");
   endtask
 
-  // A core reset after weight beat 1,001, with the source carrying on from
-  // beat 1,002 as a DMA that did not see the reset. Then a core reset while
-  // the strip's output flows, with a reload waiting on the weight port.
+  // A core reset while the strip's output flows, with the next strip's first
+  // beat and a reload waiting. The reload is cut by a second core reset after
+  // weight beat 1,001, and the source carries on from beat 1,002 as a DMA
+  // that did not see the reset. Then a full load and a strip on it.
   task automatic run_core_reset();
-    load_case(0, "h8b");
-    load_case(1, "h4a");
-    load_case(2, "extreme");
-    watchdog_edges = 200000 + longint'(slot_quads[1] + slot_quads[2]) * 4 * 100000;
+    load_case(0, "h4a");
+    load_case(1, "extreme");
+    watchdog_edges = 200000 + longint'(slot_quads[0] + slot_quads[1]) * 4 * 100000;
     reset_tile();
     write_register(ADDR_IRQ_ENABLE, DONE);
 
     step = "first load";
     load_weights(0, 0);
 
-    step = "core reset in mid-load";
-    start_load(1, 0, LOAD_BEATS, LOAD_BEATS - 1);
-    wait (wload_sent >= 1002);
-    @(negedge clk);
-    rst_n = 1'b0;
-    check_core_in_reset();
-    write_register(ADDR_STRIP_CONFIG, 32'h1);
-    expect_register(ADDR_STRIP_CONFIG, 32'h1, "register write during the core reset");
-    write_register(ADDR_CONTROL, 32'h1);
-    release_core_reset();
-
-    step = "weight beats after the core reset";
-    wait (wload_sent == LOAD_BEATS);
-    @(negedge clk);
-    wload_enable = 1'b0;
-    repeat (16) @(posedge axi_clk);
-    expect_status(32'h7F, 32'h0, "no load, no error and no strip after the reset and the dropped beats");
-
-    step = "full load after the core reset";
-    load_weights(1, 0);
-
-    step = "strip before the second core reset";
-    offer_strip(1, 0);
-    expect_strip(1, -1);
-    start_strip(slot_quads[1]);
+    step = "strip before the core reset";
+    offer_strip(0, 0);
+    expect_strip(0, -1);
+    start_strip(slot_quads[0]);
     wait (cost_sent == cost_beats);
-    offer_strip(2, 0);
-    start_load(2, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    offer_strip(1, 0);
+    start_load(1, 0, LOAD_BEATS, LOAD_BEATS - 1);
     while (agg_count < 700)
       check_rows_out();
 
@@ -1200,15 +1179,33 @@ module pisanite_cva_tb;
     rst_n = 1'b0;
     $display("core reset at clk edge %0d after %0d output beats", edge_count, agg_count);
     check_core_in_reset();
+    write_register(ADDR_STRIP_CONFIG, 32'h1);
+    expect_register(ADDR_STRIP_CONFIG, 32'h1, "register write during the core reset");
+    write_register(ADDR_CONTROL, 32'h1);
     release_core_reset();
 
-    step = "load after the core reset";
-    finish_load(1'b1);
+    step = "core reset in mid-load";
+    wait (wload_sent >= 1002);
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("core reset at clk edge %0d after %0d weight beats", edge_count, wload_sent);
+    check_core_in_reset();
+    release_core_reset();
 
-    step = "strip after the core reset";
-    expect_strip(2, 1);
-    start_strip(slot_quads[2]);
-    finish_strip("extreme after a core reset");
+    step = "weight beats after the core reset";
+    wait (wload_sent == LOAD_BEATS);
+    @(negedge clk);
+    wload_enable = 1'b0;
+    repeat (16) @(posedge axi_clk);
+    expect_status(32'h7F, 32'h0, "no load, no error and no strip after the resets and the dropped beats");
+
+    step = "full load after the core resets";
+    load_weights(1, 0);
+
+    step = "strip after the core resets";
+    expect_strip(1, 1);
+    start_strip(slot_quads[1]);
+    finish_strip("extreme after two core resets");
   endtask
 
   // The strip ends while axi_rst_n is low, so its DONE must wait in the core.
