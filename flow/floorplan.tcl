@@ -85,17 +85,18 @@ set core_left $core_margin
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
 
-proc snap_up {value origin step} {
-    return [expr {$origin + ceil(($value - $origin) / $step - 1e-9) * $step}]
-}
-
 proc place_band {pairs y} {
     set x $::core_left
     foreach pair $pairs {
         lassign $pair left right
         set left_inst [dict get $::macros $left]
         set right_inst [dict get $::macros $right]
-        set x [snap_up $x $::core_left $::site_width]
+
+        # The macros obstruct M1 to M4 over their whole outline, so neighbouring pairs stand the
+        # wide-metal spacing apart. Closer, the router's checker flags their obstructions and supply pins.
+        if {$x > $::core_left} {
+            set x [expr {$x + $::macro_gap}]
+        }
         place_macro -macro_name [$left_inst getName] -location [list $x $y] -orientation MY -exact
         set x [expr {$x + [macro_width $left_inst] + $::macro_channel}]
         set x [expr {$::core_left + floor(($x - $::core_left) / $::site_width + 1e-9) * $::site_width}]

@@ -47,6 +47,7 @@ set site_width 0.054
 set site_name asap7sc7p5t
 set macro_height 84.0
 set macro_channel 15.0                  ;# between the pin edges of a pair
+set macro_gap 0.072                     ;# between neighbouring pairs, the wide-metal spacing of M1 to M4
 set macro_halo 1.0                      ;# rows kept this far from a macro
 set north_pairs {
     {half_ram0 half_ram1}
