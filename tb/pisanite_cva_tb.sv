@@ -1073,7 +1073,6 @@ module pisanite_cva_tb;
   endtask
 
   task automatic register_traffic();
-    logic [31:0] value;
     logic [31:0] draw;
     traffic_running = 1'b1;
     while (traffic_on) begin
