@@ -1,0 +1,347 @@
+pisanite-cva verification
+=========================
+
+The tile is verified at its ports by one self-checking testbench,
+``tb/pisanite_cva_tb.sv``. It was written from the interface specification
+and the specification alone, without reading the RTL. It drives the cost,
+weight and AXI4-Lite ports, takes the aggregated volume, and compares every
+output beat with the reference model's cases in ``tests/cases/``. The RTL is
+not touched from the bench: no hierarchical reference, no DPI, no parameter
+override and no file written.
+
+Both clocks are made in one bench process from ``+period_ns``. ``axi_clk``
+toggles at every rising edge of ``clk``, so it has twice the period and its
+rising edges fall on the odd ``clk`` edges. The AXI master drives and samples
+at ``clk`` falling edges only, because Verilator lets an assignment made by a
+task at a clock edge reach the flops at that same edge.
+
+Running the bench
+-----------------
+
+Sign-off runs every entry of ``bench.plusargs`` in ``design.json`` in
+Verilator, from the project root, with its own macro models::
+
+    signoff run signoff/pisanite_cva.toml --only lock,design,bench --out build/signoff_bench
+
+A single run by hand, with the models in ``tb/models/``::
+
+    verilator --binary --timing -Wno-fatal --top-module pisanite_cva_tb -Mdir build/tb/obj -o sim \
+        tb/pisanite_cva_tb.sv rtl/*.v tb/models/*.v
+    build/tb/obj/sim +test=registers +period_ns=0.909
+
+The four-state simulator takes the same files and plusargs. Its command is
+kept with the other tool commands in ``tools/``.
+
+===================== =====================================================
+plusarg               meaning
+===================== =====================================================
+``+test=NAME``        the run, one of the names below
+``+seed=N``           seed of the random gaps and stalls (default 1)
+``+cases=DIR``        root of the case folders (default ``tests/cases``)
+``+period_ns=T``      ``clk`` period, added last by sign-off (0.909)
+===================== =====================================================
+
+A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the
+number of failed checks, and then ends with an error. A missing or short
+case file fails the run at load time.
+
+Runs
+----
+
+================== =================== =================================================================
+run                cases               what it checks
+================== =================== =================================================================
+``workload``       workload            full-rate strip of H = 24 with no gaps and ``agg_ready`` at 1,
+                                       ``FIGURE row_cycles``, QUADS read when START acts
+``stalls +seed=1`` h8b                 random gaps on the weight source, cost gaps at a rate redrawn
+                                       every 64 beats (0, 30 or 80%), random ``agg_ready`` with stalls
+                                       of 200 to 1,200 cycles, random AXI valid delays and ready,
+                                       register reads and writes all through the strip
+``core_reset``     h4a, extreme        core reset while the strip's output flows, with a reload and the
+                                       next strip's first beat waiting and with a START and a register
+                                       write during the reset. A second core reset after weight beat
+                                       1,001 of the reload, with the source carrying on from beat 1,002.
+                                       Then a full load and a strip on it
+``register_reset`` h4a                 register reset with a write and a read in progress and a strip
+                                       running. The strip ends inside the reset, and its DONE must reach
+                                       STATUS after the release. STRIP_CONFIG, IRQ_ENABLE and the other
+                                       sticky bits must read 0
+``reload``         h4a, extreme        START during a load, a reload offered during the drain, and a
+                                       strip on the new weights. The two strips end on opposite phases
+                                       of ``clk`` against ``axi_clk``
+``registers``      h4a                 register map, byte strobes, channel order, unmapped addresses,
+                                       a read and a write of one register at one edge, START_IGNORED
+                                       from QUADS 0 and 31 and from a START while busy, LOAD_ERROR from
+                                       a short and a long load, a load restarted by ``wload_first``,
+                                       FRAME_ERROR from beats ahead of ``cost_first``, a misplaced and a
+                                       missing ``cost_last`` and a second ``cost_first``, ROWS_OUT with
+                                       the sink stalled, pipelined reads, and eight register resets
+                                       that land in successive cycles of two pipelined reads or of a
+                                       write whose data follows its address
+================== =================== =================================================================
+
+The extreme case (rounding ties, saturation, S = 0 and S = 31) runs in
+``core_reset`` and ``reload``, each time on weights loaded over set A.
+
+Checks in every run
+-------------------
+
+These checks run at every edge of every run:
+
+- Every aggregated beat is compared with ``expected.hex``, with
+  ``agg_first`` on beat 0 and ``agg_last`` on beat 511 of every row. A beat
+  with no strip expected fails, and so does an offered beat that is
+  withdrawn or changed before ``agg_ready``.
+- A cost beat may be accepted only between the START write and the strip's
+  last input beat, never during a weight load. A weight beat may never be
+  accepted from the edge that takes ``cost_first`` to the edge that
+  transfers the strip's last aggregated beat. A cost beat and a weight beat
+  are never accepted at one edge.
+- While a domain is in reset, its handshake outputs must be 0. The window
+  runs from the second edge after the reset pin falls to the third edge
+  after it rises (``cost_ready``, ``wload_ready`` and ``agg_valid`` in
+  ``clk`` edges, the AXI readies and valids and ``irq`` in ``axi_clk``
+  edges). Unknown values on these outputs fail after the first reset.
+- No write response or read data may come without an access outstanding,
+  and both are held until taken.
+- A watchdog ends a run that overstays its cycle budget.
+
+Every strip ends with the same sequence. ``irq`` must rise within 64
+``axi_clk`` cycles of the last beat, STATUS must show DONE with BUSY and
+START_IGNORED at 0, STRIP_CYCLES must equal the ``clk`` edges from the one
+that took ``cost_first`` to the one that took the last beat, and ROWS_OUT
+must equal H. After the W1C of DONE, ``irq`` must fall within four cycles,
+and 100 cycles later DONE and BUSY must still be 0 with ``irq`` having risen
+exactly once. A START that acted twice would show as START_IGNORED or as
+BUSY after the strip.
+
+Further numbers that the runs hold the tile to:
+
+- BUSY is read four ``axi_clk`` cycles after the START response and must be 1.
+- A weight load without gaps and without a running strip must take exactly
+  4,584 consecutive edges, so ``wload_ready`` may not fall, also while a
+  strip is armed.
+- After a core reset the waiting weight beat must be taken within five
+  ``clk`` edges of the pin's release (two or three to leave reset, one to
+  release the port, one to transfer).
+- After a register reset the first read and write must be taken within
+  eight ``axi_clk`` cycles of the release, and STRIP_CONFIG must read 0.
+- A reload offered during the drain must start within eight ``clk`` edges
+  of the strip's last beat.
+
+Throughput figure
+-----------------
+
+Output row 4k + 1 needs L1 rows up to 4k + 13, so rows 1 to 4, 5 to 8 and
+9 to 12 of a strip of 24 rows leave after L1 rows 13, 17 and 21. Rows from
+13 on wait for L1 rows beyond the last input row and belong to the drain,
+and row 0 leaves early, alone. We therefore measure between the last beats
+of rows 5 and 9, which lie in the steady span away from both of its ends,
+and print a quarter of the difference as ``FIGURE row_cycles``.
+
+Results
+-------
+
+All six runs pass on the current RTL, in Verilator under sign-off and in the
+four-state simulator, with the same figures in both.
+
+================== ====== ============== ======= ===========================================
+run                result last beat edge CPU s   figures
+================== ====== ============== ======= ===========================================
+``workload``       pass   1,490,627      11.3    row_cycles 61,873, strip 1,485,978 cycles
+``stalls +seed=1`` pass   513,665        4.1     strip 505,990 cycles, 4,829 ROWS_OUT reads
+``core_reset``     pass   488,571        5.9     weight beat taken 5 edges after each release
+``register_reset`` pass   253,167        2.1     first accesses 5 ``axi_clk`` cycles after release
+``reload``         pass   506,274        5.8     reload starts 4 edges after the last beat
+``registers``      pass   261,567        2.1     strip of H = 4 in 248,543 cycles
+================== ====== ============== ======= ===========================================
+
+The runs took 31.2 s of processor time together in this sign-off run, and
+between 20.7 s and 30.7 s in earlier ones, depending on the load of the
+machine. That is close to the 40 s that gate simulation and mutants allow,
+so a new run must replace an old one rather than add to them. Between the
+last beats of rows 5 and 9 the workload spends 247,492 cycles, so
+``row_cycles`` is 61,873 against the goal of 92,000. A strip of four rows
+costs 248,518 cycles.
+
+Sign-off's mutant check catches 27 of the 30 mutants drawn over all modules
+and 18 of the 20 in control logic (90% each, against 85% and 70%). The five
+survivors are listed in its report. One of them is a register-file flag
+that is not cleared by the register reset, which the reset sweep of the
+``registers`` run did not expose.
+
+Before the RTL existed, the bench was run against a small behavioural
+stand-in of the tile, kept in the build folder, with one fault at a time.
+Each of these faults made the named run fail:
+
+================================================ ============== ===========================================
+fault                                            run            first check that failed
+================================================ ============== ===========================================
+one output bit flipped in beat 777               reload         expected data of beat 777
+``cost_ready`` high during a load                reload         cost and weight beat at one edge
+``wload_ready`` high while a strip runs          reload         weight beat while a strip runs
+``agg_valid`` not forced low in reset            core_reset     port active in reset
+DONE raised again 500 cycles after the strip     reload         one ``irq`` rise at the next strip's end
+DONE never raised                                reload         ``irq`` after the last beat
+a START that acts twice                          reload         BUSY without START_IGNORED after START
+STRIP_CYCLES one too high                        registers      STRIP_CYCLES
+OKAY for unmapped addresses                      registers      SLVERR on an unmapped write
+W1C ignored                                      registers      W1C clears START_IGNORED
+``irq`` ignoring IRQ_ENABLE                      registers      ``irq`` with IRQ_ENABLE at 0
+START acting while busy                          registers      START while busy
+================================================ ============== ===========================================
+
+Not covered
+-----------
+
+- A W1C write and a new event at one edge. The port cannot place an
+  event's arrival in STATUS at a chosen edge, so the outcome is not checked.
+- That the weight memory keeps its contents through a core reset. The
+  strip after the core resets runs on a fresh load.
+- A core reset while cost beats are being accepted. With H = 4 and H = 8
+  the input is complete before the first output, and the reset is applied
+  while the output flows.
+- Strips taller than 24 rows (QUADS 7 to 30) and the saturation of
+  STRIP_CYCLES.
+- ``test_mode`` at 1 and scan shift, which the scan shift simulation covers.
+- The gate-level runs and coverage have not been run yet. They are checks
+  of the sign-off command and are reported there.
+
+Own checks outside sign-off
+---------------------------
+
+Three short checks cover what the sign-off command does not: a scan shift
+through every chain, a four-state run of the RTL after reset, and a report
+of the clock tree. Each ends with a PASS or FAIL line and a non-zero exit
+on failure.
+
+================ ================================================== ==========
+target           checks                                             run time
+================ ================================================== ==========
+``scan-sim``     every chain of the placed netlist shifts a known   2 s
+                 stream in exactly its length, with its inversion
+``xstate``       no control output is unknown from reset on         under 1 s
+``clock-report`` insertion delay, skew, port registers and SRAM     8 s
+                 clock lead at SS and FF
+================ ================================================== ==========
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-sim`` simulates ``build/flow/3_place.v`` with the cell models
+and the SRAM and clock gate models of ``tb/models/``. The testbench holds
+``test_mode`` and ``scan_en`` at 1 and runs both clocks at 100 MHz. Every
+chain gets its own stream of 64 alternating bits, a single one in 64 zeros
+and then a 16-bit LFSR, for the longest chain's length plus 256 edges. The
+walking one and the LFSR make a chain that is one flop short or long fail,
+which alternating bits alone would not.
+
+``scripts/scan_chains.py`` reads the chain lengths from
+``build/flow/scan_chains.txt`` and fails unless every flop listed there is a
+scan flop of the netlist and every scan flop is on exactly one chain. The
+lengths go to the testbench as plusargs.
+
+After edge e, ``scan_out[n]`` must show the bit shifted in at edge e - L of
+a chain of L flops. Every SDFH cell drives the next SI from its QN, so the
+bit is inverted when L is odd. The run starts from X, so a chain with a
+broken SI shows an unknown ``scan_out``.
+
+====== ====== ======== ======== ========== ======
+chain  length inverted compared mismatches result
+====== ====== ======== ======== ========== ======
+0 to 5 1,716  no       257      0          pass
+6      1,711  yes      262      0          pass
+7      89     yes      1,884    0          pass
+====== ====== ======== ======== ========== ======
+
+The same run passes on a netlist written from ``build/flow/4_cts.odb``,
+with the clock tree in place and the chain file of the placement.
+
+We showed it fail twice. With the SI pin of ``u_window.stage1[0]`` (flop 800
+of chain 3) left open in a copy of the netlist, chain 3 missed all 257
+compares with ``scan_out[3]`` unknown from edge 1,716. With the lengths of
+chains 0 and 7 given one off, both chains failed (chain 7 only from edge
+153, after the alternating bits).
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make xstate`` runs ``tb/xstate_tb.sv`` on the RTL from X. Both reset pins
+are low for 16 ``clk`` edges and then released. From the sixth edge after
+the pins fall to the end of the run, these outputs are checked at every
+falling edge of their clock:
+
+- ``clk``: ``cost_ready``, ``wload_ready``, ``agg_valid``, ``agg_first``,
+  ``agg_last`` and ``scan_out``
+- ``axi_clk``: ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+  ``s_axi_bresp``, ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rresp``
+  and ``irq``
+
+After release the bench reads ID, writes and reads back IRQ_ENABLE and
+STRIP_CONFIG, reads STATUS, and writes and reads an unmapped address, which
+must answer SLVERR. The run covers 96 ``clk`` and 48 ``axi_clk`` cycles.
+
+The check fails on the current RTL. ``s_axi_bresp`` is unknown for 15
+``axi_clk`` cycles and ``s_axi_rresp`` for 11, from reset until the first
+write and read response, because neither register is reset. With both
+cleared by the port reset in a copy of ``cva_axi_regs.v``, the run passes.
+We also showed it fail on a copy of ``cva_out_stage.v`` whose first and last
+flags lose their reset: ``agg_first`` and ``agg_last`` were unknown in all
+96 cycles.
+
+Clock tree report
+~~~~~~~~~~~~~~~~~
+
+``make clock-report`` reads ``build/flow/4_cts.odb`` (or ``CLOCK_DB``) with
+the functional SDC and the tree taken as built, at SS and FF, on parasitics
+estimated from placement. Arrivals are midway between early and late, as
+sign-off takes them. For each clock it reports:
+
+- the insertion delay of the registers (least, mean and most arrival) and
+  their skew, with SRAM and clock gate pins left out
+- the registers on port paths, which must lie within 30 ps of their clock's
+  mean arrival at both corners
+- for each SRAM, the lead of its clock pin over the flops that drive its
+  inputs. The mean lead at FF must be within ``sram_lead_tolerance`` of
+  ``sram_clock_lead`` in ``flow/settings.tcl``, and no driver may be clocked
+  ahead of the SRAM at either corner.
+
+It also fails when a clock port still drives anything but a buffer, so a
+database without a tree is refused, and when a clock has no registers, no
+port registers or an SRAM without drivers. The port registers and SRAM
+drivers are found from timing paths, independently of the tree stage's own
+measurement, and both give the same figures on the current tree.
+
+On the current tree every target is met:
+
+======== ====== ======== ======== ======== ======= ====================
+clock    corner least    mean     most     skew    port registers
+======== ====== ======== ======== ======== ======= ====================
+clk      SS     306.3 ps 316.5 ps 329.6 ps 23.3 ps 278, -7.0 to +9.6 ps
+clk      FF     181.4 ps 190.0 ps 201.7 ps 20.3 ps 278, -6.0 to +11.7 ps
+axi_clk  SS     315.6 ps 315.9 ps 316.4 ps 0.8 ps  71, -0.3 to +0.4 ps
+axi_clk  FF     190.0 ps 190.2 ps 190.7 ps 0.8 ps  71, -0.2 to +0.3 ps
+======== ====== ======== ======== ======== ======= ====================
+
+The mean SRAM lead is 38.9 to 55.7 ps at FF and 78.8 to 91.3 ps at SS. The
+least lead over any driver is 35.8 ps at FF (``half_ram0``).
+
+We showed it fail three ways. On the placed database without a tree it
+stopped at the tree check. On a tree from the stock tree builder, without
+the SRAM branch, every SRAM missed its lead (mean lead at FF from -21.7 to
++14.2 ps). With the clock pin of ``u_writer.cost_ready`` moved to the net
+behind the root buffer in a copy, that register read -349 ps from the mean
+at SS and the port check failed.
+
+Not covered
+~~~~~~~~~~~
+
+- Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) and fault
+  coverage. Only shift is simulated.
+- Hold on the shift paths. The cells have no delay here, and the scan
+  shift mode of sign-off times them.
+- The routed netlist, which does not exist yet. The scan shift run takes
+  it with ``SCAN_NETLIST``, and the clock report takes the routed database
+  with ``CLOCK_DB``, though still on parasitics estimated from placement.
+- Stream traffic in the four-state run. Only register accesses are made
+  after reset.
