@@ -37,7 +37,8 @@
       "+test=core_reset",
       "+test=register_reset",
       "+test=reload",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

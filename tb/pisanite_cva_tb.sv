@@ -248,8 +248,10 @@ module pisanite_cva_tb;
   endtask
 
   // CORE PORT STATE
+  // With test_mode at 1 the pin reaches the logic and the ports directly, so
+  // the window shrinks to the edge after each edge that saw the pin low.
   logic [2:0] core_reset_history = 3'b000;     // rst_n at the last three clk edges
-  wire core_in_reset = (core_reset_history != 3'b111);
+  wire core_in_reset = test_mode ? !core_reset_history[0] : (core_reset_history != 3'b111);
 
   logic cost_enable = 1'b0;
   int cost_slot = 0;
@@ -304,7 +306,7 @@ module pisanite_cva_tb;
 
   // AXI PORT STATE
   logic [2:0] axi_reset_history = 3'b000;      // axi_rst_n at the last three axi_clk edges
-  wire axi_in_reset = (axi_reset_history != 3'b111);
+  wire axi_in_reset = test_mode ? !axi_reset_history[0] : (axi_reset_history != 3'b111);
 
   logic axi_random = 1'b0;
   logic write_response_due = 1'b0;
@@ -872,6 +874,57 @@ module pisanite_cva_tb;
       fail($sformatf("%s: irq is %b after %0d axi_clk cycles", what, irq, cycles));
   endtask
 
+  // W1C AGAINST AN EVENT
+  // A two-beat load raises LOAD_ERROR at its wload_last beat, and a W1C of
+  // LOAD_ERROR follows one axi_clk cycle later in each round, so the write
+  // crosses the event. An event before the write shows as an irq pulse and a
+  // cleared bit, one at or after it as a bit that stays 1. A bit at 0
+  // without an irq pulse is a lost event.
+  task automatic w1c_against_event();
+    logic [31:0] value;
+    int rises;
+    int kept;
+    int cleared;
+    kept = 0;
+    cleared = 0;
+    write_register(ADDR_STATUS, LOAD_ERROR);
+    write_register(ADDR_IRQ_ENABLE, LOAD_ERROR);
+    for (int delay = 0; delay < 12; delay++) begin
+      axi_drive_point();
+      rises = irq_rises;
+      fork
+        begin
+          repeat (delay) axi_drive_point();
+          write_register(ADDR_STATUS, LOAD_ERROR);
+        end
+        begin
+          start_load(0, 0, 2, 1);
+          wait (wload_sent == 2);
+          @(negedge clk);
+          wload_enable = 1'b0;
+        end
+      join
+      repeat (8) @(posedge axi_clk);
+      read_register(ADDR_STATUS, value);
+      if ((value & LOAD_ERROR) != 0) begin
+        if (cleared > 0)
+          fail($sformatf("LOAD_ERROR kept through a W1C %0d axi_clk cycles after the load, cleared by earlier ones",
+                         delay));
+        kept = kept + 1;
+        write_register(ADDR_STATUS, LOAD_ERROR);
+        expect_irq(1'b0, 4, "irq after the kept LOAD_ERROR was cleared");
+      end else begin
+        if (irq_rises == rises)
+          fail($sformatf("LOAD_ERROR lost: 0 after a W1C %0d axi_clk cycles after the load began, no irq pulse",
+                         delay));
+        cleared = cleared + 1;
+      end
+    end
+    $display("W1C against LOAD_ERROR: %0d rounds kept the bit, %0d cleared it", kept, cleared);
+    if (kept == 0 || cleared == 0)
+      fail("the W1C writes did not cross the LOAD_ERROR events");
+  endtask
+
   // READ AND WRITE AT ONE EDGE
   // The read is delayed by 0 to 3 cycles until its address is taken at the
   // edge that takes the write's last half.
@@ -930,7 +983,8 @@ module pisanite_cva_tb;
   // The weight source holds a beat on the port through the reset. It must be
   // taken no later than the fifth clk edge after rst_n rises: two or three
   // edges to leave reset, one more to release the port, one to transfer.
-  task automatic release_core_reset();
+  // With test_mode at 1 it is the second edge.
+  task automatic release_core_reset(input int edges = 5);
     int transfers_before;
     logic [31:0] value;
     @(negedge clk);
@@ -940,10 +994,10 @@ module pisanite_cva_tb;
     fork
       read_register(ADDR_STATUS, value);
       begin
-        for (int edge_index = 0; edge_index < 5 && wload_transfers == transfers_before; edge_index++)
+        for (int edge_index = 0; edge_index < edges && wload_transfers == transfers_before; edge_index++)
           @(negedge clk);
         if (wload_transfers == transfers_before)
-          fail("no weight beat taken within five clk edges of the core reset's release");
+          fail($sformatf("no weight beat taken within %0d clk edges of the core reset's release", edges));
         else
           $display("first weight beat after the core reset taken at clk edge %0d, %0d edges after release",
                    wload_final_edge, wload_final_edge - release_edge);
@@ -1152,7 +1206,9 @@ module pisanite_cva_tb;
   // A core reset while the strip's output flows, with the next strip's first
   // beat and a reload waiting. The reload is cut by a second core reset after
   // weight beat 1,001, and the source carries on from beat 1,002 as a DMA
-  // that did not see the reset. Then a full load and a strip on it.
+  // that did not see the reset. Then a full load, a strip cut by a third core
+  // reset while its cost beats are taken, and a strip on the weights that
+  // the memory kept through that reset.
   task automatic run_core_reset();
     load_case(0, "h4a");
     load_case(1, "extreme");
@@ -1170,11 +1226,14 @@ module pisanite_cva_tb;
     wait (cost_sent == cost_beats);
     offer_strip(1, 0);
     start_load(1, 0, LOAD_BEATS, LOAD_BEATS - 1);
-    while (agg_count < 700)
+    while (agg_count < 900)
       check_rows_out();
 
+    // The pin falls eleven edges after beat 1,022, which with the present
+    // pipeline stops the array walk on the last tap of output row 1.
     step = "core reset in mid-strip";
-    @(negedge clk);
+    wait (agg_count == ROW_BEATS * 2 - 1);
+    repeat (11) @(negedge clk);
     rst_n = 1'b0;
     $display("core reset at clk edge %0d after %0d output beats", edge_count, agg_count);
     check_core_in_reset();
@@ -1201,10 +1260,25 @@ module pisanite_cva_tb;
     step = "full load after the core resets";
     load_weights(1, 0);
 
-    step = "strip after the core resets";
+    step = "core reset while cost beats are taken";
+    expect_strip(1, -1);
+    start_strip(slot_quads[1]);
+    wait (cost_sent >= 700);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cost_enable = 1'b0;
+    $display("core reset at clk edge %0d after %0d cost beats", edge_count, cost_sent);
+    check_core_in_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    expect_status(32'h7F, 32'h0, "no strip and no weights flagged after the reset in the strip's input");
+
+    step = "strip on the weights kept through the core reset";
+    offer_strip(1, 0);
     expect_strip(1, 1);
     start_strip(slot_quads[1]);
-    finish_strip("extreme after two core resets");
+    finish_strip("extreme on weights kept through three core resets");
   endtask
 
   // The strip ends while axi_rst_n is low, so its DONE must wait in the core.
@@ -1331,6 +1405,61 @@ module pisanite_cva_tb;
     finish_strip("extreme on the new weights");
   endtask
 
+  // With test_mode at 1 the reset pins act directly. A port closes at the
+  // first edge that sees its pin low and takes a waiting transfer at the
+  // second edge after the pin rises. A read address taken at the one edge
+  // with axi_rst_n low is dropped with no response.
+  task automatic run_test_mode();
+    logic [31:0] value;
+    logic [1:0] response;
+    logic completed;
+    load_case(0, "h4a");
+    watchdog_edges = 100000;
+    reset_tile();
+    @(negedge clk);
+    test_mode = 1'b1;
+    expect_register(ADDR_ID, ID_VALUE, "ID with test_mode at 1");
+
+    step = "core reset in test mode";
+    start_load(0, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    wait (wload_sent >= 600);
+    @(negedge clk);
+    rst_n = 1'b0;
+    check_core_in_reset();
+    release_core_reset(2);
+    wait (wload_sent == LOAD_BEATS);
+    @(negedge clk);
+    wload_enable = 1'b0;
+    repeat (16) @(posedge axi_clk);
+    expect_status(32'h7F, 32'h0, "no load and no error after the core reset in test mode");
+    load_weights(0, 0);
+
+    step = "register reset in test mode";
+    write_register(ADDR_STRIP_CONFIG, 32'h5);
+    write_register(ADDR_IRQ_ENABLE, STICKY);
+    axi_drive_point();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ADDR_ID;
+    axi_sample_point();
+    if (s_axi_arready !== 1'b1)
+      fail("arready low ahead of the register reset in test mode");
+    axi_rst_n = 1'b0;
+    axi_drive_point();
+    s_axi_arvalid = 1'b0;
+    release_edge = edge_count;
+    axi_rst_n = 1'b1;
+    axi_read(ADDR_STRIP_CONFIG, 0, 0, value, response, completed);
+    if (!completed || response !== OKAY || value !== 32'h0)
+      fail($sformatf("first read after the register reset in test mode returned %h, %b", value, response));
+    else if (ar_edge - release_edge > 4)
+      fail($sformatf("first read after the register reset in test mode taken %0d clk edges after release",
+                     ar_edge - release_edge));
+    $display("first read after the register reset in test mode taken %0d clk edges after release",
+             ar_edge - release_edge);
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the register reset in test mode");
+    expect_status(32'h7F, WEIGHTS_LOADED, "STATUS after the register reset in test mode");
+  endtask
+
   task automatic run_registers();
     logic [31:0] config_before;
     logic [31:0] enable_before;
@@ -1446,6 +1575,11 @@ module pisanite_cva_tb;
     wait (wload_sent == LOAD_BEATS + 16);
     poll_status(LOAD_ERROR | WEIGHTS_LOADED, LOAD_ERROR, 16, "LOAD_ERROR from a load without wload_last");
     write_register(ADDR_STATUS, LOAD_ERROR);
+
+    step = "W1C and a new event at one edge";
+    w1c_against_event();
+
+    step = "load restarted by wload_first";
     start_load(0, 0, 1000, LOAD_BEATS - 1);
     wait (wload_sent == 1000);
     load_weights(0, 0);
@@ -1536,6 +1670,7 @@ module pisanite_cva_tb;
       "register_reset": run_register_reset();
       "reload": run_reload();
       "registers": run_registers();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) @(negedge clk);
