@@ -20,7 +20,7 @@ PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETTINGS
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb constraints/func.sdc $(FLOW_SETTINGS) \
     flow/cts.tcl flow/clock_measure.tcl
 
-.PHONY: all model synth floorplan place cts picture check scan-sim xstate clock-report eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place cts picture check scan-sim xstate sim clock-report eqcheck early bench ci clean FORCE
 
 all: check eqcheck picture
 
@@ -108,6 +108,28 @@ xstate:
 	mkdir -p $(XSTATE_DIR)
 	$(call simulate_rtl,xstate_tb,tb/xstate_tb.sv $(XSTATE_RTL) $(wildcard tb/models/*.v)) > $(XSTATE_DIR)/sim.log 2>&1; \
 	    status=$$?; tail -n 12 $(XSTATE_DIR)/sim.log; [ $$status -eq 0 ] && grep -q '^XSTATE PASS' $(XSTATE_DIR)/sim.log
+
+# BENCH RUNS IN THE SIMULATOR
+# Every run of the bench entry in design.json, at the first clock's period,
+# in the four-state simulator and outside sign-off.
+SIM_DIR := build/sim
+BENCH_FILES = tb/pisanite_cva_tb.sv $(RTL_FILES) $(wildcard tb/models/*.v)
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
+    for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+sim:
+	mkdir -p $(SIM_DIR)
+	@passed=0; failed=0; for run in $(BENCH_RUNS); do \
+	    plusargs="$$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD)"; \
+	    log=$(SIM_DIR)/$$(echo $$run | tr -d + | tr =, -_).log; \
+	    $(call simulate_rtl,pisanite_cva_tb,$(BENCH_FILES) $$plusargs) > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	        echo "PASS $$plusargs"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$plusargs (see $$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; echo "sim: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # CLOCK TREE REPORT
 CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
