@@ -2,8 +2,9 @@ pisanite-cva verification
 =========================
 
 The tile is verified at its ports by one self-checking testbench,
-``tb/pisanite_cva_tb.sv``. It was written from the interface specification
-and the specification alone, without reading the RTL. It drives the cost,
+``tb/pisanite_cva_tb.sv``. Its checks come from the interface specification
+and the specification alone. The RTL was read only later, to place one
+core reset for a mutant and to argue the survivors below. It drives the cost,
 weight and AXI4-Lite ports, takes the aggregated volume, and compares every
 output beat with the reference model's cases in ``tests/cases/``. The RTL is
 not touched from the bench: no hierarchical reference, no DPI, no parameter
@@ -29,8 +30,12 @@ A single run by hand, with the models in ``tb/models/``::
         tb/pisanite_cva_tb.sv rtl/*.v tb/models/*.v
     build/tb/obj/sim +test=registers +period_ns=0.909
 
-The four-state simulator takes the same files and plusargs. Its command is
-kept with the other tool commands in ``tools/``.
+``make sim`` runs every entry of ``bench.plusargs`` in the four-state
+simulator, at the first clock's period from ``design.json``, with the models
+in ``tb/models/``. It prints a PASS or FAIL line per run and a closing count,
+keeps one log per run in ``build/sim/`` and exits non-zero on any failure.
+The seven runs take about 18 s of wall time there. The simulator's command
+is kept with the other tool commands in ``tools/``.
 
 ===================== =====================================================
 plusarg               meaning
@@ -61,7 +66,9 @@ run                cases               what it checks
                                        next strip's first beat waiting and with a START and a register
                                        write during the reset. A second core reset after weight beat
                                        1,001 of the reload, with the source carrying on from beat 1,002.
-                                       Then a full load and a strip on it
+                                       Then a full load, a third core reset after 700 cost beats of a
+                                       strip, and a strip without a reload on the weights that the
+                                       memory kept through that reset
 ``register_reset`` h4a                 register reset with a write and a read in progress and a strip
                                        running. The strip ends inside the reset, and its DONE must reach
                                        STATUS after the release. STRIP_CONFIG, IRQ_ENABLE and the other
@@ -77,11 +84,34 @@ run                cases               what it checks
                                        missing ``cost_last`` and a second ``cost_first``, ROWS_OUT with
                                        the sink stalled, pipelined reads, and eight register resets
                                        that land in successive cycles of two pipelined reads or of a
-                                       write whose data follows its address
+                                       write whose data follows its address. A W1C of LOAD_ERROR swept
+                                       across the event, one ``axi_clk`` cycle a round
+``test_mode``      h4a (weights)       ``test_mode`` at 1: a core reset in mid-load and a register reset
+                                       whose pin is low at exactly one ``axi_clk`` edge, which takes a
+                                       read address. Ports close and reopen at the pins' own edges, the
+                                       read gets no response, and the next read returns STRIP_CONFIG
+                                       cleared
 ================== =================== =================================================================
 
 The extreme case (rounding ties, saturation, S = 0 and S = 31) runs in
 ``core_reset`` and ``reload``, each time on weights loaded over set A.
+
+In ``core_reset`` the first reset pin falls eleven ``clk`` edges after
+output beat 1,022 is taken. With the present pipeline that stops the array
+walk on the last tap of output row 1, so the walk's counters hold their end
+values into the strip after the resets. This placement was chosen from the
+RTL to catch one mutant (see Mutants below) and only two edges, the
+eleventh and twelfth, do so. A change of the pipeline depth moves them, but
+it does not weaken any check of the run.
+
+The W1C sweep of ``registers`` starts a two-beat load, whose ``wload_last``
+on beat 1 raises LOAD_ERROR, and writes the W1C of LOAD_ERROR 0 to 11
+``axi_clk`` cycles later. An event that reaches STATUS before the write
+shows as an ``irq`` pulse and a cleared bit, one at or after the write as a
+bit that stays 1. The run fails on a cleared bit without an ``irq`` pulse
+(a lost event, which is what a W1C that wins at the common edge gives), on
+a bit kept after an earlier round cleared it, and unless both outcomes
+occur. Two rounds keep the bit and ten clear it.
 
 Checks in every run
 -------------------
@@ -101,7 +131,8 @@ These checks run at every edge of every run:
   runs from the second edge after the reset pin falls to the third edge
   after it rises (``cost_ready``, ``wload_ready`` and ``agg_valid`` in
   ``clk`` edges, the AXI readies and valids and ``irq`` in ``axi_clk``
-  edges). Unknown values on these outputs fail after the first reset.
+  edges). With ``test_mode`` at 1 it is the edge after each edge that saw
+  the pin low. Unknown values on these outputs fail after the first reset.
 - No write response or read data may come without an access outstanding,
   and both are held until taken.
 - A watchdog ends a run that overstays its cycle budget.
@@ -126,6 +157,9 @@ Further numbers that the runs hold the tile to:
   release the port, one to transfer).
 - After a register reset the first read and write must be taken within
   eight ``axi_clk`` cycles of the release, and STRIP_CONFIG must read 0.
+- With ``test_mode`` at 1 the waiting weight beat must be taken at the
+  second ``clk`` edge after ``rst_n`` rises, and the first read at the
+  second ``axi_clk`` edge after ``axi_rst_n`` rises.
 - A reload offered during the drain must start within eight ``clk`` edges
   of the strip's last beat.
 
@@ -142,33 +176,30 @@ and print a quarter of the difference as ``FIGURE row_cycles``.
 Results
 -------
 
-All six runs pass on the current RTL, in Verilator under sign-off and in the
-four-state simulator, with the same figures in both.
+All seven runs pass on the current RTL, in Verilator under sign-off and in
+the four-state simulator (``make sim``), with the same figures in both.
 
 ================== ====== ============== ======= ===========================================
-run                result last beat edge CPU s   figures
+run                result last edge      CPU s   figures
 ================== ====== ============== ======= ===========================================
-``workload``       pass   1,490,627      11.3    row_cycles 61,873, strip 1,485,978 cycles
-``stalls +seed=1`` pass   513,665        4.1     strip 505,990 cycles, 4,829 ROWS_OUT reads
-``core_reset``     pass   488,571        5.9     weight beat taken 5 edges after each release
-``register_reset`` pass   253,167        2.1     first accesses 5 ``axi_clk`` cycles after release
-``reload``         pass   506,274        5.8     reload starts 4 edges after the last beat
-``registers``      pass   261,567        2.1     strip of H = 4 in 248,543 cycles
+``workload``       pass   1,490,627      11.5    row_cycles 61,873, strip 1,485,978 cycles
+``stalls +seed=1`` pass   513,665        4.5     strip 505,990 cycles, 4,829 ROWS_OUT reads
+``core_reset``     pass   495,811        4.0     weight beat taken 5 edges after each release
+``register_reset`` pass   253,167        2.2     first accesses 5 ``axi_clk`` cycles after release
+``reload``         pass   506,274        4.1     reload starts 4 edges after the last beat
+``registers``      pass   262,115        1.9     strip of H = 4 in 248,543 cycles
+``test_mode``      pass   about 8,800    0.1     weight beat 2 edges and read 2 ``axi_clk`` edges
+                                                 after release
 ================== ====== ============== ======= ===========================================
 
-The runs took 31.2 s of processor time together in this sign-off run, and
-between 20.7 s and 30.7 s in earlier ones, depending on the load of the
-machine. That is close to the 40 s that gate simulation and mutants allow,
-so a new run must replace an old one rather than add to them. Between the
-last beats of rows 5 and 9 the workload spends 247,492 cycles, so
-``row_cycles`` is 61,873 against the goal of 92,000. A strip of four rows
-costs 248,518 cycles.
-
-Sign-off's mutant check catches 27 of the 30 mutants drawn over all modules
-and 18 of the 20 in control logic (90% each, against 85% and 70%). The five
-survivors are listed in its report. One of them is a register-file flag
-that is not cleared by the register reset, which the reset sweep of the
-``registers`` run did not expose.
+The last edge is that of the last aggregated beat, or of the end of the run
+for ``test_mode``. The runs took 28.3 s of processor time together in this
+sign-off run, and earlier sign-off runs of the six older runs took between
+20.7 s and 31.2 s, depending on the load of the machine. That is close to
+the 40 s that gate simulation and mutants allow, so a new strip must
+replace an old one rather than add to them. Between the last beats of rows
+5 and 9 the workload spends 247,492 cycles, so ``row_cycles`` is 61,873
+against the goal of 92,000. A strip of four rows costs 248,518 cycles.
 
 Before the RTL existed, the bench was run against a small behavioural
 stand-in of the tile, kept in the build folder, with one fault at a time.
@@ -191,21 +222,104 @@ W1C ignored                                      registers      W1C clears START
 START acting while busy                          registers      START while busy
 ================================================ ============== ===========================================
 
-Not covered
------------
+The newer checks were shown to fail on copies of the RTL in the build
+folder, in the four-state simulator:
 
-- A W1C write and a new event at one edge. The port cannot place an
-  event's arrival in STATUS at a chosen edge, so the outcome is not checked.
-- That the weight memory keeps its contents through a core reset. The
-  strip after the core resets runs on a fresh load.
-- A core reset while cost beats are being accepted. With H = 4 and H = 8
-  the input is complete before the first output, and the reset is applied
-  while the output flows.
-- Strips taller than 24 rows (QUADS 7 to 30) and the saturation of
-  STRIP_CYCLES.
-- ``test_mode`` at 1 and scan shift, which the scan shift simulation covers.
-- The gate-level runs and coverage have not been run yet. They are checks
-  of the sign-off command and are reported there.
+================================================ ============== ===========================================
+fault                                            run            first check that failed
+================================================ ============== ===========================================
+a W1C that wins over an event at the same edge   registers      LOAD_ERROR lost, W1C one cycle after the load
+``test_mode`` ignored by both reset synchronizers test_mode     weight beat within 2 edges of the release
+================================================ ============== ===========================================
+
+``make sim`` was run once on the copy with the W1C fault. It printed FAIL
+for ``registers`` alone and exited non-zero.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check catches 27 of the 30 mutants drawn over all modules
+(90% against 85%) and all 20 in control logic (100% against 70%). Two
+mutants of each draw were proved equivalent and replaced, and ten of the
+draw over all modules were set aside by the check's own rule (idle RAM
+pins, unused reads, scan mode) and redrawn. The check took 492 s.
+
+Two of the five survivors of the earlier sign-off runs are now caught:
+
+- ``cva_window_former.v:242``, ``s0_phase == PHASE_TAP`` stuck at 1 in
+  ``walk_end``. It ends a job's walk at its scale step when the walk's
+  counters already hold the last voxel's last tap, which only a core reset
+  that stops the walk there can leave behind. The first core reset of
+  ``core_reset`` is placed on that tap, and the strip after the resets then
+  fails from beat 0.
+- ``cva_axi_regs.v:181``, ``read_address_held`` not cleared by the register
+  reset. In functional mode ``s_axi_arready`` falls one edge before the
+  logic enters reset, so the flag is already 0 there and the mutant changes
+  nothing. With ``test_mode`` at 1 both act at the same edge, and the
+  ``test_mode`` run takes a read address at that edge. The mutant then
+  answers the dropped read after the release, and the run fails on read data
+  with no read outstanding.
+
+Three stay survivors. Each needs an internal state that no input sequence
+reaches, or one that the unmutated RTL does not survive either:
+
+- ``cva_slab_writer.v:119``, the skid's tail write stuck at 0. The skid
+  takes a beat only when the packer holds a full word that the IN write
+  queue refuses, and the queue refuses only with two words waiting. Only L1
+  reads the input rows. By the ring table of the specification, slots 0 and
+  1 are in ``in_ram0`` and slots 2 and 3 in ``in_ram1``, so of the three
+  rows an L1 job reads at most one shares a macro with the row being
+  written, and it is read in one third of the taps of every output voxel
+  and group. The window former reads a word only when a tap needs a new
+  one (ping-pong tap staging in the microarchitecture notes), and three
+  neighbouring taps in d lie in at most two words, so the queue finds a free
+  cycle of its macro at least once in every three cycles. The writer packs
+  at most one word every four cycles, so the queue never holds a second
+  word and the skid never fills.
+- ``cva_act_banks.v:125``, HALF queue entry 2 overwritten by entry 3. This
+  changes data only when a word is pushed while entry 2 holds one, which
+  needs three words waiting in the HALF queue. A queued write waits only for
+  a read of the same macro, and by the ring table no job reads a HALF macro
+  that it writes (L1 writes slot 12 in ``half_ram3`` and reads IN, L2 writes
+  ``half_ram0`` and reads ENC or slot 12, L3 writes ``half_ram1`` and
+  ``half_ram2`` and reads ``half_ram0``, L6 writes ``half_ram3`` and reads
+  QTR and L3 rows). A job starts only when the last job's writes have left
+  the queues, and a HALF word needs at least eight output voxel and group
+  steps, so the queue never holds a second word.
+- ``cva_act_banks.v:378``, ``north_stage3`` set instead of cleared by the
+  core reset. The north band register and the final merge register then
+  load once more in the two cycles after the release. They load the pair
+  registers, which a reset of three or more logic edges has cleared (a pin
+  low across one ``clk`` edge gives three), and no read can be issued in
+  those two cycles. Only a shorter reset (a pin pulse between two edges, or
+  ``test_mode`` at 1) that lands within two cycles of a HALF or QTR read
+  could expose it, and such a reset also leaves a stale word in a pair
+  register of the unmutated RTL. We did not simulate such pulses against a
+  following strip.
+
+An instrumented copy of the bench, kept out of the repository, saw at most
+one word in the IN and in the HALF queue and an empty skid in every run.
+
+Coverage
+~~~~~~~~
+
+The seven runs reach 98.9% of the RTL's lines (1,034 of 1,045) and 98.5%
+of its branches (513 of 521), against 90% each.
+
+These lines remain unreached, and no port traffic reaches them:
+
+- The skid of ``cva_slab_writer.v`` (lines 99, 110, 111, 116 and 119) and
+  the arm of line 181 for a word that waits in the packer, because the IN
+  queue never refuses a word (see the first survivor above).
+- ``cva_sequencer.v:271``, a strip that ends while its last job is still
+  out. With ``agg_ready`` at 1 the end of the strip and the last job's done
+  reach the sequencer at the same edge, two edges after the last beat is
+  taken (edges 488,571 and 488,573 of an earlier ``core_reset`` run, seen
+  with the instrumented copy). A stalled sink only moves the end of the
+  strip later.
+
+The ``test_mode`` paths of ``cva_reset_sync.v`` are now reached by the
+``test_mode`` run.
 
 Own checks outside sign-off
 ---------------------------
@@ -334,8 +448,15 @@ behind the root buffer in a copy, that register read -349 ps from the mean
 at SS and the port check failed.
 
 Not covered
-~~~~~~~~~~~
+-----------
 
+- Strips of 12 to 20 rows and taller than 24 rows (QUADS 3 to 5 and 7 to
+  30). A strip of 28 rows would take about 13 s of the 40 s budget.
+- The saturation of STRIP_CYCLES, which needs 2^32 cycles.
+- Core reset pulses shorter than one ``clk`` cycle, which fall between two
+  edges, and a core reset with ``test_mode`` at 1 while a strip runs.
+- Sign-off's gate-level runs, which were not run for this version of the
+  bench.
 - Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) and fault
   coverage. Only shift is simulated.
 - Hold on the shift paths. The cells have no delay here, and the scan
@@ -343,5 +464,5 @@ Not covered
 - The routed netlist, which does not exist yet. The scan shift run takes
   it with ``SCAN_NETLIST``, and the clock report takes the routed database
   with ``CLOCK_DB``, though still on parasitics estimated from placement.
-- Stream traffic in the four-state run. Only register accesses are made
-  after reset.
+- Stream traffic in the four-state reset check. Only register accesses are
+  made after reset there.
