@@ -225,12 +225,12 @@ START acting while busy                          registers      START while busy
 The newer checks were shown to fail on copies of the RTL in the build
 folder, in the four-state simulator:
 
-================================================ ============== ===========================================
-fault                                            run            first check that failed
-================================================ ============== ===========================================
-a W1C that wins over an event at the same edge   registers      LOAD_ERROR lost, W1C one cycle after the load
-``test_mode`` ignored by both reset synchronizers test_mode     weight beat within 2 edges of the release
-================================================ ============== ===========================================
+=================================================== ============== ===============================================
+fault                                               run            first check that failed
+=================================================== ============== ===============================================
+a W1C that wins over an event at the same edge      registers      LOAD_ERROR lost, W1C one cycle after the load
+``test_mode`` ignored by both reset synchronizers   test_mode      weight beat within 2 edges of the release
+=================================================== ============== ===============================================
 
 ``make sim`` was run once on the copy with the W1C fault. It printed FAIL
 for ``registers`` alone and exited non-zero.
