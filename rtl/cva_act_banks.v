@@ -378,11 +378,11 @@ module cva_act_banks (
     if (reset) begin
       pair_stage1 <= 7'd0;
       pair_stage2 <= 7'd0;
-      pair_loaded <= 7'd0;
+      pair_loaded <= 7'h7f;
       south_stage3 <= 1'b0;
       north_stage3 <= 1'b0;
-      south_loaded <= 1'b0;
-      north_loaded <= 1'b0;
+      south_loaded <= 1'b1;
+      north_loaded <= 1'b1;
       band_stage4 <= 1'b0;
     end else begin
       pair_stage1 <= read_pair;
@@ -390,8 +390,8 @@ module cva_act_banks (
       pair_loaded <= pair_stage2;
       south_stage3 <= |pair_stage2[3:0];
       north_stage3 <= |pair_stage2[6:4];
-      south_loaded <= south_stage3;
-      north_loaded <= north_stage3;
+      south_loaded <= south_stage3 | (|pair_loaded[3:0]);
+      north_loaded <= north_stage3 | (|pair_loaded[6:4]);
       band_stage4 <= south_stage3 | north_stage3;
     end
   end
@@ -443,7 +443,9 @@ module cva_act_banks (
   // A pair or band register that was not read loads zero in the next
   // cycle, so each band and the final stage are plain ORs with no select.
   // Only the pair registers select, between the two macros of their own
-  // channel, with a one-hot select repeated for each 64-bit slice.
+  // channel, with a one-hot select repeated for each 64-bit slice. A reset
+  // can cut a read short and leave a word behind, so every pair and band
+  // register is cleared once more in the first cycle after a reset.
   wire [256*6-1:0] pair_data;
   wire [127:0]     qtr_data;
 
@@ -454,7 +456,11 @@ module cva_act_banks (
         reg [63:0] data;
 
         always @(posedge clk) begin
-          select <= {pair_stage1[pair] & odd_stage1, pair_stage1[pair] & ~odd_stage1};
+          if (reset) begin
+            select <= 2'd0;
+          end else begin
+            select <= {pair_stage1[pair] & odd_stage1, pair_stage1[pair] & ~odd_stage1};
+          end
         end
 
         // pair select (e+3)
@@ -472,7 +478,11 @@ module cva_act_banks (
       reg [63:0] data;
 
       always @(posedge clk) begin
-        select <= pair_stage1[6];
+        if (reset) begin
+          select <= 1'b0;
+        end else begin
+          select <= pair_stage1[6];
+        end
       end
 
       always @(posedge pair_clk[6]) begin
