@@ -17,12 +17,22 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc $(FLOW_SETTINGS) \
     flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETTINGS) \
     flow/place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(FLOW_DIR)/3_place.odb constraints/func.sdc $(FLOW_SETTINGS) \
+# From the clock tree on, the stages time the functional and the scan shift modes together.
+FLOW_CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
+CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/cts.tcl flow/clock_measure.tcl
+GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
+    flow/global_route.tcl flow/clock_measure.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) flow/route.tcl
+ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
+    flow/eco.tcl flow/clock_measure.tcl
+FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
+    flow/finish.tcl flow/clock_measure.tcl
+GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts picture check scan-sim xstate sim clock-report eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check scan-sim xstate sim clock-report eqcheck early bench ci clean FORCE
 
-all: check eqcheck picture
+all: check eqcheck picture final
 
 # REFERENCE MODEL
 model:
@@ -68,7 +78,61 @@ $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	    || { tail -n 20 $(FLOW_DIR)/cts.log; exit 1; }
 	scripts/check_constraints_log.sh $(FLOW_DIR)/cts.log
 
+$(STAMPS)/global_route.sha: $(FLOW_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $(GLOBAL_ROUTE_INPUTS)
+
+$(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/global_route.log; exit 1; }
+	scripts/check_constraints_log.sh $(FLOW_DIR)/global_route.log
+
+$(STAMPS)/route.sha: $(FLOW_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+
+$(FLOW_DIR)/5_route.odb: $(STAMPS)/route.sha
+	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/route.log; exit 1; }
+	scripts/check_constraints_log.sh $(FLOW_DIR)/route.log
+
+# The ECO repairs what is left on extracted wires and routes the touched nets again.
+$(STAMPS)/eco.sha: $(FLOW_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+$(FLOW_DIR)/5_2_eco.odb: $(STAMPS)/eco.sha
+	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/eco.log; exit 1; }
+	scripts/check_constraints_log.sh $(FLOW_DIR)/eco.log
+
+$(STAMPS)/finish.sha: $(FLOW_DIR)/5_2_eco.odb FORCE
+	@$(STAMP) $@ $(FINISH_INPUTS)
+
+$(FLOW_DIR)/6_final.def: $(STAMPS)/finish.sha
+	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/finish.log; exit 1; }
+	scripts/check_constraints_log.sh $(FLOW_DIR)/finish.log
+
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+$(STAMPS)/gds.sha: $(FLOW_DIR)/6_final.def FORCE
+	@$(STAMP) $@ $(GDS_INPUTS)
+
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	python3 flow/gds.py $(FLOW_DIR)/6_final.def $@ --empty fakeram7_256x256 --empty fakeram_256x128 \
+	    > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	DEF=$< IMAGE=$(FLOW_DIR)/6_final_full.png RESOLUTION=0.12 $(PICTURE) flow/picture.tcl \
+	    > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1; }
+	convert $(FLOW_DIR)/6_final_full.png -resize 1000x $@
+
 cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_2_eco.odb
+final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 
 picture: $(FLOW_DIR)/3_place.png
 

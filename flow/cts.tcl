@@ -5,7 +5,7 @@ set_thread_count $thread_count
 
 read_corner_libraries
 read_db $result_dir/3_place.odb
-read_sdc $sdc_file
+read_timing_modes
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -13,6 +13,34 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every input and the logic behind it. Repair at placement buffers only
+# the ports whose paths needed it, so every other input gets a buffer beside its pin here.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
+        -buffer_name port_buffer -net_name port_buffer
+    incr port_buffers
+}
+detailed_placement
+puts "cts: $port_buffers input ports buffered"
 
 # SRAM CLOCK PINS
 # The tree builder would balance the macros with the flops. Their clock pins come off the net now and
@@ -131,7 +159,7 @@ puts [format "cts: %d delay buffers on axi_clk, %.1f ps from the mean arrival of
 # TIMING WITH THE BUILT TREE
 # Port delays count from the mean arrival at the flops, which exists only now.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_timing_modes
 estimate_parasitics -placement
 
 repair_design
@@ -149,10 +177,10 @@ write_def $result_dir/4_cts.def
 # REPORTS
 estimate_parasitics -placement
 report_clock_tree
-foreach corner {slow fast} {
-    puts "corner $corner"
-    report_checks -path_delay max -corner $corner -format end -group_path_count 5
-    report_checks -path_delay min -corner $corner -format end -group_path_count 5
+foreach scene {slow fast scan_slow scan_fast} {
+    puts "scene $scene"
+    report_checks -path_delay max -corner $scene -format end -group_path_count 5
+    report_checks -path_delay min -corner $scene -format end -group_path_count 5
 }
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -130,6 +130,21 @@ proc read_corner_libraries {} {
     }
 }
 
+# From the clock tree on, both modes are timed. The shift paths from the test pins get hold repair only
+# in scan_shift, because func holds those pins by case analysis.
+set scan_sdc_file [expr {[info exists ::env(SCAN_SDC)] ? $::env(SCAN_SDC) : "constraints/scan_shift.sdc"}]
+
+proc read_timing_modes {} {
+    read_sdc -mode func $::sdc_file
+    read_sdc -mode scan_shift $::scan_sdc_file
+    if {"scan_slow" ni [lmap scene [get_scenes] {get_name $scene}]} {
+        define_scene scan_slow -mode scan_shift -liberty $::slow_libs
+        define_scene scan_fast -mode scan_shift -liberty $::fast_libs
+        set_mode func
+    }
+}
+
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -140,3 +155,20 @@ set sram_delay_buffer BUFx2_ASAP7_75t_L
 set axi_delay_buffer BUFx4_ASAP7_75t_L
 set cts_setup_margin 10                 ;# ps
 set cts_hold_margin 15                  ;# ps, for the gap between estimated and extracted wires
+
+# GLOBAL ROUTING
+# Share of each layer kept from the global router. M6 and M7 have wide tracks that carry the buses
+# over the macros, and the detailed router finds room there that the stock 0.25 would hold back.
+set route_layer_adjustment {M2-M5 0.25 M6-M7 0.15}
+set route_setup_margin 5                ;# ps
+set route_hold_margin 10                ;# ps
+
+# DETAILED ROUTING
+set route_iterations 64
+
+# ECO ON THE ROUTED DESIGN
+set eco_setup_margin 0                  ;# ps, on extracted wires
+set eco_hold_margin 5                   ;# ps, on extracted wires
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}    ;# every Vt, to match the implant of the neighbours
