@@ -5,6 +5,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 STAMP := scripts/content_stamp.sh
@@ -30,7 +32,7 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check scan-sim xstate sim clock-report eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate sim clock-report eqcheck early bench ci clean FORCE
 
 all: check eqcheck picture final
 
@@ -150,6 +152,9 @@ check: $(FLOW_DIR)/3_place.def
 	DEF=$< $(LAYOUT) scripts/check_floorplan.tcl | tee $(FLOW_DIR)/check_floorplan.log
 	DEF=$< $(LAYOUT) scripts/cell_mix.tcl | tee $(FLOW_DIR)/cell_mix.log
 
+cell-mix-final: $(FLOW_DIR)/6_final.def
+	DEF=$< $(LAYOUT) scripts/cell_mix.tcl | tee $(FLOW_DIR)/cell_mix_final.log
+
 # SCAN SHIFT SIMULATION
 # The chain lengths come from the stitch's chain file, held to the netlist.
 SCAN_DIR := build/scan_sim
@@ -213,10 +218,23 @@ early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 ci:
 	scripts/ci_checks.sh
+
+# WHOLE SIGN-OFF
+# The project's own checks run on the final layout, then every check of the
+# sign-off command in both modes. Each runs even when one before it fails.
+signoff: final
+	status=0; \
+	$(MAKE) check || status=1; \
+	$(MAKE) cell-mix-final || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
+	$(MAKE) xstate || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/flow build/eqcheck build/signoff $(STAMPS)
