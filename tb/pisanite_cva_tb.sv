@@ -251,7 +251,16 @@ module pisanite_cva_tb;
   // With test_mode at 1 the pin reaches the logic and the ports directly, so
   // the window shrinks to the edge after each edge that saw the pin low.
   logic [2:0] core_reset_history = 3'b000;     // rst_n at the last three clk edges
-  wire core_in_reset = test_mode ? !core_reset_history[0] : (core_reset_history != 3'b111);
+  logic core_pin_fell = 1'b0;                  // rst_n fell since the last clk edge
+  logic [1:0] core_pulse_history = 2'b00;      // a pulse that no clk edge saw, at the last two edges
+  wire core_in_reset = test_mode ? !core_reset_history[0]
+                                 : (core_reset_history != 3'b111 || core_pulse_history != 2'b00);
+
+  // A pulse on rst_n between two clk edges is sampled by no edge. It counts
+  // as a pin low at the edge before it, so the window covers the second and
+  // third edges after it.
+  always @(negedge rst_n)
+    core_pin_fell = 1'b1;
 
   logic cost_enable = 1'b0;
   int cost_slot = 0;
@@ -345,6 +354,8 @@ module pisanite_cva_tb;
     wload_taken = (wload_valid === 1'b1) && (wload_ready === 1'b1);
     agg_taken = (agg_valid === 1'b1) && (agg_ready === 1'b1);
     core_reset_history <= {core_reset_history[1:0], rst_n};
+    core_pulse_history <= {core_pulse_history[0], core_pin_fell && (rst_n === 1'b1)};
+    core_pin_fell = 1'b0;
 
     // Reset window
     if (edge_count > 2) begin
@@ -1005,6 +1016,30 @@ module pisanite_cva_tb;
     join
   endtask
 
+  // A core reset pulse of width_ns that starts offset_ns after a clk rising
+  // edge. With a negative offset it spans that edge, which is how a pulse
+  // reaches the logic with test_mode at 1. A weight beat waiting on the port
+  // must be taken within the given edges of the pin's rise, as after a
+  // longer reset.
+  task automatic pulse_core_reset(input real offset_ns, input real width_ns, input int edges);
+    int transfers_before;
+    @(negedge clk);
+    #(low_ns + offset_ns);
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
+    release_edge = edge_count;
+    transfers_before = wload_transfers;
+    $display("core reset pulse of %0.2f ns from %0.2f ns after clk edge %0d", width_ns, offset_ns,
+             (offset_ns < 0.0) ? edge_count - 1 : edge_count);
+    while (edge_count < release_edge + edges && wload_transfers == transfers_before)
+      @(negedge clk);
+    if (wload_transfers == transfers_before)
+      fail($sformatf("no weight beat taken within %0d clk edges of the core reset pulse", edges));
+    else
+      $display("first weight beat after the pulse taken %0d edges after it", wload_final_edge - release_edge);
+  endtask
+
   // LOADS
   task automatic start_load(input int slot, input int gap_pct, input int beats, input int last_at);
     @(negedge clk);
@@ -1208,11 +1243,12 @@ module pisanite_cva_tb;
   // weight beat 1,001, and the source carries on from beat 1,002 as a DMA
   // that did not see the reset. Then a full load, a strip cut by a third core
   // reset while its cost beats are taken, and a strip on the weights that
-  // the memory kept through that reset.
+  // the memory kept through that reset. Last come two strips cut by pulses
+  // shorter than one clk period, each with a reload waiting, and a full strip.
   task automatic run_core_reset();
     load_case(0, "h4a");
     load_case(1, "extreme");
-    watchdog_edges = 200000 + longint'(slot_quads[0] + slot_quads[1]) * 4 * 100000;
+    watchdog_edges = 200000 + longint'(slot_quads[0] + slot_quads[1]) * 4 * 175000;
     reset_tile();
     write_register(ADDR_IRQ_ENABLE, DONE);
 
@@ -1279,6 +1315,46 @@ module pisanite_cva_tb;
     expect_strip(1, 1);
     start_strip(slot_quads[1]);
     finish_strip("extreme on weights kept through three core resets");
+
+    // Both pulses land with a bank read in flight, a QTR read after output
+    // row 0 and a HALF read while row 1 leaves. The strip after each one
+    // must match from its first beat.
+    step = "load ahead of the short core resets";
+    load_weights(1, 0);
+    offer_strip(1, 0);
+    step = "short core reset at a quarter-scale read";
+    short_reset_round(1, 0, 222000, 0.1);
+    step = "short core reset at a half-scale read";
+    short_reset_round(0, 1, 228000, 0.55);
+
+    step = "strip after the short core resets";
+    expect_strip(1, -1);
+    start_strip(slot_quads[1]);
+    finish_strip("extreme after two short core resets");
+  endtask
+
+  // One strip of slot, already offered, cut by a short core reset at_edge clk
+  // edges after its cost_first and after its last input beat. A reload of
+  // next_slot waits on the weight port and the next strip's first beat on
+  // the cost port through the reset.
+  task automatic short_reset_round(input int slot, input int next_slot, input longint at_edge,
+                                   input real offset_ns);
+    expect_strip(slot, -1);
+    start_strip(slot_quads[slot]);
+    start_load(next_slot, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    wait (strip_running);
+    wait (edge_count >= strip_start_edge + at_edge && cost_sent == cost_beats);
+    offer_strip(next_slot, 0);
+    $display("short core reset %0d clk edges after cost_first, %0d output beats", edge_count - strip_start_edge,
+             agg_count);
+    pulse_core_reset(offset_ns, 0.3, 5);
+    if (agg_mismatches > 0)
+      fail($sformatf("strip cut by a short core reset: %0d of %0d beats differ", agg_mismatches, agg_count));
+    $display("strip cut by a short core reset: %0d beats checked, %0d differ", agg_count, agg_mismatches);
+    poll_status(CORE_IN_RESET | BUSY | DONE | WEIGHTS_LOADED, 32'h0, 8,
+                "no strip, DONE or weights after a short core reset");
+    expect_register(ADDR_STRIP_CYCLES, 32'h0, "STRIP_CYCLES after a short core reset");
+    finish_load(1'b1);
   endtask
 
   // The strip ends while axi_rst_n is low, so its DONE must wait in the core.
@@ -1432,6 +1508,16 @@ module pisanite_cva_tb;
     wload_enable = 1'b0;
     repeat (16) @(posedge axi_clk);
     expect_status(32'h7F, 32'h0, "no load and no error after the core reset in test mode");
+
+    step = "core reset pulse across one edge in test mode";
+    start_load(0, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    wait (wload_sent >= 2000);
+    pulse_core_reset(-0.15, 0.3, 2);
+    wait (wload_sent == LOAD_BEATS);
+    @(negedge clk);
+    wload_enable = 1'b0;
+    repeat (16) @(posedge axi_clk);
+    expect_status(32'h7F, 32'h0, "no load and no error after the pulse in test mode");
     load_weights(0, 0);
 
     step = "register reset in test mode";
