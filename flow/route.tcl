@@ -1,6 +1,5 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
-source $flow_dir/clock_measure.tcl
 set_thread_count $thread_count
 
 read_corner_libraries
