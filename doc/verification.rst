@@ -68,7 +68,9 @@ run                cases               what it checks
                                        1,001 of the reload, with the source carrying on from beat 1,002.
                                        Then a full load, a third core reset after 700 cost beats of a
                                        strip, and a strip without a reload on the weights that the
-                                       memory kept through that reset
+                                       memory kept through that reset. Then two strips cut by core reset
+                                       pulses of 0.3 ns between two ``clk`` edges, each with a reload
+                                       waiting, and a full strip after them
 ``register_reset`` h4a                 register reset with a write and a read in progress and a strip
                                        running. The strip ends inside the reset, and its DONE must reach
                                        STATUS after the release. STRIP_CONFIG, IRQ_ENABLE and the other
@@ -86,11 +88,12 @@ run                cases               what it checks
                                        that land in successive cycles of two pipelined reads or of a
                                        write whose data follows its address. A W1C of LOAD_ERROR swept
                                        across the event, one ``axi_clk`` cycle a round
-``test_mode``      h4a (weights)       ``test_mode`` at 1: a core reset in mid-load and a register reset
-                                       whose pin is low at exactly one ``axi_clk`` edge, which takes a
-                                       read address. Ports close and reopen at the pins' own edges, the
-                                       read gets no response, and the next read returns STRIP_CONFIG
-                                       cleared
+``test_mode``      h4a (weights)       ``test_mode`` at 1: a core reset in mid-load, a core reset pulse
+                                       of 0.3 ns across one ``clk`` edge in mid-load, and a register
+                                       reset whose pin is low at exactly one ``axi_clk`` edge, which
+                                       takes a read address. Ports close and reopen at the pins' own
+                                       edges, the read gets no response, and the next read returns
+                                       STRIP_CONFIG cleared
 ================== =================== =================================================================
 
 The extreme case (rounding ties, saturation, S = 0 and S = 31) runs in
@@ -103,6 +106,28 @@ values into the strip after the resets. This placement was chosen from the
 RTL to catch one mutant (see Mutants below) and only two edges, the
 eleventh and twelfth, do so. A change of the pipeline depth moves them, but
 it does not weaken any check of the run.
+
+The short core resets of ``core_reset`` follow the interface rule that a
+pulse of any length on ``rst_n`` is a reset. The pin falls 0.1 ns or
+0.55 ns after a ``clk`` rising edge and rises 0.3 ns later, so no edge
+samples it low. The first pulse comes 222,000 edges after ``cost_first`` of
+an extreme strip, after output row 0 and with a QTR read in flight, and the
+second 228,000 edges after ``cost_first`` of an h4a strip, while output row 1
+leaves and with a HALF read in flight. Before each pulse the strip's input is
+complete, the next strip's first beat waits on the cost port and a reload
+waits on the weight port. After it the run checks that the weight beat is
+taken within five edges, that STATUS shows neither BUSY, DONE,
+WEIGHTS_LOADED nor CORE_IN_RESET, and that STRIP_CYCLES reads 0. It then
+finishes the reload and writes START, and the next strip must match from
+its first beat. The strip after the first pulse is compared up to the
+second pulse (803 beats), and the one after the second in full.
+
+Both moments were chosen from the RTL, by the sweep described with the
+faults below. The hazard that the pulses look for is a read caught between
+the macro read and the band register by a reset of two logic edges, which
+can leave a stale word behind. Another pipeline depth moves the reads, and
+then the pulses may find no read in flight, but it does not weaken any
+check of the run.
 
 The W1C sweep of ``registers`` starts a two-beat load, whose ``wload_last``
 on beat 1 raises LOAD_ERROR, and writes the W1C of LOAD_ERROR 0 to 11
@@ -131,8 +156,11 @@ These checks run at every edge of every run:
   runs from the second edge after the reset pin falls to the third edge
   after it rises (``cost_ready``, ``wload_ready`` and ``agg_valid`` in
   ``clk`` edges, the AXI readies and valids and ``irq`` in ``axi_clk``
-  edges). With ``test_mode`` at 1 it is the edge after each edge that saw
-  the pin low. Unknown values on these outputs fail after the first reset.
+  edges). A ``rst_n`` pulse between two ``clk`` edges counts as the pin
+  low at the edge before it, so its window is the second and third edges
+  after it. With ``test_mode`` at 1 the window is the edge after each edge
+  that saw the pin low. Unknown values on these outputs fail after the
+  first reset.
 - No write response or read data may come without an access outstanding,
   and both are held until taken.
 - A watchdog ends a run that overstays its cycle budget.
@@ -154,12 +182,14 @@ Further numbers that the runs hold the tile to:
   strip is armed.
 - After a core reset the waiting weight beat must be taken within five
   ``clk`` edges of the pin's release (two or three to leave reset, one to
-  release the port, one to transfer).
+  release the port, one to transfer). After a pulse between two edges the
+  five edges count from the edge before the pulse.
 - After a register reset the first read and write must be taken within
   eight ``axi_clk`` cycles of the release, and STRIP_CONFIG must read 0.
 - With ``test_mode`` at 1 the waiting weight beat must be taken at the
-  second ``clk`` edge after ``rst_n`` rises, and the first read at the
-  second ``axi_clk`` edge after ``axi_rst_n`` rises.
+  second ``clk`` edge after ``rst_n`` rises, also after a pulse across one
+  edge, and the first read at the second ``axi_clk`` edge after
+  ``axi_rst_n`` rises.
 - A reload offered during the drain must start within eight ``clk`` edges
   of the strip's last beat.
 
@@ -178,26 +208,31 @@ Results
 
 All seven runs pass on the current RTL, in Verilator under sign-off and in
 the four-state simulator (``make sim``), with the same figures in both.
+After the short core resets were added, only ``core_reset`` and
+``test_mode`` were run again in the four-state simulator, where they pass
+in 4.9 s and 0.4 s of wall time.
 
 ================== ====== ============== ======= ===========================================
 run                result last edge      CPU s   figures
 ================== ====== ============== ======= ===========================================
-``workload``       pass   1,490,627      11.5    row_cycles 61,873, strip 1,485,978 cycles
-``stalls +seed=1`` pass   513,665        4.5     strip 505,990 cycles, 4,829 ROWS_OUT reads
-``core_reset``     pass   495,811        4.0     weight beat taken 5 edges after each release
-``register_reset`` pass   253,167        2.2     first accesses 5 ``axi_clk`` cycles after release
-``reload``         pass   506,274        4.1     reload starts 4 edges after the last beat
-``registers``      pass   262,115        1.9     strip of H = 4 in 248,543 cycles
-``test_mode``      pass   about 8,800    0.1     weight beat 2 edges and read 2 ``axi_clk`` edges
-                                                 after release
+``workload``       pass   1,490,627      12.4    row_cycles 61,873, strip 1,485,978 cycles
+``stalls +seed=1`` pass   513,665        4.3     strip 505,990 cycles, 4,829 ROWS_OUT reads
+``core_reset``     pass   1,208,423      8.9     weight beat taken 5 edges after each release and
+                                                 each pulse, 512 and 803 beats before the pulses
+``register_reset`` pass   253,167        1.5     first accesses 5 ``axi_clk`` cycles after release
+``reload``         pass   506,274        3.4     reload starts 4 edges after the last beat
+``registers``      pass   262,115        2.0     strip of H = 4 in 248,543 cycles
+``test_mode``      pass   under 16,000   0.2     weight beat 2 edges after each release and the
+                                                 pulse, read 2 ``axi_clk`` edges after release
 ================== ====== ============== ======= ===========================================
 
 The last edge is that of the last aggregated beat, or of the end of the run
-for ``test_mode``. The runs took 28.3 s of processor time together in this
-sign-off run, and earlier sign-off runs of the six older runs took between
-20.7 s and 31.2 s, depending on the load of the machine. That is close to
-the 40 s that gate simulation and mutants allow, so a new strip must
-replace an old one rather than add to them. Between the last beats of rows
+for ``test_mode``. The runs took 32.7 s of processor time together in this
+sign-off run and 29.9 s in another on the same bench, against 28.3 s before
+the short core resets were added. Sign-off runs of the same bench have
+differed by half depending on the load of the machine, and 40 s is what
+gate simulation and mutants allow, so a new strip must replace an old one
+rather than add to them. Between the last beats of rows
 5 and 9 the workload spends 247,492 cycles, so ``row_cycles`` is 61,873
 against the goal of 92,000. A strip of four rows costs 248,518 cycles.
 
@@ -223,26 +258,50 @@ START acting while busy                          registers      START while busy
 ================================================ ============== ===========================================
 
 The newer checks were shown to fail on copies of the RTL in the build
-folder, in the four-state simulator:
+folder:
 
 =================================================== ============== ===============================================
 fault                                               run            first check that failed
 =================================================== ============== ===============================================
 a W1C that wins over an event at the same edge      registers      LOAD_ERROR lost, W1C one cycle after the load
 ``test_mode`` ignored by both reset synchronizers   test_mode      weight beat within 2 edges of the release
+activation read registers left uncleared by reset  core_reset     expected data of beat 0 after the first pulse
+reset synchronizer without asynchronous assertion   core_reset     weight beat within 5 edges of the first pulse
 =================================================== ============== ===============================================
 
 ``make sim`` was run once on the copy with the W1C fault. It printed FAIL
 for ``registers`` alone and exited non-zero.
 
+The first two faults were run in the four-state simulator and the last two
+in Verilator. The copy of ``cva_act_banks.v`` from before commit f9dc859,
+which added the clearing cycle, was also run in the four-state simulator,
+with the same result. On that copy every beat of the strip after the first
+pulse differs (803 of 803), and so do 2,036 of the 2,048 beats of the strip
+after the second pulse. The pulses leave a stale word in a pair
+or band register, and the OR merge adds it to every later read of that
+band. Without asynchronous assertion the synchronizer never sees the
+pulse. The waiting weight beat is then not taken, STATUS still shows BUSY
+and WEIGHTS_LOADED, STRIP_CYCLES keeps the last strip's count, and the
+strip's later beats arrive with no strip expected.
+
+To place the pulses we swept single pulses, one at a time, over 26 moments
+of an h4a strip on the copy from before the fix, each followed by a full
+strip. Six of them failed (130,000, 210,000, 216,000, 222,000, 228,000 and
+246,000 edges after ``cost_first``), each with an ENC, QTR or HALF read in
+the pair stages. The other 20 passed, among them every moment with no read
+or only an IN read in flight. A pulse placed one cycle later can differ.
+The ENC moment at 130,000 edges caught nothing when the bench moved it by
+one cycle, and it was also dropped to save time.
+
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check catches 27 of the 30 mutants drawn over all modules
-(90% against 85%) and all 20 in control logic (100% against 70%). Two
-mutants of each draw were proved equivalent and replaced, and ten of the
-draw over all modules were set aside by the check's own rule (idle RAM
-pins, unused reads, scan mode) and redrawn. The check took 492 s.
+Sign-off's mutant check catches 26 of the 30 mutants drawn over all modules
+(86.7% against 85%) and all 20 in control logic (100% against 70%). Ten of
+the draw over all modules were set aside by the check's own rule (idle RAM
+pins, unused reads, scan mode) and redrawn. The check took 512 s. The
+clearing cycle after reset in ``cva_act_banks.v`` changed the draw there,
+so the figures differ from the earlier run's 27 of 30.
 
 Two of the five survivors of the earlier sign-off runs are now caught:
 
@@ -260,8 +319,9 @@ Two of the five survivors of the earlier sign-off runs are now caught:
   answers the dropped read after the release, and the run fails on read data
   with no read outstanding.
 
-Three stay survivors. Each needs an internal state that no input sequence
-reaches, or one that the unmutated RTL does not survive either:
+Four stay survivors. The first three need an internal state that no input
+sequence reaches, and the fourth a short reset at a moment that the bench
+does not yet hit:
 
 - ``cva_slab_writer.v:119``, the skid's tail write stuck at 0. The skid
   takes a beat only when the packer holds a full word that the IN write
@@ -293,9 +353,15 @@ reaches, or one that the unmutated RTL does not survive either:
   low across one ``clk`` edge gives three), and no read can be issued in
   those two cycles. Only a shorter reset (a pin pulse between two edges, or
   ``test_mode`` at 1) that lands within two cycles of a HALF or QTR read
-  could expose it, and such a reset also leaves a stale word in a pair
-  register of the unmutated RTL. We did not simulate such pulses against a
-  following strip.
+  could expose it. Since the pair and band registers get a clearing cycle
+  after every reset, the unmutated RTL survives such a pulse, but the two
+  pulses of ``core_reset`` do not catch this mutant.
+- ``cva_act_banks.v:378``, ``north_loaded`` cleared instead of set by the
+  core reset, so the north band register gets no clearing cycle after a
+  reset. By our reading of the RTL it keeps a stale word only when a HALF
+  or QTR read is loaded into its pair register at the first reset edge of a
+  short reset. The two pulses of ``core_reset`` evidently do not meet that
+  case, and we have not yet searched for a moment that does.
 
 An instrumented copy of the bench, kept out of the repository, saw at most
 one word in the IN and in the HALF queue and an empty skid in every run.
@@ -303,8 +369,8 @@ one word in the IN and in the HALF queue and an empty skid in every run.
 Coverage
 ~~~~~~~~
 
-The seven runs reach 98.9% of the RTL's lines (1,034 of 1,045) and 98.5%
-of its branches (513 of 521), against 90% each.
+The seven runs reach 99.0% of the RTL's lines (1,040 of 1,051) and 98.5%
+of its branches (517 of 525), against 90% each.
 
 These lines remain unreached, and no port traffic reaches them:
 
@@ -453,8 +519,13 @@ Not covered
 - Strips of 12 to 20 rows and taller than 24 rows (QUADS 3 to 5 and 7 to
   30). A strip of 28 rows would take about 13 s of the 40 s budget.
 - The saturation of STRIP_CYCLES, which needs 2^32 cycles.
-- Core reset pulses shorter than one ``clk`` cycle, which fall between two
-  edges, and a core reset with ``test_mode`` at 1 while a strip runs.
+- A core reset with ``test_mode`` at 1 while a strip runs. The pulse
+  across one edge in ``test_mode`` lands in a load, where no bank read is
+  in flight.
+- Short core resets in strips of eight rows or more. An h8b strip sends its
+  first output beat about 410,000 edges after ``cost_first``, against about
+  215,000 for a strip of four rows, and two such strips do not fit the time
+  that the runs may take.
 - Sign-off's gate-level runs, which were not run for this version of the
   bench.
 - Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) and fault
