@@ -49,9 +49,10 @@ Macros
 
 The macros stand in pairs. The left macro of a pair is mirrored (MY), so
 that the two pin edges (all pins are on the west edge, on M4) face a shared
-vertical channel. Neighbouring pairs abut on their pinless edges. Both bands
-start at the core's west edge and are flush with the north or south core
-edge.
+vertical channel. Neighbouring pairs stand 72 nm apart on their pinless
+edges. The macros obstruct M1 to M4 over their whole outline, and 72 nm is
+the spacing that wide metal on those layers needs. Both bands start at the
+core's west edge and are flush with the north or south core edge.
 
 ============ ======================================================================
 band         pairs, west to east
@@ -69,11 +70,11 @@ Each channel is 15 um wide (14.97 um after snapping to sites). A macro has
 523 signal pins on its 84 um pin edge, so a channel takes 1,046 pins from
 its two macros. The channel has 312 M5 tracks for the vertical escape, and
 13 um of rows remain between the 1 um row halos for the bank registers and
-hold buffers. The north band is 9 x 33.25 + 16.72 + 5 x 15 = 391.0 um long
-and fits the core with 8.7 um to spare at its east end.
+hold buffers. The north band is 9 x 33.25 + 16.72 + 5 x 15 + 4 x 0.072 =
+391.3 um long and fits the core with room to spare at its east end.
 
-The south band is 8 x 33.25 + 4 x 15 = 326.0 um long and ends at
-x = 328.1 um. The south edge from x = 330 um to the core's east edge
+The south band is 8 x 33.25 + 4 x 15 + 3 x 0.072 = 326.2 um long and ends
+at x = 328.3 um. The south edge from x = 330 um to the core's east edge
 (71.8 um) stays free of macros for revision B's ``agg_*`` pins and port
 buffers. The eastern third of the die starts at x = 269.3 um, so the span
 lies inside it. The 68 pins need 6.5 um of edge at two M5 tracks.
@@ -203,6 +204,155 @@ database and a DEF copy to ``build/flow/`` (``2_floorplan``, ``3_1_global``
 after global placement and stitching, ``3_place``) and the placed netlist
 ``3_place.v``.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the trees on the placed database. From this stage
+on, every stage times both modes (``func`` and ``scan_shift``), each with the
+slow (SS) and the fast (FF) libraries, and repairs across the four. In
+``func`` case analysis holds the test pins, so only ``scan_shift`` sees the
+hold paths from ``scan_in`` and ``scan_en`` into the flops beside them.
+Clock wires are estimated on M5 while the trees are built, because the
+platform's default clock wire is about 2.7 times as resistive as M5 (51
+against 19 ohm/um). The stage runs in this order:
+
+- Every input that drives anything but a buffer gets a ``BUFx2`` beside its
+  pin, since sign-off wants a buffer between each input and the logic.
+  Repair at placement buffers only the ports whose paths needed it.
+- The clock pins of the 18 macros come off ``clk``.
+- One tree is built for ``clk`` and one for ``axi_clk``, each rooted at a
+  ``BUFx12f`` beside its pin in the middle north channel. Tree cells are
+  LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``. The 22 clock gates stay and
+  get subtrees of their own.
+- The macros get a balanced tree of their own, the SRAM branch, tapped from
+  the clock port net ahead of the root buffer of the register tree.
+- ``axi_clk`` gets a chain of ``BUFx4`` cells at its root until its mean
+  arrival meets that of ``clk`` at SS.
+- ``constraints/func.sdc`` is read again with ``::clock_tree_built`` set, so
+  that the port budgets count from the mean arrival at the flops, and
+  ``constraints/scan_shift.sdc`` likewise. Setup is repaired with a 10 ps
+  margin and hold with a 15 ps margin. Detailed placement then legalizes
+  the new cells.
+
+Every tree net above the leaves carries a rule of double spacing and routes
+on M4 to M7. The leaf nets end on M1 pins in every row, so they take the
+signal layers and the default rule.
+
+The SRAM lead is set at FF, where hold binds. A flop that drives a macro
+input launches at its own arrival, while the macro, clocked L earlier,
+needs the data to hold for 50 ps plus 8 ps of uncertainty after its own
+edge. Clock to output and wire must then take at least 58 - L ps, which is
+8 ps at L = 50 and is met by the flop's clock to output alone. The SRAM
+read paths gain the same L, and at SS, where the branch's cells are slower,
+the lead grows to 70 to 80 ps, which the input paths can afford because
+they start at flops beside the macro. The script adds delay buffers at the
+branch root while the mean lead at FF exceeds 50 ps by more than half a
+buffer's delay, and it fails when any macro lies more than 20 ps from
+50 ps. The branch as built needed no delay buffer.
+
+The figures below come from the flow's own extraction of the final design
+with the kit's extraction rules, which are those of sign-off. Arrivals are
+midway between the early and the late arrival, as sign-off takes them.
+Port flops are the flops behind the timed ports.
+
+=================================== ================ ================
+figure                              SS               FF
+=================================== ================ ================
+``clk`` flops                       12,010           12,010
+``clk`` arrival at the flops        282 to 308 ps    168 to 186 ps
+``clk`` mean arrival                293 ps           175 ps
+``clk`` port flops from the mean    12 ps or less    6 ps or less
+``axi_clk`` mean arrival            302 ps           182 ps
+SRAM lead over the launching flops  69 to 81 ps      34 to 51 ps
+=================================== ================ ================
+
+Sign-off measured the same design at three corners. Its ``clocks`` check
+passed, with the worst figures below.
+
+=================================== ======== ======== ========
+figure                              SS       TT       FF
+=================================== ======== ======== ========
+``clk`` mean arrival                296 ps   219 ps   177 ps
+``axi_clk`` mean arrival            303 ps   228 ps   183 ps
+=================================== ======== ======== ========
+
+The skew between registers joined by a path is at most 27.7 ps, the port
+flops lie within 16.4 ps of their clock's mean (the limit is 30 ps), and
+the clock pins see at most 26.9 ps of slew at TT (the limit is 60 ps).
+
+The placement estimate at the tree stage gave a mean ``clk`` arrival of
+315 ps at SS, 22 ps more than extraction. ``axi_clk`` is mostly cells and
+changed less, so it lands 9 ps after ``clk`` at SS and 7 ps at FF. At the
+tree stage it was 7 ps early at SS. The SRAM lead at FF came out 34 to 51 ps
+against 37 to 58 ps estimated, so some macros lead by less than the plan's
+50 ps. Hold repair covers their inputs.
+
+Routing
+-------
+
+``flow/global_route.tcl`` routes signals on M2 to M7 and the clock tree nets
+on M4 to M7. M1 carries only the cells' own pins, and M8 and M9 only the
+supply mesh. The global router holds back a share of each layer for the
+detailed router, 25% on M2 to M5 and 15% on M6 and M7. With 25% on every
+layer the first global route overflowed by 1,400 tracks, 989 of them on M6,
+in rows of gcells just inside the logic band where the buses from both
+macro bands turn east and west. M6 and M7 have a 64 nm pitch and were 30%
+and 14% used. At 15% there the overflow fell to 19 tracks, all on edges
+that still have free tracks, and the detailed router closed without a
+violation.
+
+After the global route, setup and hold are repaired again on global-route
+parasitics (5 ps and 10 ps margins), inside an incremental global route so
+that the new cells get routes. ``flow/route.tcl`` then routes in detail, at
+most 64 iterations on 8 threads.
+
+The macro pairs first stood 14 nm apart after snapping to sites. The
+macros' obstructions on M1 to M4 and their M4 supply pins broke the 72 nm
+spacing of wide metal at every pair boundary, which the router's checker
+reported as 25 markers between obstructions and 3,066 with supply pins. The
+floorplan now keeps 72 nm between pairs.
+
+Sign-off's routing check of the final design found no router marker, open,
+short or wire outside the die. The design has 1.044 m of signal wire, 30%
+of it on M6, and 626,526 vias.
+
+ECO on the routed design
+------------------------
+
+``flow/eco.tcl`` runs on the routed database before the fill:
+
+- extraction with the kit's rules (``rcx_patterns.rules``), which sign-off
+  uses too, and timing of both modes at SS and FF
+- electrical repair, setup repair to 0 ps and hold repair to 5 ps
+- detailed placement with every cell that the repair left alone locked, so
+  that only new and resized cells move
+- deletion of the wires of every net whose pins were added, resized or
+  moved, and an incremental global and detailed route of those nets
+
+When nothing fails, the stage adds only hold buffers where the margin is
+short. On the final design it added 122 and routed 288 nets again, and the
+detailed route closed in seconds.
+
+Final database and GDS
+----------------------
+
+``flow/finish.tcl`` fills every gap in the rows with ``FILLER`` and
+``FILLERxp5`` cells of the threshold voltage of their neighbours and keeps
+the taps. It writes ``6_final.odb``, ``6_final.def`` and ``6_final.v``
+before any extraction, because extraction drops the router's patches. It
+then extracts the wires with the kit's rules into ``6_final.spef`` and
+reports timing, the clock trees and the SRAM leads from that file.
+
+``flow/gds.py`` streams the DEF to ``6_final.gds`` with KLayout. It takes the
+layer map from the platform's technology file and the cells from the kit's
+GDS of the three threshold voltages. The technology file names its LEF
+relative to the DEF's folder, so the script gives the LEF by its full path.
+Otherwise the router's own vias (``VIA12`` to ``VIA67``) are dropped with
+only a warning, and the script stops when any of them is missing. The two
+SRAM views have no layout, so their cells stay empty and sign-off takes
+them as black boxes drawn by their LEF pins. ``6_final.png`` is drawn
+from the final DEF.
+
 Checks
 ------
 
@@ -254,13 +404,16 @@ total negative slack, route     -10.8 ns
 run time, floorplan and place   30 s
 =============================== ================================
 
-All the worst paths end in ``u_act.bank[1].selected``, the group select
-of the six ENC macros. They start at ``u_act.bank[1].macro_stage2``. About
-350 ps go into the buffer tree that carries a decoded macro select to the
-muxes of all 256 bits, and most of the rest into long wires between the
-AO cells of the mux chain, which sit at the pin channels of the three ENC
-pairs. The ENC group spans three south channels and 245 um, so its select
-and read data cross the band on M6 over the macros.
+All the worst paths ended in the group select register of the six ENC
+macros, which the activation banks had then, and started at the group's
+macro output stage. About 350 ps went into the buffer tree that carried a
+decoded macro select to the muxes of all 256 bits, and most of the rest
+into long wires between the AO cells of the mux chain, which sat at the pin
+channels of the three ENC pairs. The ENC group spans three south channels
+and 245 um, so its select and read data crossed the band on M6 over the
+macros. The read path is now selected by macro pair and then merged by band
+(``u_act.pair_select`` and ``u_act.band_merge``), one stage longer, and the
+activation banks left the list of failing paths.
 
 Timing repair on a copy of the placed database (sizing, buffering and Vt
 swaps, ideal clocks) reached +52 ps with no negative slack and 3.8% SLVT

@@ -8,6 +8,12 @@ clocks. Overflow is the global router's total congestion on a copy of the
 placed database. SRAM timing rests on the typical-only macro views and is
 an estimate.
 
+From the clock tree on, clocks are propagated and hold is the worst over
+SS and FF. Rows marked sign-off come from ``signoff run`` on the final DEF
+and GDS, with both modes (``func`` and ``scan_shift``) and the TT corner as
+well. Overflow is then that of the flow's own global route after repair,
+and DRC is the count of the detailed router's markers.
+
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 run                       commit       stage           WNS ps   TNS ps    hold ps  overflow   DRC   area um2
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
@@ -15,9 +21,15 @@ first placement           ``c1ba0ce``  placement       -320     -8,970    n/a   
 pair read registers       ``4011dd9``  placement       -100     n/a       n/a      n/a        n/a   n/a
 OR merge of reads         ``28019a8``  placement       -88      -822      -4.9     n/a        n/a   n/a
 repair at placement       ``04a6ef5``  placement       +68      0         -4.9     249        n/a   8,400
+SRAM pins on tree nets    trial        clock tree      -0.1     -0.1      +5.1     n/a        n/a   n/a
+SRAM tree of its own      ``ec4df25``  clock tree      +39      0         +15.0    n/a        n/a   8,616
+first route               ``f871953``  sign-off        +38.3    0         -58.3    46         0     8,744
+both modes, port buffers  ``25eb2f4``  sign-off        +32.3    0         +13.5    19         0     8,764
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
 
 - ``synthesis-1.rst``: first synthesis, cell count and the column count.
 - ``placement-1.rst``: the activation read path and repair at placement.
+- ``route-1.rst``: the SRAM clock branch, macro spacing, global route
+  capacity, and the hold and port buffer misses of the first sign-off.
