@@ -16,7 +16,9 @@ set block [ord::get_db_block]
 # TIMING ON EXTRACTED WIRES
 # The same extraction rules as sign-off, so that the repair sees what sign-off will.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $result_dir/5_route.spef
+read_spef $result_dir/5_route.spef
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -84,7 +86,9 @@ puts "eco: [detailed_route_num_drvs] violations left"
 write_db $result_dir/5_2_eco.odb
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $result_dir/5_2_eco.spef
+read_spef $result_dir/5_2_eco.spef
 puts "eco: after repair"
 report_clock_tree
 report_worst_slack -max -digits 1

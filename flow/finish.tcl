@@ -18,11 +18,25 @@ check_placement -verbose
 # Extraction drops the router's patches, so the database and DEF are written first.
 write_db $result_dir/6_final.odb
 write_def $result_dir/6_final.def
-write_verilog $result_dir/6_final.v
+
+# Fill and taps carry no logic, so the netlist leaves them out.
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {[string match FILLER* $name] || $name eq $tap_cell} {
+            lappend physical_masters $name
+        }
+    }
+}
+write_verilog -remove_cells $physical_masters $result_dir/6_final.v
 
 # REPORTS
 drt::check_drc -output_file $result_dir/6_final_drc.rpt
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $result_dir/6_final.spef
+read_spef $result_dir/6_final.spef
 report_clock_tree
 foreach scene {slow fast scan_slow scan_fast} {
     puts "scene $scene"
