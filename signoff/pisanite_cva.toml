@@ -3,10 +3,14 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
+# The layout folder can be pointed at a copy with -D layout=FOLDER.
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/pisanite_cva.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
