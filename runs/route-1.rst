@@ -137,9 +137,11 @@ Not run or unchecked
 
 - Sign-off's ``drc`` and ``lvs`` on the GDS, ``antenna``, ``power`` and
   ``ir`` were not run in this record.
-- The figures are those of the netlist at ``4271d03``. The RTL change at
-  ``f9dc859`` came after these runs, and its layout has not been through
-  sign-off.
+- The figures are those of the netlist at ``4271d03``. The netlist of
+  ``f9dc859`` went through the same flow (``eddeb55``) with no router
+  marker, and sign-off's ``slack`` and ``electrical`` passed on it (setup
+  +23.0 ps at SS, hold +13.2 ps at FF). Its ``clocks``, ``routing``,
+  ``placement``, ``macros`` and ``grid`` groups were not run.
 - The fill has no decap cells, because decap added after routing can
   break spacing to wires and no limit asks for it.
 - The lead falls short of 50 ps at FF for some macros (34 to 51 ps) on

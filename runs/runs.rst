@@ -25,6 +25,7 @@ SRAM pins on tree nets    trial        clock tree      -0.1     -0.1      +5.1  
 SRAM tree of its own      ``ec4df25``  clock tree      +39      0         +15.0    n/a        n/a   8,616
 first route               ``f871953``  sign-off        +38.3    0         -58.3    46         0     8,744
 both modes, port buffers  ``25eb2f4``  sign-off        +32.3    0         +13.5    19         0     8,764
+netlist of ``f9dc859``    ``eddeb55``  sign-off        +23.0    0         +13.2    25         0     8,707
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
