@@ -41,6 +41,24 @@ modes = ["scan_shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# STRUCTURE
+# The register file ignores address bits 1 and 0, and every writable field
+# lies in bits 4 to 0, so these inputs drive nothing.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]",
+    "s_axi_awaddr[1]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+    "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]",
+    "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+    "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+    "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+    "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+    "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+    "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+    "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
+    "s_axi_wstrb[3]"]
+reason = "the interface ignores AXI address bits 1 and 0, and all writable register fields sit in write data bits 4 to 0 under wstrb[0]"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
