@@ -14,6 +14,8 @@ args = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
+cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+macro_lefs = [os.path.join(platform, "lef", name) for name in ("fakeram7_256x256.lef", "fakeram_256x128.lef")]
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 
 # LAYER MAP AND READER OPTIONS
@@ -22,8 +24,13 @@ cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") fo
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [tech_lef]
+options.lefdef_config.lef_files = [tech_lef] + cell_lefs + macro_lefs
 options.lefdef_config.macro_resolution_mode = 0
+
+# The cell layouts come in through the LEF macros' FOREIGN names. Read
+# without the cell LEFs, a flipped cell (FS, FN) has no size to be placed
+# by, and lands one row height off its site.
+options.lefdef_config.macro_layout_files = cell_gds
 
 # DESIGN
 layout = db.Layout()
@@ -31,10 +38,6 @@ layout.read(args.def_file, options)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"gds: {args.def_file} has no cell {args.top}")
-
-# CELL LAYOUTS
-for path in cell_gds:
-    layout.read(path)
 
 # Keep only the top and what it places.
 for cell in list(layout.top_cells()):
