@@ -34,3 +34,5 @@ Records:
 - ``placement-1.rst``: the activation read path and repair at placement.
 - ``route-1.rst``: the SRAM clock branch, macro spacing, global route
   capacity, and the hold and port buffer misses of the first sign-off.
+- ``signoff-1.rst``: the first whole sign-off run, its unread inputs and
+  the GDS cell placement.
