@@ -18,10 +18,11 @@ that revision B's pins will use.
 
 ## Status
 
-The design is not signed off. Revision A has reached GDS, and one whole
-sign-off run has been made on it (flow at commit `eddeb55`, RTL at
-`f9dc859`). Its misses stand in `signoff/pending` with their figures.
-Revision B is not started.
+The design is not signed off. Revision A has reached GDS, and a whole
+sign-off run has been started on it (flow at commit `eddeb55`, RTL at
+`f9dc859`). Its misses so far stand in `signoff/pending`, and
+`runs/signoff-1.rst` lists which of its checks had finished. Revision B is
+not started.
 
 The RTL is frozen at commit `f9dc859`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -35,11 +36,12 @@ reason from a report, a review or a failing test, named in its commit.
 | cells | about 50,000 (limit 100,000, synthesis at most 1.5 times) | 44,830 synthesized, 56,377 placed without taps and fill | sign-off size, `make cell-mix-final` |
 | SLVT share | at most 35% of cells | 1.8% | `make cell-mix-final` |
 | utilization | 52% at the start | 51.9% at the floorplan | `make place` |
-| routing | no violation | 0 router markers, global overflow 25 tracks | `make final`, sign-off routing |
+| routing | no violation | 0 router markers, global overflow 25 tracks; sign-off routing passes | `make final`, whole sign-off run |
 | function | bench, gate-level runs, equivalence | bench, gatesim, equiv, rtl and crossings pass | whole sign-off run |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.5% branches; 26 of 30 and 20 of 20 | whole sign-off run |
-| IR drop | at most 3% per rail | see `signoff/pending` | whole sign-off run |
-| DRC and LVS | no error beyond a stock block's | see `signoff/pending` | whole sign-off run |
+| IR drop | at most 3% per rail | not yet judged: the whole run had not reached power and IR | whole sign-off run |
+| LVS | every pin and port on its net | passes, 7 of 7 items, on the GDS from the fixed merge | `signoff run --only drc,lvs` |
+| DRC | no error beyond a stock block's | open, see `signoff/pending` | whole sign-off run |
 | revision B | at most 3% of cells added or moved | not started | |
 
 ## Building
