@@ -38,7 +38,7 @@ followed from the overlapping rows. The merge now reads the cell and macro
 LEFs and takes the cell layouts through their FOREIGN names (``b93eb0b``).
 With the GDS written again from the same DEF, ``--only drc,lvs`` passed lvs
 with 7 of 7 items (metal and vias traced to every pin; no device is
-extracted on ASAP7).
+extracted on ASAP7) and drc with 3 of 3 items.
 
 Figures
 -------
@@ -58,6 +58,7 @@ coverage, lines and branches   99.0%, 98.5%
 mutants caught                 26 of 30, 20 of 20
 ============================== ==============
 
-What was not finished when this record was written: the whole run's
-routing, power, ir, clocks and project checks, and DRC on the rewritten
-GDS. Their state stands in ``signoff/pending``.
+Later lines of the whole run passed routing (6 of 6), power (4 of 4),
+clocks, sdc, constrained and exceptions. Not finished when this record was
+written: ir, goals, record and the project checks, so the run has no
+verdict yet and ``runs/signoff.csv`` is not written.

@@ -20,7 +20,8 @@ that revision B's pins will use.
 
 The design is not signed off. Revision A has reached GDS, and a whole
 sign-off run has been started on it (flow at commit `eddeb55`, RTL at
-`f9dc859`). Its misses so far stand in `signoff/pending`, and
+`f9dc859`). Its two misses (unread AXI inputs, and a GDS merge that put
+flipped cells off their sites) are fixed and pass on their own, and
 `runs/signoff-1.rst` lists which of its checks had finished. Revision B is
 not started.
 
@@ -39,9 +40,9 @@ reason from a report, a review or a failing test, named in its commit.
 | routing | no violation | 0 router markers, global overflow 25 tracks; sign-off routing passes | `make final`, whole sign-off run |
 | function | bench, gate-level runs, equivalence | bench, gatesim, equiv, rtl and crossings pass | whole sign-off run |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.5% branches; 26 of 30 and 20 of 20 | whole sign-off run |
-| IR drop | at most 3% per rail | not yet judged: the whole run had not reached power and IR | whole sign-off run |
+| IR drop | at most 3% per rail | not yet judged: the whole run had passed power but not reached IR | whole sign-off run |
 | LVS | every pin and port on its net | passes, 7 of 7 items, on the GDS from the fixed merge | `signoff run --only drc,lvs` |
-| DRC | no error beyond a stock block's | open, see `signoff/pending` | whole sign-off run |
+| DRC | no error beyond a stock block's | passes, 3 of 3 items, on the GDS from the fixed merge | `signoff run --only drc,lvs` |
 | revision B | at most 3% of cells added or moved | not started | |
 
 ## Building
