@@ -13,6 +13,8 @@ STAMP := scripts/content_stamp.sh
 STAMPS := build/stamps
 FLOW_DIR := build/flow
 SIGNOFF_CONFIG := signoff/pisanite_cva.toml
+# Extra options for the whole sign-off run, e.g. SIGNOFF_FLAGS="-j 8 --record".
+SIGNOFF_FLAGS ?=
 
 FLOW_SETTINGS := flow/settings.tcl
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc $(FLOW_SETTINGS) \
@@ -233,7 +235,7 @@ signoff: final
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) xstate || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
 clean:
