@@ -26,6 +26,7 @@ SRAM tree of its own      ``ec4df25``  clock tree      +39      0         +15.0 
 first route               ``f871953``  sign-off        +38.3    0         -58.3    46         0     8,744
 both modes, port buffers  ``25eb2f4``  sign-off        +32.3    0         +13.5    19         0     8,764
 netlist of ``f9dc859``    ``eddeb55``  sign-off        +23.0    0         +13.2    25         0     8,707
+whole run, SIGNOFF PASS   ``fc02b5a``  sign-off        +23.0    0         +13.2    25         0     8,707
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -36,3 +37,4 @@ Records:
   capacity, and the hold and port buffer misses of the first sign-off.
 - ``signoff-1.rst``: the first whole sign-off run, its unread inputs and
   the GDS cell placement.
+- ``signoff-2.rst``: the whole sign-off run of revision A that passed.
