@@ -1,4 +1,4 @@
-// Reset synchronizer with a one-stage pipeline for port and logic resets.
+// Reset synchronizer with a two-flop assertion pipeline for port and logic resets.
 module cva_reset_sync (
     input  wire clk,
     input  wire rst_n,
@@ -9,6 +9,8 @@ module cva_reset_sync (
 
 reg stage1;
 reg stage2;
+reg assert_stage1;
+reg port_stage;
 reg logic_stage;
 
 // SYNCHRONIZER
@@ -24,13 +26,17 @@ end
 
 wire sync = ~stage2;
 
-// LOGIC RESET ONE EDGE LATER
+// ASSERTION PIPELINE
+// sync rises at the moment rst_n falls, so two flops without an
+// asynchronous clear sample it before any synchronous reset sees it.
 always @(posedge clk) begin
-    logic_stage <= sync;
+    assert_stage1 <= sync;
+    port_stage <= assert_stage1;
+    logic_stage <= port_stage;
 end
 
 // The tester drives both resets straight from the pin in test mode.
 assign logic_reset = test_mode ? ~rst_n : logic_stage;
-assign port_reset = test_mode ? ~rst_n : (sync | logic_stage);
+assign port_reset = test_mode ? ~rst_n : (port_stage | logic_stage);
 
 endmodule
