@@ -14,6 +14,8 @@ module cva_slab_writer (
     input  wire         strip_running,
     input  wire [4:0]   strip_quads,
     input  wire         load_active,
+    input  wire         weights_loaded,
+    input  wire         wload_ready,
     output reg          strip_first_taken,
     output reg          ev_frame_error,
 
@@ -184,8 +186,9 @@ wire       room_ok = (beats_held <= 4'd5);
 wire       beats_ok = (beats_left[15:2] != 14'd0) | (beats_left[1:0] > in_flight);
 wire       credit_ok = (credit_beats[11:2] != 10'd0) | (credit_beats[1:0] > in_flight);
 // Two cycles of arming let a weight load accepted just before the arm show
-// on load_active first, so cost_first never meets a starting load.
-wire       waiting = strip_armed & armed_delay2 & ~strip_started;
+// on load_active first, so cost_first never meets a starting load. A strip
+// waits for complete weights, and opens only once the load port has closed.
+wire       waiting = strip_armed & armed_delay2 & ~strip_started & weights_loaded & ~wload_ready;
 wire       running = strip_started & (strip_armed | strip_running) & beats_ok & credit_ok;
 wire       ready_next = (waiting | running) & room_ok & ~load_active;
 

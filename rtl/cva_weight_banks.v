@@ -79,13 +79,14 @@ module cva_weight_banks (
   // sits in the port register, so that the cost port closes one edge sooner.
   assign load_active = load_running | beat_start;
 
-  // A strip that is armed with no load in progress closes the port, so that
-  // wload_first and cost_first are never accepted together.
+  // A strip that is armed on complete weights with no load in progress
+  // closes the port, so that wload_first and cost_first are never accepted
+  // together. An armed strip without complete weights keeps it open.
   always @(posedge clk) begin
     if (port_reset) begin
       wload_ready <= 1'b0;
     end else begin
-      wload_ready <= ~strip_running & ~(strip_armed & ~load_next);
+      wload_ready <= ~strip_running & ~(strip_armed & ~load_next & weights_loaded);
     end
   end
 

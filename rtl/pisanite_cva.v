@@ -172,6 +172,8 @@ cva_slab_writer u_writer (
     .strip_running     (strip_running),
     .strip_quads       (strip_quads),
     .load_active       (load_active),
+    .weights_loaded    (weights_loaded),
+    .wload_ready       (wload_ready),
     .strip_first_taken (strip_first_taken),
     .ev_frame_error    (ev_frame_error),
     .in_wr_valid       (in_wr_valid),
