@@ -82,8 +82,8 @@ A strip is H x 512 beats, rows in order, and in each row x major and d
 minor (beat ``512*y + 32*x + d``). ``cost_first`` is 1 on beat 0 of the
 strip, and ``cost_last`` is 1 on beat 511 of every row.
 
-``cost_ready`` is 1 only while a strip is armed or running, no weight load
-is in progress and the input rows have room. While a strip is armed and
+``cost_ready`` is 1 only while a strip is armed or running, WEIGHTS_LOADED
+is 1, no weight load is in progress and the input rows have room. While a strip is armed and
 its first beat has not arrived, beats without ``cost_first`` are accepted
 and dropped, and FRAME_ERROR is set. The beat with ``cost_first`` starts
 the strip. The tile then takes exactly H x 512 beats by count. A
@@ -91,6 +91,12 @@ the strip. The tile then takes exactly H x 512 beats by count. A
 ``cost_first`` after the first beat sets FRAME_ERROR and changes nothing
 else. After the strip's last input beat ``cost_ready`` stays 0 until the
 next strip is armed.
+
+The tile keeps no position in a strip across a core reset. After the
+reset ``cost_ready`` is 0 until a strip is armed, and then every beat up
+to the next ``cost_first`` is accepted and dropped as above. A source
+that resumes an aborted strip where it stopped therefore loses the rest
+of that strip, and the next strip starts cleanly at its ``cost_first``.
 
 Aggregated volume
 ~~~~~~~~~~~~~~~~~
@@ -111,9 +117,12 @@ of word a. ``wload_first`` is 1 on beat 0 and ``wload_last`` on beat
 
 ``wload_ready`` is 1 unless the core is in reset, a strip is running
 (from the accepted ``cost_first`` until the strip's last aggregated beat
-has been transferred), or a strip is armed and no load is in progress.
-The last case keeps ``cost_first`` and ``wload_first`` from being accepted
-at the same edge.
+has been transferred), or a strip is armed while WEIGHTS_LOADED is 1 and
+no load is in progress. ``cost_ready`` and ``wload_ready`` are never 1 at
+the same edge, so ``cost_first`` and ``wload_first`` are never accepted
+together, whatever their order and spacing. A ``wload_first`` accepted
+up to the edge where ``wload_ready`` falls starts its load, and the
+strip then waits for that load.
 
 A beat with ``wload_first`` starts a load at word 0, also in the middle
 of another load. After any core reset, and after the end of a load, beats
@@ -124,8 +133,12 @@ Otherwise WEIGHTS_LOADED is set once the last word is written.
 ``cost_ready`` is 0 from the accepted ``wload_first`` until the end of the
 load.
 
-A strip runs on whatever the weight memory holds, so software must check
-WEIGHTS_LOADED before it arms a strip.
+A strip never runs on an incomplete weight set. While WEIGHTS_LOADED is
+0, an armed strip waits with ``cost_ready`` at 0 and ``wload_ready`` at 1
+until a load completes without error. This covers the first strip after
+power-up, a strip after a core reset (the memory keeps its words, but a
+load may have been cut short) and a strip armed during a load that ends
+with LOAD_ERROR.
 
 AXI4-Lite slave
 ---------------
@@ -207,6 +220,10 @@ START while BUSY                            ignored; START_IGNORED
 START while a weight load is in progress    the strip is armed; ``cost_ready`` stays 0
                                             until the load ends, and ``wload_ready``
                                             stays 1 until then
+START while WEIGHTS_LOADED is 0             the strip is armed and waits for a
+                                            complete load
+``wload_first`` and ``cost_first`` offered  never both accepted; the readies are never
+within a few edges of each other            1 together, and an accepted load goes first
 weight beats offered while a strip runs     ``wload_ready`` is 0; they wait
 cost beats offered during a load            ``cost_ready`` is 0; they wait
 START during the core's reset               dropped; the core knows nothing of it
@@ -220,15 +237,25 @@ bank read and bank write to one macro       the read goes first; the write waits
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, so its effect ends two or three edges
-after the pin rises. With ``test_mode`` at 1 the pins act directly, for
-the tester.
+Each reset pin clears a two-flop synchronizer in its own domain at once,
+and the synchronizer releases two edges after the pin rises. Its output
+then passes two more flops before any logic sees it, so that neither the
+assertion nor the release of a pin reaches a synchronous reset between
+edges. We count rising edges of the domain's clock from the pin's change, the
+first edge after it being edge 1. After the pin falls, a transfer can
+still complete at edges 1 to 3, the ready and valid outputs are 0 after
+edge 3, and the logic takes its reset at edge 4. After the pin rises, the
+logic takes its last reset at edge 5 and runs from edge 6, and the first
+transfer can complete at edge 7. A pin that changes close to an edge can
+add one edge to each count. A pulse on the pin shorter than a clock period still resets
+the domain. With ``test_mode`` at 1 the pins act directly, for the
+tester.
 
 A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
 - aborts any strip and any load. The weight memory keeps its contents,
-  but WEIGHTS_LOADED is 0 until the next complete load.
+  but WEIGHTS_LOADED is 0 until the next complete load, so the next strip
+  waits for a load.
 - holds ``cost_ready``, ``wload_ready`` and ``agg_valid`` at 0. A beat
   offered in mid-transfer is dropped by the tile. The source must not
   count a beat as sent unless valid and ready were both 1 at the edge.

@@ -52,9 +52,12 @@ module                   ports
 undefined otherwise. A write also updates ``rdata``, which nobody uses.
 
 ``cva_reset_sync`` clears two flops asynchronously when ``rst_n`` falls and
-releases them in two edges. Its synchronized reset ``sync`` asserts at
-once. ``logic_reset`` is ``sync`` delayed by one flop, and ``port_reset``
-is ``sync OR logic_reset``. Handshake flops (``cost_ready``,
+releases them in two edges. Their output ``sync`` rises at the moment the
+pin falls, so it is sampled by two flops without asynchronous clear
+(``assert_stage1`` and ``port_stage``) before it reaches any logic.
+``logic_reset`` is ``port_stage`` delayed by one more flop, and
+``port_reset`` is ``port_stage OR logic_reset``, so the ports close one
+edge before the logic enters reset and open with it. Handshake flops (``cost_ready``,
 ``wload_ready``, ``agg_valid`` and the AXI readies and valids) reset on
 ``port_reset``, everything else on ``logic_reset``. With ``test_mode`` at
 1 both outputs are ``NOT rst_n``.
