@@ -6,6 +6,7 @@ module xstate_tb;
 localparam int CLK_PERIOD = 909;
 localparam int RESET_EDGES = 16;        // clk edges with both reset pins low
 localparam int ACTED_EDGES = 6;         // clk edges after the pins fall before outputs are judged
+localparam int FALL_PS = 100;           // the pins fall ahead of the first clk edge
 localparam int WATCHDOG_EDGES = 2000;
 
 localparam logic [11:0] ID_ADDR = 12'h000;
@@ -28,8 +29,10 @@ end
 always @(posedge clk) axi_clk <= ~axi_clk;
 
 // PORTS
-logic        rst_n = 1'b0;
-logic        axi_rst_n = 1'b0;
+// The pins start high and fall before the first edge. A pin that starts low
+// gives no falling edge, and the synchronizers would clear one edge late.
+logic        rst_n = 1'b1;
+logic        axi_rst_n = 1'b1;
 logic        agg_ready = 1'b0;
 logic        s_axi_awvalid = 1'b0;
 logic [11:0] s_axi_awaddr = '0;
@@ -225,6 +228,9 @@ initial begin
     logic [31:0] status;
     logic [31:0] unmapped;
 
+    #(FALL_PS);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
     repeat (ACTED_EDGES) @(posedge clk);
     judging = 1'b1;
     repeat (RESET_EDGES - ACTED_EDGES) @(posedge clk);
