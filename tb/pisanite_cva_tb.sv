@@ -55,8 +55,16 @@ module pisanite_cva_tb;
   end
 
   // DEVICE UNDER TEST
-  logic rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  // Both pins fall ahead of the first clk edge. A pin that starts low gives
+  // no falling edge, and the synchronizers would then clear one edge late.
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+
+  initial begin
+    #(0.1);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+  end
 
   logic cost_valid = 1'b0;
   logic cost_ready;
@@ -248,19 +256,19 @@ module pisanite_cva_tb;
   endtask
 
   // CORE PORT STATE
-  // With test_mode at 1 the pin reaches the logic and the ports directly, so
-  // the window shrinks to the edge after each edge that saw the pin low.
-  logic [2:0] core_reset_history = 3'b000;     // rst_n at the last three clk edges
-  logic core_pin_fell = 1'b0;                  // rst_n fell since the last clk edge
-  logic [1:0] core_pulse_history = 2'b00;      // a pulse that no clk edge saw, at the last two edges
-  wire core_in_reset = test_mode ? !core_reset_history[0]
-                                 : (core_reset_history != 3'b111 || core_pulse_history != 2'b00);
+  // A clk edge counts as low when rst_n was low at any moment since the edge
+  // before it, which also catches a pulse between two edges. The ports are
+  // closed at an edge when the third, fourth or fifth edge before it was
+  // low, that is from the fourth edge after the pin falls to the sixth edge
+  // after it rises. With test_mode at 1 the pin acts directly, and the
+  // window is the edge after each edge that saw the pin low.
+  logic core_low_since_edge = 1'b0;            // rst_n low at some moment since the last clk edge
+  logic [5:0] core_low_edges = '0;             // low clk edges, the last one in bit 0
+  logic core_pin_at_edge = 1'b1;               // rst_n at the last clk edge
+  wire core_in_reset = test_mode ? !core_pin_at_edge : (|core_low_edges[4:2]);
 
-  // A pulse on rst_n between two clk edges is sampled by no edge. It counts
-  // as a pin low at the edge before it, so the window covers the second and
-  // third edges after it.
   always @(negedge rst_n)
-    core_pin_fell = 1'b1;
+    core_low_since_edge = 1'b1;
 
   logic cost_enable = 1'b0;
   int cost_slot = 0;
@@ -273,8 +281,10 @@ module pisanite_cva_tb;
   int cost_first_error = -1;                   // beat that carries a stray cost_first
   int cost_last_error_a = -1;                  // beats whose cost_last is inverted
   int cost_last_error_b = -1;
-  int cost_on_port = 0;                        // -1 for a beat ahead of the strip
+  int cost_on_port = 0;                        // -1 for a beat that the tile must drop
   int cost_sent = 0;
+  logic cost_resumed = 1'b0;                   // the rest of a strip cut by a core reset, then resume_slot
+  int resume_slot = 0;
   int cost_junk_sent = 0;
   logic cost_allowed = 1'b0;                   // START written, strip input not complete
 
@@ -301,21 +311,33 @@ module pisanite_cva_tb;
   int wload_limit = 0;
   int wload_last_at = LOAD_BEATS - 1;
   int wload_gap_pct = 0;
+  longint wload_offer_edge = 0;                // first edge at which wload_first may be on the port
   int wload_on_port = 0;
   int wload_sent = 0;
   int wload_transfers = 0;
   longint wload_final_edge = 0;
   logic load_in_progress = 1'b0;
+  logic weights_complete = 1'b0;               // a load ended on beat 4,583 with wload_last, no reset since
   int load_count = 0;
   longint load_start_edge = 0;
   longint load_end_edge = 0;
 
   logic strip_running = 1'b0;
   longint strip_start_edge = 0;
+  logic wload_ready_seen = 1'b0;
+  longint wload_ready_fall_edge = 0;           // last edge with wload_ready at 1 before it fell
+  logic cost_ready_seen = 1'b0;
+  longint cost_ready_rise_edge = 0;            // first edge with cost_ready at 1 after it rose
 
   // AXI PORT STATE
-  logic [2:0] axi_reset_history = 3'b000;      // axi_rst_n at the last three axi_clk edges
-  wire axi_in_reset = test_mode ? !axi_reset_history[0] : (axi_reset_history != 3'b111);
+  // The same window in axi_clk edges.
+  logic axi_low_since_edge = 1'b0;             // axi_rst_n low at some moment since the last axi_clk edge
+  logic [5:0] axi_low_edges = '0;              // low axi_clk edges, the last one in bit 0
+  logic axi_pin_at_edge = 1'b1;                // axi_rst_n at the last axi_clk edge
+  wire axi_in_reset = test_mode ? !axi_pin_at_edge : (|axi_low_edges[4:2]);
+
+  always @(negedge axi_rst_n)
+    axi_low_since_edge = 1'b1;
 
   logic axi_random = 1'b0;
   logic write_response_due = 1'b0;
@@ -329,6 +351,7 @@ module pisanite_cva_tb;
   longint aw_edge = 0;
   longint w_edge = 0;
   longint ar_edge = 0;
+  longint release_edge = 0;                    // edge before the last rise of a reset pin
 
   // WATCHDOG
   always @(posedge clk) begin
@@ -353,12 +376,13 @@ module pisanite_cva_tb;
     cost_taken = (cost_valid === 1'b1) && (cost_ready === 1'b1);
     wload_taken = (wload_valid === 1'b1) && (wload_ready === 1'b1);
     agg_taken = (agg_valid === 1'b1) && (agg_ready === 1'b1);
-    core_reset_history <= {core_reset_history[1:0], rst_n};
-    core_pulse_history <= {core_pulse_history[0], core_pin_fell && (rst_n === 1'b1)};
-    core_pin_fell = 1'b0;
+    core_low_edges <= {core_low_edges[4:0], core_low_since_edge || (rst_n !== 1'b1)};
+    core_low_since_edge = (rst_n !== 1'b1);
+    core_pin_at_edge <= (rst_n === 1'b1);
 
     // Reset window
-    if (edge_count > 2) begin
+    // The power-on reset leaves the outputs unknown up to its third edge.
+    if (edge_count > 3) begin
       if ($isunknown({cost_ready, wload_ready, agg_valid}))
         fail($sformatf("unknown handshake output: cost_ready %b wload_ready %b agg_valid %b",
                        cost_ready, wload_ready, agg_valid));
@@ -371,7 +395,22 @@ module pisanite_cva_tb;
       agg_active = 1'b0;
       cost_allowed = 1'b0;
       load_in_progress = 1'b0;
+      weights_complete = 1'b0;
     end
+
+    // Strips and loads
+    if (cost_ready === 1'b1 && wload_ready === 1'b1)
+      fail("cost_ready and wload_ready are 1 at one edge");
+    if (cost_ready === 1'b1 && !weights_complete)
+      fail("cost_ready is 1 while no complete weight set is loaded");
+    if (cost_allowed && !strip_running && !weights_complete && !core_in_reset && wload_ready !== 1'b1)
+      fail("wload_ready is 0 while an armed strip waits for a complete load");
+    if (wload_ready_seen === 1'b1 && wload_ready !== 1'b1)
+      wload_ready_fall_edge = edge_count - 1;
+    if (cost_ready_seen !== 1'b1 && cost_ready === 1'b1)
+      cost_ready_rise_edge = edge_count;
+    wload_ready_seen = wload_ready;
+    cost_ready_seen = cost_ready;
 
     // Cost transfers
     if (cost_taken) begin
@@ -381,6 +420,8 @@ module pisanite_cva_tb;
         fail($sformatf("cost beat %0d accepted with no strip armed", cost_on_port));
       if (load_in_progress)
         fail($sformatf("cost beat %0d accepted during a weight load", cost_on_port));
+      if (!weights_complete)
+        fail($sformatf("cost beat %0d accepted while no complete weight set is loaded", cost_on_port));
       if (cost_on_port < 0) begin
         cost_junk_sent = cost_junk_sent + 1;
       end else begin
@@ -403,6 +444,7 @@ module pisanite_cva_tb;
       wload_final_edge = edge_count;
       if (wload_first === 1'b1) begin
         load_in_progress = 1'b1;
+        weights_complete = 1'b0;
         load_count = 1;
         load_start_edge = edge_count;
       end else if (load_in_progress) begin
@@ -410,6 +452,7 @@ module pisanite_cva_tb;
       end
       if (load_in_progress && (wload_last === 1'b1 || load_count == LOAD_BEATS)) begin
         load_in_progress = 1'b0;
+        weights_complete = (wload_last === 1'b1) && (load_count == LOAD_BEATS);
         load_end_edge = edge_count;
       end
     end
@@ -463,16 +506,26 @@ module pisanite_cva_tb;
           cost_last <= 1'b0;
           cost_on_port = -1;
           cost_junk = cost_junk - 1;
-        end else if (cost_next < cost_beats && cost_next < cost_limit && roll(cost_random) >= cost_gap_pct) begin
-          if (cost_bursts && cost_next % 64 == 63)
-            cost_gap_pct = (roll(cost_random) < 40) ? 0 : ((roll(cost_random) < 50) ? 30 : 80);
-          cost_valid <= 1'b1;
-          cost_data <= input_memory[cost_slot * MAX_BEATS + cost_next];
-          cost_first <= (cost_next == 0) || (cost_next == cost_first_error);
-          cost_last <= ((cost_next % ROW_BEATS) == ROW_BEATS - 1) ^ (cost_next == cost_last_error_a)
-                       ^ (cost_next == cost_last_error_b);
-          cost_on_port = cost_next;
-          cost_next = cost_next + 1;
+        end else begin
+          if (cost_resumed && cost_next == cost_beats) begin
+            cost_resumed = 1'b0;
+            cost_slot = resume_slot;
+            cost_beats = slot_beats[resume_slot];
+            cost_limit = cost_beats;
+            cost_next = 0;
+            cost_sent = 0;
+          end
+          if (cost_next < cost_beats && cost_next < cost_limit && roll(cost_random) >= cost_gap_pct) begin
+            if (cost_bursts && cost_next % 64 == 63)
+              cost_gap_pct = (roll(cost_random) < 40) ? 0 : ((roll(cost_random) < 50) ? 30 : 80);
+            cost_valid <= 1'b1;
+            cost_data <= input_memory[cost_slot * MAX_BEATS + cost_next];
+            cost_first <= (cost_next == 0) || (cost_next == cost_first_error);
+            cost_last <= ((cost_next % ROW_BEATS) == ROW_BEATS - 1) ^ (cost_next == cost_last_error_a)
+                         ^ (cost_next == cost_last_error_b);
+            cost_on_port = cost_resumed ? -1 : cost_next;
+            cost_next = cost_next + 1;
+          end
         end
       end
     end
@@ -480,7 +533,8 @@ module pisanite_cva_tb;
     // Weight source
     if (wload_valid !== 1'b1 || wload_taken || !wload_enable) begin
       wload_valid <= 1'b0;
-      if (wload_enable && wload_next < wload_limit && roll(wload_random) >= wload_gap_pct) begin
+      if (wload_enable && wload_next < wload_limit && edge_count + 1 >= wload_offer_edge
+          && roll(wload_random) >= wload_gap_pct) begin
         wload_valid <= 1'b1;
         wload_data <= weight_memory[wload_slot * LOAD_BEATS + (wload_next % LOAD_BEATS)];
         wload_first <= (wload_next == 0);
@@ -512,9 +566,16 @@ module pisanite_cva_tb;
 
   // AXI PORT CHECKS
   always @(posedge axi_clk) begin : axi_ports
-    axi_reset_history <= {axi_reset_history[1:0], axi_rst_n};
+    logic low_now;
+    logic near_reset;
+    low_now = axi_low_since_edge || (axi_rst_n !== 1'b1);
+    near_reset = test_mode ? (low_now || axi_in_reset) : (low_now || (|axi_low_edges[4:0]));
+    axi_low_edges <= {axi_low_edges[4:0], low_now};
+    axi_low_since_edge = (axi_rst_n !== 1'b1);
+    axi_pin_at_edge <= (axi_rst_n === 1'b1);
 
-    if (edge_count > 4) begin
+    // The third axi_clk edge of the power-on reset is clk edge 5.
+    if (edge_count > 6) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq}))
         fail("unknown AXI handshake output or irq");
       if (axi_in_reset && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_bvalid === 1'b1
@@ -523,11 +584,15 @@ module pisanite_cva_tb;
                        s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
     end
 
-    if (!axi_in_reset) begin
+    // The master drops its accesses once it sees the pin low, while the
+    // port may still answer up to the third edge.
+    if (!near_reset) begin
       if (s_axi_bvalid === 1'b1 && !write_response_due)
         fail("write response with no write outstanding");
       if (s_axi_rvalid === 1'b1 && reads_outstanding == 0)
         fail("read data with no read outstanding");
+    end
+    if (!axi_in_reset) begin
       if (b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_waiting_resp))
         fail("the write response was withdrawn or changed before bready");
       if (r_waiting && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_waiting_beat))
@@ -786,9 +851,11 @@ module pisanite_cva_tb;
 
   // A register reset at each of the first cycles of two reads and of a
   // write whose data follows its address, so that it lands in every phase
-  // of both channels. Nothing may answer after the release but the next
-  // access, which must be taken within eight axi_clk cycles.
+  // of both channels, with the pin falling at four places in the axi_clk
+  // period. Nothing may answer after the release but the next access, which
+  // must be taken within eight axi_clk cycles.
   task automatic register_reset_sweep();
+    real fall_offset_ns [4] = '{0.0, 0.3, 0.75, 1.2};   // after the drive point, 0.45 ns after an axi_clk edge
     logic [31:0] first_value;
     logic [31:0] second_value;
     int beats;
@@ -804,6 +871,7 @@ module pisanite_cva_tb;
           axi_write(ADDR_STRIP_CONFIG, 32'h13, 4'hF, 1, 3, response, completed);
         begin
           repeat (delay / 2 + 1) axi_drive_point();
+          #(fall_offset_ns[delay % 4]);
           axi_rst_n = 1'b0;
         end
       join
@@ -972,8 +1040,6 @@ module pisanite_cva_tb;
   endtask
 
   // RESETS
-  longint release_edge = 0;
-
   task automatic reset_tile();
     step = "reset";
     rst_n = 1'b0;
@@ -991,21 +1057,34 @@ module pisanite_cva_tb;
     expect_register(ADDR_STRIP_CYCLES, 32'h0, "STRIP_CYCLES while rst_n is low");
   endtask
 
+  // rst_n falls offset_ns after a clk rising edge.
+  task automatic assert_core_reset(input real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+  endtask
+
   // The weight source holds a beat on the port through the reset. It must be
-  // taken no later than the fifth clk edge after rst_n rises: two or three
-  // edges to leave reset, one more to release the port, one to transfer.
-  // With test_mode at 1 it is the second edge.
-  task automatic release_core_reset(input int edges = 5);
+  // taken no later than the seventh clk edge after rst_n rises, which is the
+  // first edge that the ports may transfer at. With test_mode at 1 it is the
+  // second edge. The pin rises at the next falling clk edge, or offset_ns
+  // after the next rising edge.
+  task automatic release_core_reset(input int edges = 7, input real offset_ns = 0.0);
     int transfers_before;
     logic [31:0] value;
-    @(negedge clk);
+    if (offset_ns > 0.0) begin
+      @(posedge clk);
+      #(offset_ns);
+    end else begin
+      @(negedge clk);
+    end
     transfers_before = wload_transfers;
     release_edge = edge_count;
     rst_n = 1'b1;
     fork
       read_register(ADDR_STATUS, value);
       begin
-        for (int edge_index = 0; edge_index < edges && wload_transfers == transfers_before; edge_index++)
+        while (edge_count < release_edge + edges && wload_transfers == transfers_before)
           @(negedge clk);
         if (wload_transfers == transfers_before)
           fail($sformatf("no weight beat taken within %0d clk edges of the core reset's release", edges));
@@ -1049,6 +1128,7 @@ module pisanite_cva_tb;
     wload_limit = beats;
     wload_last_at = last_at;
     wload_gap_pct = gap_pct;
+    wload_offer_edge = 0;
     wload_enable = 1'b1;
   endtask
 
@@ -1081,7 +1161,19 @@ module pisanite_cva_tb;
     cost_last_error_b = -1;
     cost_sent = 0;
     cost_junk_sent = 0;
+    cost_resumed = 1'b0;
     cost_enable = 1'b1;
+  endtask
+
+  // A source that was not reset offers the rest of its cut strip, which the
+  // tile must drop, and then the strip of slot from its first beat.
+  task automatic resume_strip(input int slot);
+    @(negedge clk);
+    resume_slot = slot;
+    cost_junk_sent = 0;
+    cost_resumed = 1'b1;
+    if (cost_valid === 1'b1)
+      cost_on_port = -1;
   endtask
 
   task automatic expect_strip(input int slot, input int phase);
@@ -1134,6 +1226,176 @@ module pisanite_cva_tb;
     expect_status(DONE | BUSY | START_IGNORED, 32'h0, "DONE set once and START acted once");
     if (irq_rises - irq_rises_at_end != 1)
       fail($sformatf("irq rose %0d times after the strip's last beat, once expected", irq_rises - irq_rises_at_end));
+  endtask
+
+  // An armed strip without a complete weight set holds cost_ready at 0 and
+  // wload_ready at 1, also with its cost_first on the port.
+  task automatic expect_strip_waits(input int edges, input string what);
+    int cost_high;
+    int wload_low;
+    expect_status(BUSY | WEIGHTS_LOADED | START_IGNORED, BUSY, what);
+    cost_high = 0;
+    wload_low = 0;
+    repeat (edges) begin
+      @(negedge clk);
+      if (cost_ready !== 1'b0)
+        cost_high = cost_high + 1;
+      if (wload_ready !== 1'b1)
+        wload_low = wload_low + 1;
+    end
+    if (cost_high > 0 || wload_low > 0)
+      fail($sformatf("%s: cost_ready high at %0d and wload_ready low at %0d of %0d edges", what, cost_high,
+                     wload_low, edges));
+    else
+      $display("%s: cost_ready 0 and wload_ready 1 for %0d edges", what, edges);
+  endtask
+
+  // After a core reset alone no strip may arm, whatever the count of START
+  // writes. A cost beat waits on the port meanwhile.
+  task automatic expect_no_strip(input int edges, input string what);
+    int cost_high;
+    if (cost_valid !== 1'b1)
+      fail($sformatf("%s: no cost beat on the port to show a strip", what));
+    cost_high = 0;
+    repeat (edges) begin
+      @(negedge clk);
+      if (cost_ready !== 1'b0)
+        cost_high = cost_high + 1;
+    end
+    if (cost_high > 0)
+      fail($sformatf("%s: cost_ready high at %0d of %0d edges", what, cost_high, edges));
+    expect_status(BUSY | START_IGNORED | FRAME_ERROR, 32'h0, what);
+    $display("%s: no strip armed in %0d edges", what, edges);
+  endtask
+
+  // RACE OF A STRIP AND A LOAD
+  // The tile is idle with its weights loaded, and the strip's cost_first
+  // waits on the port. wload_first is offered offset edges after the edge
+  // where wload_ready fell after the measured START, counted from this
+  // START's write. Up to that edge the load goes first.
+  longint start_to_fall = -1;                  // clk edges from a START write to wload_ready's last 1
+  int race_loads_first = 0;
+  int race_strips_first = 0;
+
+  // No cost beat is offered, so the strip stays armed.
+  task automatic measure_start(input int quads);
+    longint write_edge;
+    wload_ready_fall_edge = 0;
+    cost_ready_rise_edge = 0;
+    aw_edge = 0;
+    w_edge = 0;
+    start_strip(quads);
+    write_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+    while ((wload_ready_fall_edge == 0 || cost_ready_rise_edge == 0) && edge_count < write_edge + 64)
+      @(negedge clk);
+    if (wload_ready_fall_edge == 0 || cost_ready_rise_edge == 0) begin
+      fail("wload_ready did not fall or cost_ready did not rise within 64 clk edges of the START write");
+      start_to_fall = 8;
+    end else begin
+      start_to_fall = wload_ready_fall_edge - write_edge;
+      $display("START written at clk edge %0d: wload_ready last 1 at edge %0d, cost_ready first 1 at edge %0d",
+               write_edge, wload_ready_fall_edge, cost_ready_rise_edge);
+    end
+  endtask
+
+  task automatic race_start(input int offset, input int load_slot, output logic load_first);
+    longint write_edge;
+    longint offer_edge;
+    longint load_before;
+    longint strip_before;
+    expect_status(BUSY | WEIGHTS_LOADED, WEIGHTS_LOADED, "idle tile with its weights ahead of the race");
+    write_register(ADDR_STRIP_CONFIG, slot_quads[cost_slot]);
+    load_before = load_start_edge;
+    strip_before = strip_start_edge;
+    aw_edge = 0;
+    w_edge = 0;
+    @(negedge clk);
+    cost_allowed = 1'b1;
+    fork
+      write_register(ADDR_CONTROL, 32'h1);
+      begin
+        wait (aw_edge != 0 && w_edge != 0);
+        write_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+        offer_edge = write_edge + start_to_fall + offset;
+        if (offer_edge < edge_count + 2)
+          fail($sformatf("wload_first cannot be offered at clk edge %0d any more", offer_edge));
+        wload_slot = load_slot;
+        wload_next = 0;
+        wload_sent = 0;
+        wload_limit = LOAD_BEATS;
+        wload_last_at = LOAD_BEATS - 1;
+        wload_gap_pct = 0;
+        wload_offer_edge = offer_edge;
+        wload_enable = 1'b1;
+      end
+    join
+    while (load_start_edge == load_before && strip_start_edge == strip_before && edge_count < offer_edge + 64)
+      @(negedge clk);
+    load_first = (load_start_edge != load_before) && (strip_start_edge == strip_before || load_start_edge < strip_start_edge);
+    if (load_start_edge == load_before && strip_start_edge == strip_before)
+      fail($sformatf("race at %0d: neither first beat taken within 64 clk edges", offset));
+    else if (load_first != (offset <= 0))
+      fail($sformatf("race at %0d: the %s went first, START written at clk edge %0d, wload_first offered from edge %0d",
+                     offset, load_first ? "load" : "strip", write_edge, offer_edge));
+    if (load_first)
+      race_loads_first = race_loads_first + 1;
+    else
+      race_strips_first = race_strips_first + 1;
+    $display("race at %0d: START written at clk edge %0d, wload_first offered from edge %0d, %s first at edge %0d",
+             offset, write_edge, offer_edge, load_first ? "load" : "strip",
+             load_first ? load_start_edge : strip_start_edge);
+  endtask
+
+  // The load that went first ends, and only then is cost_first taken.
+  task automatic race_load_then_strip();
+    finish_load(1'b1);
+    while (!strip_running && edge_count < load_end_edge + 16)
+      @(negedge clk);
+    if (!strip_running)
+      fail("cost_first not taken within 16 clk edges of the load's last beat");
+    else if (strip_start_edge <= load_end_edge)
+      fail($sformatf("cost_first taken at clk edge %0d, before the load ended at %0d", strip_start_edge, load_end_edge));
+    else
+      $display("cost_first taken %0d clk edges after the load's last beat", strip_start_edge - load_end_edge);
+  endtask
+
+  // The strip that went first sends its last beat, and only then is
+  // wload_first taken.
+  task automatic race_strip_then_load(input string name);
+    int transfers_before;
+    transfers_before = wload_transfers;
+    wait_strip_end();
+    if (wload_transfers != transfers_before)
+      fail("a weight beat was taken before the strip's last beat");
+    while (wload_transfers == transfers_before && edge_count < last_beat_edge + 8)
+      @(negedge clk);
+    if (wload_transfers == transfers_before || load_start_edge <= last_beat_edge)
+      fail("the waiting weight load did not start within eight clk edges of the strip's last beat");
+    else
+      $display("waiting load started %0d clk edges after the strip's last beat", load_start_edge - last_beat_edge);
+    finish_strip(name);
+    finish_load(1'b1);
+  endtask
+
+  // A trial whose strip is cut by a core reset alone once its beats flow.
+  // The load that went second, or a reload, waits through the reset.
+  task automatic race_cut_trial(input int offset, input real fall_ns, input real rise_ns);
+    logic load_first;
+    offer_strip(0, 0);
+    race_start(offset, 0, load_first);
+    if (load_first) begin
+      race_load_then_strip();
+      wait (cost_sent >= 64);
+      start_load(0, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    end else begin
+      wait (cost_sent >= 64);
+    end
+    assert_core_reset(fall_ns);
+    repeat (6) @(negedge clk);
+    release_core_reset(7, rise_ns);
+    finish_load(1'b1);
+    @(negedge clk);
+    cost_enable = 1'b0;
   endtask
 
   // REGISTER TRAFFIC DURING A STRIP
@@ -1239,13 +1501,15 @@ module pisanite_cva_tb;
   endtask
 
   // A core reset while the strip's output flows, with the next strip's first
-  // beat and a reload waiting. The reload is cut by a second core reset after
-  // weight beat 1,001, and the source carries on from beat 1,002 as a DMA
-  // that did not see the reset. Then a full load, a strip cut by a third core
-  // reset while its cost beats are taken, and a strip on the weights that
-  // the memory kept through that reset. Last come two strips cut by pulses
-  // shorter than one clk period, each with a reload waiting, and a full strip.
+  // beat and a reload waiting, and a START and a register write during it.
+  // A second core reset cuts the reload after about 2,000 beats, and the
+  // source carries on as a DMA that did not see it. A START must then wait
+  // for a full load before its strip runs. Two strips are cut by pulses
+  // shorter than one clk period, each with a reload waiting. The last core
+  // reset lands in the middle of an input row after an odd number of START
+  // writes, and the source resumes the cut strip once cost_ready rises.
   task automatic run_core_reset();
+    int cut_beats;
     load_case(0, "h4a");
     load_case(1, "extreme");
     watchdog_edges = 200000 + longint'(slot_quads[0] + slot_quads[1]) * 4 * 175000;
@@ -1265,26 +1529,27 @@ module pisanite_cva_tb;
     while (agg_count < 900)
       check_rows_out();
 
-    // The pin falls eleven edges after beat 1,022, which with the present
-    // pipeline stops the array walk on the last tap of output row 1.
+    // The pin falls nine edges after beat 1,022, so the logic takes its
+    // first reset at the twelfth. With the present pipeline that stops the
+    // array walk on the last tap of output row 1.
     step = "core reset in mid-strip";
     wait (agg_count == ROW_BEATS * 2 - 1);
-    repeat (11) @(negedge clk);
+    repeat (9) @(negedge clk);
     rst_n = 1'b0;
     $display("core reset at clk edge %0d after %0d output beats", edge_count, agg_count);
     check_core_in_reset();
     write_register(ADDR_STRIP_CONFIG, 32'h1);
     expect_register(ADDR_STRIP_CONFIG, 32'h1, "register write during the core reset");
     write_register(ADDR_CONTROL, 32'h1);
-    release_core_reset();
+    release_core_reset(7, 0.3);
 
     step = "core reset in mid-load";
-    wait (wload_sent >= 1002);
-    @(negedge clk);
-    rst_n = 1'b0;
+    wait (wload_sent >= 2000);
+    assert_core_reset(0.05);
     $display("core reset at clk edge %0d after %0d weight beats", edge_count, wload_sent);
     check_core_in_reset();
-    release_core_reset();
+    $display("%0d weight beats taken before the port closed", wload_sent);
+    release_core_reset(7, 0.7);
 
     step = "weight beats after the core reset";
     wait (wload_sent == LOAD_BEATS);
@@ -1293,44 +1558,57 @@ module pisanite_cva_tb;
     repeat (16) @(posedge axi_clk);
     expect_status(32'h7F, 32'h0, "no load, no error and no strip after the resets and the dropped beats");
 
-    step = "full load after the core resets";
-    load_weights(1, 0);
-
-    step = "core reset while cost beats are taken";
-    expect_strip(1, -1);
-    start_strip(slot_quads[1]);
-    wait (cost_sent >= 700);
-    @(negedge clk);
-    rst_n = 1'b0;
-    cost_enable = 1'b0;
-    $display("core reset at clk edge %0d after %0d cost beats", edge_count, cost_sent);
-    check_core_in_reset();
-    @(negedge clk);
-    rst_n = 1'b1;
-    repeat (8) @(negedge clk);
-    expect_status(32'h7F, 32'h0, "no strip and no weights flagged after the reset in the strip's input");
-
-    step = "strip on the weights kept through the core reset";
-    offer_strip(1, 0);
+    // The extreme strip's first beat has waited on the cost port since the
+    // first reset, while the weight memory holds both sets mixed.
+    step = "START after the load cut by the core reset";
     expect_strip(1, 1);
     start_strip(slot_quads[1]);
-    finish_strip("extreme on weights kept through three core resets");
+    expect_strip_waits(200, "strip armed after the cut load");
+    load_weights(1, 0);
+    finish_strip("extreme after a full load");
 
     // Both pulses land with a bank read in flight, a QTR read after output
     // row 0 and a HALF read while row 1 leaves. The strip after each one
     // must match from its first beat.
-    step = "load ahead of the short core resets";
-    load_weights(1, 0);
-    offer_strip(1, 0);
     step = "short core reset at a quarter-scale read";
-    short_reset_round(1, 0, 222000, 0.1);
+    offer_strip(1, 0);
+    short_reset_round(1, 0, 221998, 0.1);
     step = "short core reset at a half-scale read";
-    short_reset_round(0, 1, 228000, 0.55);
+    short_reset_round(0, 1, 227998, 0.55);
 
-    step = "strip after the short core resets";
+    // Seven START writes have been made by the reset, the last one while
+    // busy. The weight source waits behind the strip with a reload.
+    step = "core reset in an input row";
+    start_strip(slot_quads[1]);
+    write_register(ADDR_CONTROL, 32'h1);
+    poll_status(START_IGNORED, START_IGNORED, 8, "START while busy ahead of the core reset");
+    write_register(ADDR_STATUS, START_IGNORED);
+    wait (cost_sent >= 700);
+    start_load(1, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    assert_core_reset(0.8);
+    $display("core reset at clk edge %0d after %0d cost beats", edge_count, cost_sent);
+    check_core_in_reset();
+    release_core_reset(7, 0.2);
+    cut_beats = cost_sent;
+    $display("cost beats taken before the port closed: %0d, %0d of row %0d", cut_beats, cut_beats % ROW_BEATS,
+             cut_beats / ROW_BEATS);
+    finish_load(1'b1);
+    expect_no_strip(64, "after the core reset in an input row");
+
+    step = "strip after the rest of the cut strip";
+    resume_strip(1);
     expect_strip(1, -1);
     start_strip(slot_quads[1]);
-    finish_strip("extreme after two short core resets");
+    wait (strip_running);
+    if (cost_junk_sent != slot_beats[1] - cut_beats)
+      fail($sformatf("%0d beats of the cut strip dropped ahead of cost_first, %0d expected", cost_junk_sent,
+                     slot_beats[1] - cut_beats));
+    $display("%0d beats of the cut strip dropped, cost_first taken at clk edge %0d", cost_junk_sent,
+             strip_start_edge);
+    poll_status(FRAME_ERROR, FRAME_ERROR, 8, "FRAME_ERROR from the rest of the cut strip");
+    write_register(ADDR_STATUS, FRAME_ERROR);
+    finish_strip("extreme after the rest of the cut strip");
+    expect_status(FRAME_ERROR, 32'h0, "no framing error in the strip after the cut one");
   endtask
 
   // One strip of slot, already offered, cut by a short core reset at_edge clk
@@ -1347,7 +1625,7 @@ module pisanite_cva_tb;
     offer_strip(next_slot, 0);
     $display("short core reset %0d clk edges after cost_first, %0d output beats", edge_count - strip_start_edge,
              agg_count);
-    pulse_core_reset(offset_ns, 0.3, 5);
+    pulse_core_reset(offset_ns, 0.3, 7);
     if (agg_mismatches > 0)
       fail($sformatf("strip cut by a short core reset: %0d of %0d beats differ", agg_mismatches, agg_count));
     $display("strip cut by a short core reset: %0d beats checked, %0d differ", agg_count, agg_mismatches);
@@ -1358,6 +1636,9 @@ module pisanite_cva_tb;
   endtask
 
   // The strip ends while axi_rst_n is low, so its DONE must wait in the core.
+  // Three START writes come ahead of the reset, two of them while busy, and
+  // the next strip's first beat waits on the cost port, so that a START made
+  // of the reset would show.
   task automatic run_register_reset();
     logic [31:0] value;
     logic [1:0] write_response;
@@ -1382,17 +1663,25 @@ module pisanite_cva_tb;
     write_register(ADDR_CONTROL, 32'h1);
     poll_status(BUSY | START_IGNORED, BUSY | START_IGNORED, 8, "START_IGNORED after a START while busy");
     expect_irq(1'b1, 8, "irq from START_IGNORED");
+    write_register(ADDR_STATUS, START_IGNORED);
+    expect_irq(1'b0, 4, "irq after START_IGNORED was cleared");
+    write_register(ADDR_CONTROL, 32'h1);
+    poll_status(BUSY | START_IGNORED, BUSY | START_IGNORED, 8, "START_IGNORED after a second START while busy");
+    wait (cost_sent == cost_beats);
+    offer_strip(0, 0);
     @(negedge clk);
     agg_hold_at = agg_beats - 64;
     wait (agg_count == agg_beats - 64);
 
+    // The pin falls 1.1 ns after an axi_clk rising edge, which is 0.19 ns
+    // after the clk edge between two axi_clk edges.
     step = "register reset in mid-traffic";
     fork
       axi_write(ADDR_IRQ_ENABLE, DONE, 4'hF, 1, 40, write_response, write_done);
       axi_read(ADDR_STATUS, 0, 40, value, read_response, read_done);
       begin
         repeat (6) @(posedge axi_clk);
-        @(negedge clk);
+        #(1.1);
         axi_rst_n = 1'b0;
         $display("register reset at clk edge %0d", edge_count);
       end
@@ -1438,27 +1727,41 @@ module pisanite_cva_tb;
       fail($sformatf("irq rose %0d times after the register reset, once expected", irq_rises - rises));
   endtask
 
-  // A START during a load, a reload offered during the drain, then a strip
-  // on the new weights. The strips end on the two clk phases.
+  // A strip and a load offered at once. A first START, whose strip stays
+  // armed without beats, gives the edge where wload_ready falls, and a core
+  // reset alone then clears it after an odd count of START writes. Two full
+  // trials offer wload_first at that edge and one edge after it, and three
+  // more at two edges before, one before and two after are cut by a core
+  // reset once the strip's beats flow. A load that goes first must end before
+  // cost_first is taken, and a strip that goes first must send its last beat
+  // before wload_first is taken. The full trials end on opposite clk phases,
+  // and a reload waits behind the first of them.
   task automatic run_reload();
     int transfers_before;
+    logic load_first;
     load_case(0, "h4a");
     load_case(1, "extreme");
-    watchdog_edges = 200000 + longint'(slot_quads[0] + slot_quads[1]) * 4 * 100000;
+    watchdog_edges = 300000 + longint'(slot_quads[0] + slot_quads[1]) * 4 * 100000;
     reset_tile();
     write_register(ADDR_IRQ_ENABLE, DONE);
 
-    step = "START during a load";
-    start_load(0, 0, LOAD_BEATS, LOAD_BEATS - 1);
-    wait (wload_sent >= 1500);
+    step = "START that measures the fall of wload_ready";
+    load_weights(1, 0);
+    measure_start(slot_quads[0]);
+    assert_core_reset(0.25);
+    check_core_in_reset();
     offer_strip(0, 0);
-    expect_strip(0, 1);
-    start_strip(slot_quads[0]);
+    start_load(1, 0, LOAD_BEATS, LOAD_BEATS - 1);
+    release_core_reset(7, 0.6);
     finish_load(1'b1);
-    wait (strip_running);
-    $display("cost_first taken %0d clk edges after the load's last beat", strip_start_edge - load_end_edge);
+    expect_no_strip(64, "after the core reset of the armed strip");
 
-    step = "reload offered during the drain";
+    // The h4a strip waits on the cost port over the extreme weights. Only
+    // the load of its own weights going first makes it match.
+    step = "race with wload_first at the edge where wload_ready falls";
+    expect_strip(0, 1);
+    race_start(0, 0, load_first);
+    race_load_then_strip();
     wait (cost_sent == cost_beats);
     offer_strip(1, 0);
     start_load(1, 0, LOAD_BEATS, LOAD_BEATS - 1);
@@ -1470,15 +1773,22 @@ module pisanite_cva_tb;
       fail("the waiting weight load did not start within eight clk edges of the strip's last beat");
     else
       $display("reload started %0d clk edges after the strip's last beat", load_start_edge - last_beat_edge);
-    finish_strip("h4a on the old weights");
+    finish_strip("h4a on the weights loaded in the race");
     finish_load(1'b1);
 
-    step = "strip on the new weights";
+    // The extreme strip matches only on the weights that it found loaded.
+    step = "race with wload_first one edge after wload_ready falls";
     expect_strip(1, 0);
-    start_strip(slot_quads[1]);
-    wait (strip_running);
-    expect_register(ADDR_ROWS_OUT, 32'h0, "ROWS_OUT after the new strip's cost_first");
-    finish_strip("extreme on the new weights");
+    race_start(1, 0, load_first);
+    race_strip_then_load("extreme ahead of the load");
+
+    step = "race trials cut by a core reset";
+    race_cut_trial(2, 0.15, 0.35);
+    race_cut_trial(-1, 0.6, 0.05);
+    race_cut_trial(-2, 0.88, 0.75);
+    $display("races: the load went first %0d times, the strip %0d times", race_loads_first, race_strips_first);
+    if (race_loads_first != 3 || race_strips_first != 2)
+      fail("the race trials did not fall on both sides of the edge where wload_ready falls");
   endtask
 
   // With test_mode at 1 the reset pins act directly. A port closes at the
