@@ -1303,6 +1303,7 @@ module pisanite_cva_tb;
     longint offer_edge;
     longint load_before;
     longint strip_before;
+    string winner;
     expect_status(BUSY | WEIGHTS_LOADED, WEIGHTS_LOADED, "idle tile with its weights ahead of the race");
     write_register(ADDR_STRIP_CONFIG, slot_quads[cost_slot]);
     load_before = load_start_edge;
@@ -1331,19 +1332,23 @@ module pisanite_cva_tb;
     join
     while (load_start_edge == load_before && strip_start_edge == strip_before && edge_count < offer_edge + 64)
       @(negedge clk);
-    load_first = (load_start_edge != load_before) && (strip_start_edge == strip_before || load_start_edge < strip_start_edge);
+    load_first = (load_start_edge != load_before)
+                 && (strip_start_edge == strip_before || load_start_edge < strip_start_edge);
+    if (load_first)
+      winner = "load";
+    else
+      winner = "strip";
     if (load_start_edge == load_before && strip_start_edge == strip_before)
       fail($sformatf("race at %0d: neither first beat taken within 64 clk edges", offset));
     else if (load_first != (offset <= 0))
       fail($sformatf("race at %0d: the %s went first, START written at clk edge %0d, wload_first offered from edge %0d",
-                     offset, load_first ? "load" : "strip", write_edge, offer_edge));
+                     offset, winner, write_edge, offer_edge));
     if (load_first)
       race_loads_first = race_loads_first + 1;
     else
       race_strips_first = race_strips_first + 1;
     $display("race at %0d: START written at clk edge %0d, wload_first offered from edge %0d, %s first at edge %0d",
-             offset, write_edge, offer_edge, load_first ? "load" : "strip",
-             load_first ? load_start_edge : strip_start_edge);
+             offset, write_edge, offer_edge, winner, load_first ? load_start_edge : strip_start_edge);
   endtask
 
   // The load that went first ends, and only then is cost_first taken.
