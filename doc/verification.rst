@@ -34,8 +34,9 @@ A single run by hand, with the models in ``tb/models/``::
 simulator, at the first clock's period from ``design.json``, with the models
 in ``tb/models/``. It prints a PASS or FAIL line per run and a closing count,
 keeps one log per run in ``build/sim/`` and exits non-zero on any failure.
-The seven runs take about 18 s of wall time there. The simulator's command
-is kept with the other tool commands in ``tools/``.
+The seven runs take 18 to 28 s of wall time there, depending on the load
+of the machine. The simulator's command is kept with the other tool
+commands in ``tools/``.
 
 ===================== =====================================================
 plusarg               meaning
@@ -64,20 +65,25 @@ run                cases               what it checks
                                        register reads and writes all through the strip
 ``core_reset``     h4a, extreme        core reset while the strip's output flows, with a reload and the
                                        next strip's first beat waiting and with a START and a register
-                                       write during the reset. A second core reset after weight beat
-                                       1,001 of the reload, with the source carrying on from beat 1,002.
-                                       Then a full load, a third core reset after 700 cost beats of a
-                                       strip, and a strip without a reload on the weights that the
-                                       memory kept through that reset. Then two strips cut by core reset
-                                       pulses of 0.3 ns between two ``clk`` edges, each with a reload
-                                       waiting, and a full strip after them
+                                       write during the reset. A second core reset after about 2,000
+                                       weight beats of the reload, with the source carrying on. A START
+                                       then arms the waiting strip, which must wait for a full load and
+                                       then match. Two strips cut by core reset pulses of 0.3 ns between
+                                       two ``clk`` edges, each with a reload waiting. A last core reset
+                                       in input row 1 after seven START writes, and the source resuming
+                                       the cut strip ahead of a full strip
 ``register_reset`` h4a                 register reset with a write and a read in progress and a strip
-                                       running. The strip ends inside the reset, and its DONE must reach
-                                       STATUS after the release. STRIP_CONFIG, IRQ_ENABLE and the other
-                                       sticky bits must read 0
-``reload``         h4a, extreme        START during a load, a reload offered during the drain, and a
-                                       strip on the new weights. The two strips end on opposite phases
-                                       of ``clk`` against ``axi_clk``
+                                       running, after three START writes and with the next strip's first
+                                       beat waiting. The strip ends inside the reset, and its DONE must
+                                       reach STATUS once after the release. STRIP_CONFIG, IRQ_ENABLE and
+                                       the other sticky bits must read 0
+``reload``         h4a, extreme        a START whose strip stays armed gives the edge where
+                                       ``wload_ready`` falls, and a core reset alone clears it. Then a
+                                       strip and a load start together, with ``wload_first`` offered
+                                       from two edges before that edge to two after it. Two of these run
+                                       in full, end on opposite phases of ``clk`` against ``axi_clk``
+                                       and have a reload offered during the first one's drain. Three are
+                                       cut by a core reset
 ``registers``      h4a                 register map, byte strobes, channel order, unmapped addresses,
                                        a read and a write of one register at one edge, START_IGNORED
                                        from QUADS 0 and 31 and from a START while busy, LOAD_ERROR from
@@ -97,34 +103,41 @@ run                cases               what it checks
 ================== =================== =================================================================
 
 The extreme case (rounding ties, saturation, S = 0 and S = 31) runs in
-``core_reset`` and ``reload``, each time on weights loaded over set A.
+``core_reset`` and ``reload``.
 
-In ``core_reset`` the first reset pin falls eleven ``clk`` edges after
-output beat 1,022 is taken. With the present pipeline that stops the array
-walk on the last tap of output row 1, so the walk's counters hold their end
-values into the strip after the resets. This placement was chosen from the
-RTL to catch one mutant (see Mutants below) and only two edges, the
-eleventh and twelfth, do so. A change of the pipeline depth moves them, but
-it does not weaken any check of the run.
+In ``core_reset`` the logic takes its first reset at the twelfth ``clk``
+edge after output beat 1,022 is taken, and the pin falls nine edges after
+that beat. With the present pipeline that stops the array walk on the last
+tap of output row 1, so the walk's counters hold their end values into the
+strip after the resets. This placement was chosen from the RTL to catch one
+mutant (see Mutants below), when the pin fell eleven edges after the beat
+and the logic entered reset two edges after the pin. The pin now falls two
+edges earlier, so that the logic enters reset at the same edge through the
+longer assertion pipeline. The mutant has not been run against it since. A
+change of the pipeline depth moves the edge, but it does not weaken any
+check of the run.
 
 The short core resets of ``core_reset`` follow the interface rule that a
 pulse of any length on ``rst_n`` is a reset. The pin falls 0.1 ns or
 0.55 ns after a ``clk`` rising edge and rises 0.3 ns later, so no edge
-samples it low. The first pulse comes 222,000 edges after ``cost_first`` of
+samples it low. The first pulse comes 221,998 edges after ``cost_first`` of
 an extreme strip, after output row 0 and with a QTR read in flight, and the
-second 228,000 edges after ``cost_first`` of an h4a strip, while output row 1
+second 227,998 edges after ``cost_first`` of an h4a strip, while output row 1
 leaves and with a HALF read in flight. Before each pulse the strip's input is
 complete, the next strip's first beat waits on the cost port and a reload
 waits on the weight port. After it the run checks that the weight beat is
-taken within five edges, that STATUS shows neither BUSY, DONE,
+taken within seven edges, that STATUS shows neither BUSY, DONE,
 WEIGHTS_LOADED nor CORE_IN_RESET, and that STRIP_CYCLES reads 0. It then
 finishes the reload and writes START, and the next strip must match from
-its first beat. The strip after the first pulse is compared up to the
-second pulse (803 beats), and the one after the second in full.
+its first beat. The strip cut by the first pulse is compared up to it (512
+beats), and the one after it up to the second pulse (803 beats).
 
 Both moments were chosen from the RTL, by the sweep described with the
-faults below. The hazard that the pulses look for is a read caught between
-the macro read and the band register by a reset of two logic edges, which
+faults below, as 222,000 and 228,000 edges when the logic entered reset
+two edges after the pin. They moved two edges earlier with the longer
+assertion pipeline, so that the logic takes its two reset edges at the
+same moments of the strip. The hazard that the pulses look for is a read
+caught between the macro read and the band register by a reset of two logic edges, which
 can leave a stale word behind. Another pipeline depth moves the reads, and
 then the pulses may find no read in flight, but it does not weaken any
 check of the run.
@@ -137,6 +150,146 @@ bit that stays 1. The run fails on a cleared bit without an ``irq`` pulse
 (a lost event, which is what a W1C that wins at the common edge gives), on
 a bit kept after an earlier round cleared it, and unless both outcomes
 occur. Two rounds keep the bit and ten clear it.
+
+Resets and races
+----------------
+
+A second review of the plan raised five cases in which resets or a strip
+meeting a load break the tile. The interface specification now gives the
+rules that they test (its sections on resets, the cost volume and the
+weight load). We ran each test on the current RTL and on the RTL before
+the reset synchronizer and the weight rule were changed.
+
+==================================== ============================ ============================== ==========================
+case                                 test                         RTL before the changes         current RTL
+==================================== ============================ ============================== ==========================
+a strip and a load that start        ``reload``, five races       no deadlock and the order      fails on a one-edge gap in
+together block each other                                         kept, with the same one-edge   ``wload_ready``, see
+                                                                  gap as now                     Current RTL below
+a reset of one domain alone makes    ``core_reset`` and           no strip armed, DONE once,     pass
+a START of an odd count              ``reload`` (core),           START_IGNORED 0
+                                     ``register_reset``
+a core reset in mid-load, the DMA    ``core_reset``, second       fails: ``cost_ready`` 1 two    pass
+carrying on, then START              reset                        edges after ``wload_ready``
+                                                                  fell, 2,048 of 2,048 beats
+                                                                  differ
+a core reset in an input row, the    ``core_reset``, last reset   cut strip dropped, next one    pass
+source resuming the cut strip                                     matches
+the reset reaches synchronous flops  ``tb/reset_sync_tb.sv`` and  fails: ``port_reset`` rises    pass
+between edges                        every run's window           as the pin falls
+==================================== ============================ ============================== ==========================
+
+Every run also fails on the RTL before the changes at the reset windows,
+because that RTL opens its ports at the fifth edge after a pin rises, and
+``register_reset`` and ``registers`` fail where it drops read data one or
+two edges after ``axi_rst_n`` falls. The figures are from the four-state
+simulator.
+
+Races
+~~~~~
+
+The first START of ``reload`` is written with the weights loaded, the tile
+idle and no cost beat on the port. ``wload_ready`` is 1 for the last time
+five edges after the edge that takes the START write, and ``cost_ready``
+rises three edges later. A core reset alone then clears the armed strip.
+Each race writes START with the strip's ``cost_first`` on the port, and the
+weight source offers ``wload_first`` from an edge counted from that START's
+write: two edges before the measured edge, one before, at it, one after and
+two after. A load offered up to the measured edge must go first, and one
+offered after it must wait for the strip. The run fails when a race falls
+on the other side, and unless the load goes first three times and the strip
+twice.
+
+- A load that goes first must take 4,584 consecutive edges, and
+  ``cost_first`` must be taken after its last beat and within 16 edges of
+  it (5 in every race).
+- A strip that goes first must send its last beat before ``wload_first`` is
+  taken, and the load must start within eight edges of that beat (4).
+- The races at the measured edge and one after it run in full. The h4a
+  strip of the first waits over the extreme weights and matches only if its
+  own weights, loaded in the race, go first. The extreme strip of the second
+  matches only on the weights that it found loaded. A reload waits behind the
+  first strip's drain.
+- The other three races are cut by a core reset alone once 64 cost beats
+  have been taken. The waiting load, or a reload, must be taken at the
+  seventh edge after the release.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+A START is a toggle that the core copies, so a reset of either domain after
+an odd count of START writes could make a START of the reset.
+
+- ``core_reset`` writes seven STARTs, the last while busy, before its last
+  core reset, and ``reload`` one before the reset of its armed strip. After
+  each release the weights are loaded again and a cost beat waits on the
+  port, and no strip may arm.
+- ``register_reset`` writes three STARTs, two of them while busy, before
+  the register reset in mid-strip, and the next strip's first beat waits on
+  the port. The strip must end with a single DONE, START_IGNORED must read
+  0 after the release, and BUSY must stay 0.
+
+Core resets with the sources carrying on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The second core reset of ``core_reset`` cuts a reload of the extreme
+  weights over set A after 2,004 beats. The source sends the rest without
+  ``wload_first``, which the tile drops. START then arms the extreme strip,
+  whose first beat has waited since the first reset. ``cost_ready`` must
+  stay 0 and ``wload_ready`` 1 until a full load, and the strip must then
+  match. On the RTL before the changes ``cost_ready`` rose two edges after
+  ``wload_ready`` fell, the strip ran on the mixed weights, and every beat
+  differed.
+- The last core reset of ``core_reset`` falls in input row 1, after 704
+  beats were taken. A reload waits and is taken after the release. START
+  then opens the cost port to the source, which resumes at beat 704. The
+  tile must drop the strip's other 1,344 beats, set FRAME_ERROR and then
+  take the next strip from its ``cost_first``, which must match in full with
+  no further FRAME_ERROR. Any aggregated beat before that strip's first
+  fails the run as a beat with no strip expected. The cut strip of four rows
+  has no output in flight at that moment, which the first core reset covers.
+
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
+
+``tb/reset_sync_tb.sv`` tests ``cva_reset_sync`` alone. It has no make
+target and no sign-off entry, and runs in the four-state simulator with
+``rtl/cva_reset_sync.v`` and the top ``reset_sync_tb``. It ends with
+``RESET SYNC PASS`` or ``RESET SYNC FAIL`` and a non-zero exit on failure.
+Counting edges from the pin's change, the first edge after it being edge 1:
+
+- ``port_reset`` must rise at edge 2 and ``logic_reset`` at edge 3 after the
+  fall, and both must fall at edge 5 after the rise, each exactly once.
+- Both may change only in the time step of a rising ``clk`` edge, never
+  when ``rst_n`` changes, and ``port_reset`` must be 1 whenever
+  ``logic_reset`` is.
+- With ``test_mode`` at 1 both must follow NOT ``rst_n`` within 1 ps.
+
+The pin falls at 18 places in the 0.909 ns period, with resets of one to
+four periods, at 12 pulses between two edges from 5 ps to 0.8 ns and at 6
+pulses shorter than a period across one edge. Eight pulses run in test
+mode. The current synchronizer passes all 44 trials. The one before the
+assertion pipeline failed 216 checks: its ``port_reset`` rose at the moment
+the pin fell, its ``logic_reset`` at edge 1, and both fell at edge 3 after
+the rise. Copies of the current synchronizer showed the other checks fail.
+Without the OR of ``logic_reset`` into ``port_reset``, ``logic_reset`` was
+1 with ``port_reset`` 0. Without the asynchronous clear, a pulse between
+two edges changed neither output. With ``test_mode`` ignored, the test
+mode trials failed.
+
+Current RTL
+~~~~~~~~~~~
+
+One check fails on the current RTL, in ``reload``. In the race at the
+measured edge, ``wload_first`` is taken at edge 9,380, the last edge with
+``wload_ready`` at 1 after START. ``wload_ready`` is then 0 at edge 9,381
+and 1 again from edge 9,382. The interface specification keeps
+``wload_ready`` at 1 while a load is in progress, also with a strip armed,
+so the bench reports ``wload_ready`` at 0 while the armed strip waits for a
+complete load, and a load of 4,585 edges for 4,584 beats. The load and the
+strip are otherwise right: the load completes, ``cost_first`` is taken five
+edges after its last beat, and the strip matches. The RTL before the changes
+shows the same gap.
 
 Checks in every run
 -------------------
@@ -152,17 +305,29 @@ These checks run at every edge of every run:
   accepted from the edge that takes ``cost_first`` to the edge that
   transfers the strip's last aggregated beat. A cost beat and a weight beat
   are never accepted at one edge.
-- While a domain is in reset, its handshake outputs must be 0. The window
-  runs from the second edge after the reset pin falls to the third edge
-  after it rises (``cost_ready``, ``wload_ready`` and ``agg_valid`` in
-  ``clk`` edges, the AXI readies and valids and ``irq`` in ``axi_clk``
-  edges). A ``rst_n`` pulse between two ``clk`` edges counts as the pin
-  low at the edge before it, so its window is the second and third edges
-  after it. With ``test_mode`` at 1 the window is the edge after each edge
-  that saw the pin low. Unknown values on these outputs fail after the
-  first reset.
+- ``cost_ready`` and ``wload_ready`` are never 1 at one edge.
+  ``cost_ready`` is never 1 unless a load has ended on beat 4,583 with
+  ``wload_last`` and no core reset or ``wload_first`` has come since. While
+  a START has been written, its strip has not started and no such load is
+  complete, ``wload_ready`` must be 1.
+- While a domain is in reset, its handshake outputs must be 0. An edge
+  counts as low when the pin was low at any moment since the edge before
+  it, so a pulse between two edges makes the next edge low. The window
+  then runs from the third edge after the first low edge to the fifth
+  edge after the last one (``cost_ready``, ``wload_ready`` and
+  ``agg_valid`` in ``clk`` edges, the AXI readies and valids and ``irq`` in
+  ``axi_clk`` edges). This is the interface rule: nothing transfers after
+  edge 3 of the fall until edge 7 of the rise, and a pulse between two
+  edges closes the ports at its edges 4 to 6. With ``test_mode`` at 1 the
+  window is the edge after each edge that saw the pin low.
+- Both pins fall 0.1 ns after time zero, before the first edge. Unknown
+  handshake outputs fail from the fourth ``clk`` edge and from the fourth
+  ``axi_clk`` edge on.
 - No write response or read data may come without an access outstanding,
-  and both are held until taken.
+  and both are held until taken. A response may still come up to the third
+  edge after ``axi_rst_n`` falls, while the master has already dropped the
+  access, so the check of a response without an access pauses from the
+  first low edge to the end of the window.
 - A watchdog ends a run that overstays its cycle budget.
 
 Every strip ends with the same sequence. ``irq`` must rise within 64
@@ -180,10 +345,16 @@ Further numbers that the runs hold the tile to:
 - A weight load without gaps and without a running strip must take exactly
   4,584 consecutive edges, so ``wload_ready`` may not fall, also while a
   strip is armed.
-- After a core reset the waiting weight beat must be taken within five
-  ``clk`` edges of the pin's release (two or three to leave reset, one to
-  release the port, one to transfer). After a pulse between two edges the
-  five edges count from the edge before the pulse.
+- After a core reset the waiting weight beat must be taken within seven
+  ``clk`` edges of the pin's release, and the window forbids it before the
+  seventh, so it is taken exactly there. After a pulse between two edges
+  the seven edges count from the edge before the pulse.
+- An armed strip that waits for weights holds ``cost_ready`` at 0 and
+  ``wload_ready`` at 1 for 200 edges in ``core_reset``, and STATUS shows
+  BUSY without WEIGHTS_LOADED.
+- After a core reset alone no strip may arm: with a cost beat on the port
+  and the weights loaded again, ``cost_ready`` stays 0 for 64 edges and
+  STATUS shows neither BUSY, START_IGNORED nor FRAME_ERROR.
 - After a register reset the first read and write must be taken within
   eight ``axi_clk`` cycles of the release, and STRIP_CONFIG must read 0.
 - With ``test_mode`` at 1 the waiting weight beat must be taken at the
@@ -206,34 +377,41 @@ and print a quarter of the difference as ``FIGURE row_cycles``.
 Results
 -------
 
-All seven runs pass on the current RTL, in Verilator under sign-off and in
-the four-state simulator (``make sim``), with the same figures in both.
-After the short core resets were added, only ``core_reset`` and
-``test_mode`` were run again in the four-state simulator, where they pass
-in 4.9 s and 0.4 s of wall time.
+Six of the seven runs pass on the current RTL, in Verilator under sign-off
+and in the four-state simulator (``make sim``), with the same figures in
+both. ``reload`` fails in both on the one-edge gap in ``wload_ready`` given
+under Resets and races, with these two lines::
+
+    BENCH FAIL at clk edge 9381 (race with wload_first at the edge where wload_ready falls): wload_ready is 0 while an armed strip waits for a complete load
+    BENCH FAIL at clk edge 13964 (race with wload_first at the edge where wload_ready falls): wload_ready fell during the load: 4585 edges for 4584 beats
 
 ================== ====== ============== ======= ===========================================
 run                result last edge      CPU s   figures
 ================== ====== ============== ======= ===========================================
-``workload``       pass   1,490,627      12.4    row_cycles 61,873, strip 1,485,978 cycles
-``stalls +seed=1`` pass   513,665        4.3     strip 505,990 cycles, 4,829 ROWS_OUT reads
-``core_reset``     pass   1,208,423      8.9     weight beat taken 5 edges after each release and
+``workload``       pass   1,490,629      11.0    row_cycles 61,873, strip 1,485,978 cycles
+``stalls +seed=1`` pass   513,667        4.9     strip 505,990 cycles, 4,829 ROWS_OUT reads
+``core_reset``     pass   1,210,045      9.2     weight beat taken 7 edges after each release and
                                                  each pulse, 512 and 803 beats before the pulses
-``register_reset`` pass   253,167        1.5     first accesses 5 ``axi_clk`` cycles after release
-``reload``         pass   506,274        3.4     reload starts 4 edges after the last beat
-``registers``      pass   262,115        2.0     strip of H = 4 in 248,543 cycles
+``register_reset`` pass   253,169        2.3     first accesses 7 ``axi_clk`` cycles after release
+``reload``         fail   515,628        3.7     cost_first 5 edges after each load that went
+                                                 first, loads 4 edges after each strip
+``registers``      pass   262,117        2.5     strip of H = 4 in 248,543 cycles
 ``test_mode``      pass   under 16,000   0.2     weight beat 2 edges after each release and the
                                                  pulse, read 2 ``axi_clk`` edges after release
 ================== ====== ============== ======= ===========================================
 
 The last edge is that of the last aggregated beat, or of the end of the run
-for ``test_mode``. The runs took 32.7 s of processor time together in this
-sign-off run and 29.9 s in another on the same bench, against 28.3 s before
-the short core resets were added. Sign-off runs of the same bench have
+for ``test_mode``. The CPU figures are the runs' own times in the last
+sign-off run, and that of ``reload``, which stops at its error, a later
+repeat of its binary. Sign-off gives 29.9 s of simulation for the runs
+together. Before the reset windows of the assertion pipeline and the races,
+the runs took 32.7 s and 29.9 s in two sign-off runs. On a machine busy
+with other jobs, where the earlier bench took 41.5 s, this one took 42.2 s,
+so the changes add about 0.7 s. Sign-off runs of the same bench have
 differed by half depending on the load of the machine, and 40 s is what
 gate simulation and mutants allow, so a new strip must replace an old one
-rather than add to them. Between the last beats of rows
-5 and 9 the workload spends 247,492 cycles, so ``row_cycles`` is 61,873
+rather than add to them. Between the last beats of rows 5 and 9 the
+workload spends 247,492 cycles, so ``row_cycles`` is 61,873
 against the goal of 92,000. A strip of four rows costs 248,518 cycles.
 
 Before the RTL existed, the bench was run against a small behavioural
@@ -265,8 +443,8 @@ fault                                               run            first check t
 =================================================== ============== ===============================================
 a W1C that wins over an event at the same edge      registers      LOAD_ERROR lost, W1C one cycle after the load
 ``test_mode`` ignored by both reset synchronizers   test_mode      weight beat within 2 edges of the release
-activation read registers left uncleared by reset  core_reset     expected data of beat 0 after the first pulse
-reset synchronizer without asynchronous assertion   core_reset     weight beat within 5 edges of the first pulse
+activation read registers left uncleared by reset   core_reset     expected data of beat 0 after the first pulse
+reset synchronizer without asynchronous assertion   core_reset     weight beat after the first pulse
 =================================================== ============== ===============================================
 
 ``make sim`` was run once on the copy with the W1C fault. It printed FAIL
@@ -295,6 +473,10 @@ one cycle, and it was also dropped to save time.
 
 Mutants
 ~~~~~~~
+
+The mutant and coverage figures below are from the bench before the reset
+windows of the assertion pipeline and the races, and were not measured
+again since.
 
 Sign-off's mutant check catches 26 of the 30 mutants drawn over all modules
 (86.7% against 85%) and all 20 in control logic (100% against 70%). Ten of
@@ -447,9 +629,11 @@ Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make xstate`` runs ``tb/xstate_tb.sv`` on the RTL from X. Both reset pins
-are low for 16 ``clk`` edges and then released. From the sixth edge after
-the pins fall to the end of the run, these outputs are checked at every
-falling edge of their clock:
+fall 100 ps after time zero, before the first ``clk`` edge, and are
+released after 16 edges. A pin that starts low would give the synchronizers
+no falling edge, and they would clear one edge late. From the sixth edge
+after the pins fall to the end of the run, these outputs are checked at
+every falling edge of their clock:
 
 - ``clk``: ``cost_ready``, ``wload_ready``, ``agg_valid``, ``agg_first``,
   ``agg_last`` and ``scan_out``
@@ -459,12 +643,18 @@ falling edge of their clock:
 
 After release the bench reads ID, writes and reads back IRQ_ENABLE and
 STRIP_CONFIG, reads STATUS, and writes and reads an unmapped address, which
-must answer SLVERR. The run covers 96 ``clk`` and 48 ``axi_clk`` cycles.
+must answer SLVERR. The run covers 100 ``clk`` and 50 ``axi_clk`` cycles.
 
-The check fails on the current RTL. ``s_axi_bresp`` is unknown for 15
+The check passes on the current RTL, and on the RTL before the assertion
+pipeline, where the accesses end sooner and the run covers 96 and 48
+cycles. With the pins low from time zero it failed on the current RTL: the
+AXI readies, valids and responses were unknown at the ``axi_clk`` falling
+edge of the sixth ``clk`` edge, one ``axi_clk`` edge before their reset.
+
+It failed on an earlier RTL, where ``s_axi_bresp`` was unknown for 15
 ``axi_clk`` cycles and ``s_axi_rresp`` for 11, from reset until the first
-write and read response, because neither register is reset. With both
-cleared by the port reset in a copy of ``cva_axi_regs.v``, the run passes.
+write and read response, because neither register was reset. With both
+cleared by the port reset in a copy of ``cva_axi_regs.v``, the run passed.
 We also showed it fail on a copy of ``cva_out_stage.v`` whose first and last
 flags lose their reset: ``agg_first`` and ``agg_last`` were unknown in all
 96 cycles.
@@ -537,3 +727,11 @@ Not covered
   with ``CLOCK_DB``, though still on parasitics estimated from placement.
 - Stream traffic in the four-state reset check. Only register accesses are
   made after reset there.
+- The output of three of the five races. Those strips are cut by a core
+  reset after 64 beats, and only the order, the bounds and the load's
+  status are checked there.
+- A core reset in an input row while output beats are in flight. In a strip
+  of four rows the input ends long before the first output row.
+- The reset synchronizer's own test in CI. It has no make target yet and
+  was run by hand.
+- Sign-off's mutant and coverage checks on this version of the bench.
