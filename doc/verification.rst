@@ -268,8 +268,9 @@ Counting edges from the pin's change, the first edge after it being edge 1:
 The pin falls at 18 places in the 0.909 ns period, with resets of one to
 four periods, at 12 pulses between two edges from 5 ps to 0.8 ns and at 6
 pulses shorter than a period across one edge. Eight pulses run in test
-mode. The current synchronizer passes all 44 trials. The one before the
-assertion pipeline failed 216 checks: its ``port_reset`` rose at the moment
+mode. The current synchronizer passes all 44 trials, in the four-state
+simulator and in Verilator. The one before the assertion pipeline failed
+216 checks in the four-state simulator and 180 in Verilator: its ``port_reset`` rose at the moment
 the pin fell, its ``logic_reset`` at edge 1, and both fell at edge 3 after
 the rise. Copies of the current synchronizer showed the other checks fail.
 Without the OR of ``logic_reset`` into ``port_reset``, ``logic_reset`` was

@@ -237,9 +237,10 @@ module reset_sync_tb;
     if (failures == 0 && checks > 0) begin
       $display("RESET SYNC PASS: %0d trials, %0d checks", trials, checks);
       $finish;
+    end else begin
+      $display("RESET SYNC FAIL: %0d failed checks in %0d trials", failures, trials);
+      $fatal(1, "reset synchronizer testbench failed");
     end
-    $display("RESET SYNC FAIL: %0d failed checks in %0d trials", failures, trials);
-    $fatal(1, "reset synchronizer testbench failed");
   end
 
 endmodule
