@@ -402,10 +402,10 @@ run                result last edge      CPU s   figures
 ================== ====== ============== ======= ===========================================
 
 The last edge is that of the last aggregated beat, or of the end of the run
-for ``test_mode``. The CPU figures are the runs' own times in the last
-sign-off run, and that of ``reload``, which stops at its error, a later
-repeat of its binary. Sign-off gives 29.9 s of simulation for the runs
-together. Before the reset windows of the assertion pipeline and the races,
+for ``test_mode``. The CPU figures are the runs' own times in one sign-off
+run, and that of ``reload``, which stops at its error, a later repeat of its
+binary. Two sign-off runs of this bench gave 29.9 s and 30.9 s of simulation
+for the runs together. Before the reset windows of the assertion pipeline and the races,
 the runs took 32.7 s and 29.9 s in two sign-off runs. On a machine busy
 with other jobs, where the earlier bench took 41.5 s, this one took 42.2 s,
 so the changes add about 0.7 s. Sign-off runs of the same bench have
