@@ -122,7 +122,10 @@ no load is in progress. ``cost_ready`` and ``wload_ready`` are never 1 at
 the same edge, so ``cost_first`` and ``wload_first`` are never accepted
 together, whatever their order and spacing. A ``wload_first`` accepted
 up to the edge where ``wload_ready`` falls starts its load, and the
-strip then waits for that load.
+strip then waits for that load. If it is accepted at that very edge,
+``wload_ready`` is 0 at the next edge and 1 again from the one after,
+because the ready is registered before the beat reaches its port flop.
+Such a load takes one edge more.
 
 A beat with ``wload_first`` starts a load at word 0, also in the middle
 of another load. After any core reset, and after the end of a load, beats
