@@ -34,7 +34,7 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate sim clock-report eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci clean FORCE
 
 all: check eqcheck picture final
 
@@ -180,6 +180,18 @@ xstate:
 	$(call simulate_rtl,xstate_tb,tb/xstate_tb.sv $(XSTATE_RTL) $(wildcard tb/models/*.v)) > $(XSTATE_DIR)/sim.log 2>&1; \
 	    status=$$?; tail -n 12 $(XSTATE_DIR)/sim.log; [ $$status -eq 0 ] && grep -q '^XSTATE PASS' $(XSTATE_DIR)/sim.log
 
+# RESET SYNCHRONIZER
+# Drops the reset pin at many points inside the clock period and checks
+# that both reset outputs change only at clock edges.
+RESET_SIM_DIR := build/reset_sim
+RESET_SYNC_RTL ?= rtl/cva_reset_sync.v
+
+reset-sim:
+	mkdir -p $(RESET_SIM_DIR)
+	$(call simulate_rtl,reset_sync_tb,tb/reset_sync_tb.sv $(RESET_SYNC_RTL)) > $(RESET_SIM_DIR)/sim.log 2>&1; \
+	    status=$$?; tail -n 3 $(RESET_SIM_DIR)/sim.log; [ $$status -eq 0 ] && grep -q '^RESET SYNC PASS' $(RESET_SIM_DIR)/sim.log \
+	    && ! grep -q '^RESET SYNC FAIL' $(RESET_SIM_DIR)/sim.log
+
 # BENCH RUNS IN THE SIMULATOR
 # Every run of the bench entry in design.json, at the first clock's period,
 # in the four-state simulator and outside sign-off.
@@ -234,6 +246,7 @@ signoff: final
 	$(MAKE) cell-mix-final || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) xstate || status=1; \
+	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status

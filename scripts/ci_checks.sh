@@ -42,6 +42,7 @@ step floorplan_checks make check
 step equivalence make eqcheck EQUIV_NETLIST=build/flow/3_place.v EQUIV_REMOVED_PORTS=scan_out
 step scan_shift make scan-sim
 step four_state make xstate
+step reset_sync make reset-sim
 step early_signoff make early
 
 # BENCH
