@@ -98,3 +98,57 @@ eased.
        nothing. Three strips of 120 rows in 33.3 ms allow 101,850 cycles
        a row, and the goal of 92,000 keeps 10%.
      - The workload's ``FIGURE row_cycles`` against the goal.
+
+Second review
+-------------
+
+A second review of the plan worked five reset and start-up cases through
+it. Three held and are listed below. Two did not hold. A strip and a
+weight load cannot block each other, because ``cost_ready`` is 0 until a
+strip is armed and an armed strip closes ``wload_ready`` before
+``cost_ready`` opens. A reset of one domain makes no START, because the
+core's copy of the START toggle follows it on every edge while either
+domain is in reset. Both now have directed tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A core reset alone cuts a weight load after about 2,000 beats, and
+       the DMA sends the rest without ``wload_first``, which the tile
+       drops. The memory now holds new and old words, and the next strip
+       runs on them with no error, since WEIGHTS_LOADED was only a status
+       bit.
+     - high
+     - ``cost_ready`` also needs WEIGHTS_LOADED, and an armed strip keeps
+       ``wload_ready`` open until the weights are complete, so the strip
+       waits for a full load.
+     - ``core_reset`` (reset in mid-load with the source carrying on) and
+       the bench's check at every edge that ``cost_ready`` is never 1
+       without a complete weight set.
+   * - ``rst_n`` falls a few picoseconds before a ``clk`` edge. The
+       synchronizer's output rises at once and reaches the port reset
+       gate and a single flop that drives every synchronous reset, so
+       those flops can go metastable while the rest of the tile runs. The
+       same holds for ``axi_rst_n``.
+     - high
+     - Two flops without asynchronous clear sample the synchronizer's
+       output before any logic sees it. Ports still close one edge before
+       the logic enters reset. Assertion and release each take two edges
+       more.
+     - ``make reset-sim`` (outputs change only at clock edges, for pins
+       that fall anywhere in the period), and every bench run's reset
+       window.
+   * - A core reset in the middle of an input row, with a cost source
+       that is not reset and resumes where it stopped. The specification
+       did not say whether the tile resumes the strip or drops its rest.
+     - low
+     - The specification now states that the tile keeps no position
+       across a core reset. After START, beats up to the next
+       ``cost_first`` are dropped with FRAME_ERROR. The RTL already did
+       this.
+     - ``core_reset`` (reset in input row 1, source resuming at beat 704).
