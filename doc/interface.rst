@@ -250,7 +250,9 @@ still complete at edges 1 to 3, the ready and valid outputs are 0 after
 edge 3, and the logic takes its reset at edge 4. After the pin rises, the
 logic takes its last reset at edge 5 and runs from edge 6, and the first
 transfer can complete at edge 7. A pin that changes close to an edge can
-add one edge to each count. A pulse on the pin shorter than a clock period still resets
+add one edge to each count. At power-up the ready and valid outputs are
+unknown until edge 3 of the reset, so the pin must be held low for at
+least three edges with the clock running. A pulse on the pin shorter than a clock period still resets
 the domain. With ``test_mode`` at 1 the pins act directly, for the
 tester.
 
