@@ -111,10 +111,24 @@ while 1 {
         -location $sram_root_location -buffer_name sram_clock_delay -net_name sram_clock_delay]
     estimate_parasitics -placement
 }
+
+# The loop stops up to one and a half steps below the lead. Take the last delay buffer out again when
+# the mean lead was nearer the target without it.
+if {[llength $sram_delays] && abs($mean_lead - $sram_clock_lead) > abs($last_lead - $sram_clock_lead)} {
+    set last_delay [get_full_name [lindex $sram_delays end]]
+    if {[$block findInst $last_delay] eq "NULL"} {
+        error "cts: SRAM delay buffer $last_delay not found"
+    }
+    remove_buffers $last_delay
+    set sram_delays [lrange $sram_delays 0 end-1]
+    estimate_parasitics -placement
+    set leads [dict values [sram_leads]]
+    set mean_lead [expr {[tcl::mathop::+ {*}$leads] / double([llength $leads])}]
+}
 set low_lead [tcl::mathfunc::min {*}$leads]
 set high_lead [tcl::mathfunc::max {*}$leads]
-puts [format "cts: %d delay buffers on the SRAM branch, lead %.1f to %.1f ps at the fast corner" \
-    [llength $sram_delays] $low_lead $high_lead]
+puts [format "cts: %d delay buffers on the SRAM branch, lead %.1f to %.1f ps (mean %.1f) at the fast corner" \
+    [llength $sram_delays] $low_lead $high_lead $mean_lead]
 if {$low_lead < $sram_clock_lead - $sram_lead_tolerance || $high_lead > $sram_clock_lead + $sram_lead_tolerance} {
     error "cts: an SRAM clock lead is more than $sram_lead_tolerance ps from $sram_clock_lead ps"
 }
