@@ -34,9 +34,9 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci views clean FORCE
 
-all: check eqcheck picture final
+all: check eqcheck picture final views
 
 # REFERENCE MODEL
 model:
@@ -139,6 +139,29 @@ eco: $(FLOW_DIR)/5_2_eco.odb
 final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 
 picture: $(FLOW_DIR)/3_place.png
+
+# HAND-OFF VIEWS
+# Liberty at each corner in a session of its own, the abstract LEF, the
+# routed netlist, SPEF, SDC and GDS. The views' SDC leaves out the driving
+# cell, which the integrating design replaces with its own.
+VIEW_DIR := build/views
+VIEW_CORNERS := slow typical fast
+
+$(VIEW_DIR)/views.sdc: constraints/func.sdc
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/pisanite_cva_%.lib: $(FLOW_DIR)/6_final.def $(VIEW_DIR)/views.sdc flow/views.tcl flow/settings.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/views.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pisanite_cva_$(corner).lib) $(FLOW_DIR)/6_final.gds
+	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/pisanite_cva.v
+	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/pisanite_cva.spef
+	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/pisanite_cva.gds
+	test -s $(VIEW_DIR)/pisanite_cva.lef && test -s $(VIEW_DIR)/pisanite_cva.sdc
+	ls -l $(VIEW_DIR)
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
