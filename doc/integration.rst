@@ -88,7 +88,25 @@ the next strip.
 Hand-off views
 --------------
 
-The hand-off set is the GDS, the LEF abstract, Liberty timing views at
-the SS, TT and FF corners, the final netlist, the SPEF and the SDC of each
-mode, for both revisions. The build does not write them yet, and this
-section will name their files once it does.
+``make views`` writes the hand-off set of revision A into ``build/views/``
+from the final layout:
+
+===================================== ===============================================
+file                                  contents
+===================================== ===============================================
+``pisanite_cva.gds``                  layout, SRAM cells empty (their views have none)
+``pisanite_cva.lef``                  abstract, every used layer blocked over the die
+``pisanite_cva_slow.lib``             timing model at SS (0.63 V, 100 C)
+``pisanite_cva_typical.lib``          timing model at TT
+``pisanite_cva_fast.lib``             timing model at FF
+``pisanite_cva.v``                    routed netlist without fill and taps
+``pisanite_cva.spef``                 parasitics extracted from the final layout
+``pisanite_cva.sdc``                  ``func`` constraints as the models were written
+===================================== ===============================================
+
+Each Liberty view is written in a session with only its own corner
+loaded, so that no view carries another corner's delays. The views are
+written without the driving cell of the block's own SDC, because the
+integrating design drives the ports with its own cells. The models' SRAM
+arcs rest on the typical-only macro views and are estimates. Revision B's
+set is not written yet.

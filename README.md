@@ -49,7 +49,7 @@ reason from a report, a review or a failing test, named in its commit.
 
 `make` rebuilds everything from the committed files: synthesis, floorplan,
 placement, the floorplan checks, equivalence of the synthesized netlist,
-clock tree, routing, fill, the GDS and the pictures. Each stage is redone
+clock tree, routing, fill, the GDS, the pictures and the hand-off views. Each stage is redone
 when the content of its inputs changes. The test command is
 
     make ci
@@ -74,6 +74,7 @@ Other targets:
 | `make eqcheck` | equivalence of a netlist to the RTL |
 | `make early` | `signoff run --early` on the placed design |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make signoff` | the whole flow to GDS, the own checks on the final layout, and the whole sign-off run |
 
 ## Tools
