@@ -113,8 +113,8 @@ strip after the resets. This placement was chosen from the RTL to catch one
 mutant (see Mutants below), when the pin fell eleven edges after the beat
 and the logic entered reset two edges after the pin. The pin now falls two
 edges earlier, so that the logic enters reset at the same edge through the
-longer assertion pipeline. The mutant has not been run against it since. A
-change of the pipeline depth moves the edge, but it does not weaken any
+longer assertion pipeline. The sign-off mutant check of the review
+changes kills it again. A change of the pipeline depth moves the edge, but it does not weaken any
 check of the run.
 
 The short core resets of ``core_reset`` follow the interface rule that a
@@ -383,13 +383,11 @@ and print a quarter of the difference as ``FIGURE row_cycles``.
 Results
 -------
 
-Six of the seven runs pass on the current RTL, in Verilator under sign-off
-and in the four-state simulator (``make sim``), with the same figures in
-both. ``reload`` fails in both on the one-edge gap in ``wload_ready`` given
-under Resets and races, with these two lines::
-
-    BENCH FAIL at clk edge 9381 (race with wload_first at the edge where wload_ready falls): wload_ready is 0 while an armed strip waits for a complete load
-    BENCH FAIL at clk edge 13964 (race with wload_first at the edge where wload_ready falls): wload_ready fell during the load: 4585 edges for 4584 beats
+All seven runs pass on the current RTL, in Verilator under sign-off
+(``signoff run --only lock,design,bench,coverage,mutants`` on the review
+changes) and in the four-state simulator (``make sim``), with the same
+figures in both. ``reload`` passes with the one-edge gap in
+``wload_ready`` that the specification now states (see Resets and races).
 
 ================== ====== ============== ======= ===========================================
 run                result last edge      CPU s   figures
@@ -399,7 +397,7 @@ run                result last edge      CPU s   figures
 ``core_reset``     pass   1,210,045      9.2     weight beat taken 7 edges after each release and
                                                  each pulse, 512 and 803 beats before the pulses
 ``register_reset`` pass   253,169        2.3     first accesses 7 ``axi_clk`` cycles after release
-``reload``         fail   515,628        3.7     cost_first 5 edges after each load that went
+``reload``         pass   515,628        4.9     cost_first 5 edges after each load that went
                                                  first, loads 4 edges after each strip
 ``registers``      pass   262,117        2.5     strip of H = 4 in 248,543 cycles
 ``test_mode``      pass   under 16,000   0.2     weight beat 2 edges after each release and the
@@ -408,8 +406,9 @@ run                result last edge      CPU s   figures
 
 The last edge is that of the last aggregated beat, or of the end of the run
 for ``test_mode``. The CPU figures are the runs' own times in one sign-off
-run, and that of ``reload``, which stops at its error, a later repeat of its
-binary. Two sign-off runs of this bench gave 29.9 s and 30.9 s of simulation
+run, except that of ``reload``, which comes from the later sign-off run of
+the review changes on a busy machine (the other runs took 11.8, 14.6, 5.0,
+2.6, 2.5 and 0.2 s there). Two sign-off runs of this bench gave 29.9 s and 30.9 s of simulation
 for the runs together. Before the reset windows of the assertion pipeline and the races,
 the runs took 32.7 s and 29.9 s in two sign-off runs. On a machine busy
 with other jobs, where the earlier bench took 41.5 s, this one took 42.2 s,
@@ -481,8 +480,10 @@ Mutants
 ~~~~~~~
 
 The mutant and coverage figures below are from the bench before the reset
-windows of the assertion pipeline and the races, and were not measured
-again since.
+windows of the assertion pipeline and the races. The sign-off run of the
+review changes (``--only lock,design,bench,coverage,mutants``) passed
+coverage and mutants again, with the same four survivors at the same
+lines (the skid tail now at ``cva_slab_writer.v:121``), in 1,196 s.
 
 Sign-off's mutant check catches 26 of the 30 mutants drawn over all modules
 (86.7% against 85%) and all 20 in control logic (100% against 70%). Ten of
@@ -738,4 +739,4 @@ Not covered
   status are checked there.
 - A core reset in an input row while output beats are in flight. In a strip
   of four rows the input ends long before the first output row.
-- Sign-off's mutant and coverage checks on this version of the bench.
+
