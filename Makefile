@@ -34,9 +34,9 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci views clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci views revb check-revb clean FORCE
 
-all: check eqcheck picture final views
+all: check eqcheck picture final views revb check-revb
 
 # REFERENCE MODEL
 model:
@@ -139,6 +139,38 @@ eco: $(FLOW_DIR)/5_2_eco.odb
 final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 
 picture: $(FLOW_DIR)/3_place.png
+
+# REVISION B
+# An ECO on revision A's routed layout that moves the aggregated-volume port
+# to the east end of the south edge. Revision A's scripts stay as they are.
+REVB_DIR := build/revb
+REVB_CONFIG := signoff/pisanite_cva_revb.toml
+REVB_INPUTS := $(FLOW_DIR)/6_final.odb eco/revb.tcl constraints/func_revb.sdc constraints/scan_shift.sdc \
+    flow/settings.tcl
+
+$(STAMPS)/revb.sha: $(FLOW_DIR)/6_final.def FORCE
+	@$(STAMP) $@ $(REVB_INPUTS)
+
+$(REVB_DIR)/6_final.def: $(STAMPS)/revb.sha
+	mkdir -p $(REVB_DIR)
+	START_DIR=$(FLOW_DIR) REVB_DIR=$(REVB_DIR) REVB_SDC=constraints/func_revb.sdc \
+	    $(LAYOUT) eco/revb.tcl > $(REVB_DIR)/eco.log 2>&1 \
+	    || { tail -n 20 $(REVB_DIR)/eco.log; exit 1; }
+	scripts/check_constraints_log.sh $(REVB_DIR)/eco.log
+
+$(REVB_DIR)/6_final.gds: $(REVB_DIR)/6_final.def flow/gds.py
+	python3 flow/gds.py $< $@ --empty fakeram7_256x256 --empty fakeram_256x128 \
+	    > $(REVB_DIR)/gds.log 2>&1 || { cat $(REVB_DIR)/gds.log; exit 1; }
+
+$(REVB_DIR)/6_final.png: $(REVB_DIR)/6_final.def flow/picture.tcl
+	DEF=$< IMAGE=$(REVB_DIR)/6_final_full.png RESOLUTION=0.12 $(PICTURE) flow/picture.tcl \
+	    > $(REVB_DIR)/picture.log 2>&1 || { tail -n 20 $(REVB_DIR)/picture.log; exit 1; }
+	convert $(REVB_DIR)/6_final_full.png -resize 1000x $@
+
+revb: $(REVB_DIR)/6_final.gds $(REVB_DIR)/6_final.png
+
+check-revb: $(REVB_DIR)/6_final.def
+	python3 scripts/check_revb.py $(FLOW_DIR)/6_final.def $(REVB_DIR)/6_final.def
 
 # HAND-OFF VIEWS
 # Liberty at each corner in a session of its own, the abstract LEF, the
@@ -262,7 +294,8 @@ ci:
 
 # WHOLE SIGN-OFF
 # The project's own checks run on the final layout, then every check of the
-# sign-off command in both modes. Each runs even when one before it fails.
+# sign-off command in both modes, for revision A and then for revision B.
+# Each runs even when one before it fails.
 signoff: final
 	status=0; \
 	$(MAKE) check || status=1; \
@@ -272,7 +305,11 @@ signoff: final
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) revb check-revb || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(REVB_DIR)/6_final.v SCAN_DIR=build/scan_sim_revb || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(REVB_DIR)/6_final.odb || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff $(STAMPS)
+	rm -rf build/synth build/flow build/revb build/views build/eqcheck build/signoff $(STAMPS)
