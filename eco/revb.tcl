@@ -120,7 +120,7 @@ repair_design
 # The moved nets are timed on global routes here, which read faster than their extracted wires: without
 # a margin, agg_data[12] met on global routes and missed by 3.8 ps once routed.
 set revb_setup_margin 20                ;# ps
-repair_timing -setup -setup_margin $revb_setup_margin -skip_pin_swap -skip_last_gasp -few_cells
+repair_timing -setup -setup_margin $revb_setup_margin -skip_pin_swap -skip_last_gasp -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
 
 # PLACEMENT OF NEW, RESIZED AND MOVED CELLS
