@@ -36,7 +36,7 @@ GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
 .PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci views revb check-revb clean FORCE
 
-all: check eqcheck picture final views revb check-revb
+all: check eqcheck picture final revb check-revb views
 
 # REFERENCE MODEL
 model:
@@ -174,26 +174,41 @@ check-revb: $(REVB_DIR)/6_final.def
 
 # HAND-OFF VIEWS
 # Liberty at each corner in a session of its own, the abstract LEF, the
-# routed netlist, SPEF, SDC and GDS. The views' SDC leaves out the driving
-# cell, which the integrating design replaces with its own.
+# routed netlist, SPEF, SDC and GDS, for each revision. The views' SDC
+# leaves out the driving cell, which the integrating design replaces with
+# its own.
 VIEW_DIR := build/views
 VIEW_CORNERS := slow typical fast
 
-$(VIEW_DIR)/views.sdc: constraints/func.sdc
-	mkdir -p $(VIEW_DIR)
+$(VIEW_DIR)/revision_a/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/pisanite_cva_%.lib: $(FLOW_DIR)/6_final.def $(VIEW_DIR)/views.sdc flow/views.tcl flow/settings.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/views.sdc FLOW_DIR=$(FLOW_DIR) \
-	    $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	    || { tail -n 20 $(VIEW_DIR)/views_$*.log; exit 1; }
+$(VIEW_DIR)/revision_b/views.sdc: constraints/func_revb.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pisanite_cva_$(corner).lib) $(FLOW_DIR)/6_final.gds
-	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/pisanite_cva.v
-	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/pisanite_cva.spef
-	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/pisanite_cva.gds
-	test -s $(VIEW_DIR)/pisanite_cva.lef && test -s $(VIEW_DIR)/pisanite_cva.sdc
-	ls -l $(VIEW_DIR)
+$(VIEW_DIR)/revision_a/pisanite_cva_%.lib: $(FLOW_DIR)/6_final.def $(VIEW_DIR)/revision_a/views.sdc flow/views.tcl flow/settings.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/revision_b/pisanite_cva_%.lib: $(REVB_DIR)/6_final.def $(VIEW_DIR)/revision_b/views.sdc flow/views.tcl flow/settings.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(REVB_DIR) \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+# $(call hand_off,VIEW FOLDER,LAYOUT FOLDER) copies the layout's files beside its views.
+define hand_off
+	cp $(2)/6_final.v $(1)/pisanite_cva.v
+	cp $(2)/6_final.spef $(1)/pisanite_cva.spef
+	cp $(2)/6_final.gds $(1)/pisanite_cva.gds
+	test -s $(1)/pisanite_cva.lef && test -s $(1)/pisanite_cva.sdc
+endef
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_a/pisanite_cva_$(corner).lib \
+    $(VIEW_DIR)/revision_b/pisanite_cva_$(corner).lib) $(FLOW_DIR)/6_final.gds $(REVB_DIR)/6_final.gds
+	$(call hand_off,$(VIEW_DIR)/revision_a,$(FLOW_DIR))
+	$(call hand_off,$(VIEW_DIR)/revision_b,$(REVB_DIR))
+	ls -l $(VIEW_DIR)/revision_a $(VIEW_DIR)/revision_b
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 

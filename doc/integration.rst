@@ -52,7 +52,8 @@ interface                                    place
 ============================================ ==============================================
 ``cost_*``                                   west edge, middle of the logic band
 ``scan_*``, ``test_mode``                    west edge, below the cost pins
-``agg_*``                                    east edge, middle (revision A)
+``agg_*``                                    east edge, middle (revision A); south edge,
+                                             x = 370.3 to 396.0 um on M5 (revision B)
 ``wload_*``                                  north edge, channel of wgt_ram0 and wgt_ram1
 ``clk``, ``axi_clk``, ``rst_n``,             north edge, middle channel
 ``axi_rst_n``
@@ -88,8 +89,8 @@ the next strip.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set of revision A into ``build/views/``
-from the final layout:
+``make views`` writes the hand-off set of each revision from its final
+layout, into ``build/views/revision_a/`` and ``build/views/revision_b/``:
 
 ===================================== ===============================================
 file                                  contents
@@ -101,12 +102,11 @@ file                                  contents
 ``pisanite_cva_fast.lib``             timing model at FF
 ``pisanite_cva.v``                    routed netlist without fill and taps
 ``pisanite_cva.spef``                 parasitics extracted from the final layout
-``pisanite_cva.sdc``                  ``func`` constraints as the models were written
+``pisanite_cva.sdc``                  ``func`` or ``func_revb`` constraints as the models were written
 ===================================== ===============================================
 
 Each Liberty view is written in a session with only its own corner
 loaded, so that no view carries another corner's delays. The views are
 written without the driving cell of the block's own SDC, because the
 integrating design drives the ports with its own cells. The models' SRAM
-arcs rest on the typical-only macro views and are estimates. Revision B's
-set is not written yet.
+arcs rest on the typical-only macro views and are estimates.
