@@ -64,9 +64,12 @@ Power
 -----
 
 VDD and VSS are M9 straps, 1.6 um wide at a 21.6 um pitch, which the SoC
-grid joins from above. Static drop inside the tile is budgeted at 1% of
-the supply, leaving 2% for the SoC grid out of the 3% that the
-specification allows for the two levels together.
+grid joins from above. Sign-off measured a static drop inside the tile of
+1.59% on VDD and 1.39% on VSS for the workload strip, with ideal supplies
+at the M9 pins. The SoC grid must therefore keep its own drop to those
+pins within 1.4% of the supply, for the 3% that the specification allows
+the two levels together. These figures rest on the SRAMs' estimated
+power.
 
 Software sequence
 -----------------
