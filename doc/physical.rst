@@ -377,6 +377,42 @@ the synthesized netlist, and fails on any of the following:
 ``scripts/cell_mix.tcl`` counts the placed cells by threshold voltage and
 fails when SLVT cells exceed 35%. It also prints the utilization.
 
+Revision B
+----------
+
+Revision B moves the 68 ``agg_*`` pins from the middle of the east edge
+to the east end of the south edge, and times them and the ``wload_*``
+pins against 455 ps in the mode ``func_revb``. ``eco/revb.tcl`` does this
+on revision A's final database, which ``make`` rebuilds with revision A's
+RTL and scripts unchanged, and writes ``build/revb/``:
+
+- The pins go on M5 at the south edge, 0.384 um (eight tracks) apart, from
+  x = 370.3 to 396.0 um. That lies inside the eastern third (east of
+  270.2 um) and inside the span east of the south macro band (east of
+  330 um). They keep their order from the east edge, south to north
+  becoming west to east, so that their wires do not cross.
+- Each pin's own port buffer moves to the core edge beside it.
+- Every clock net and every cell that drives one is kept from the repair,
+  and the macros stay fixed.
+- Electrical repair, setup repair to a 20 ps margin by sizing, pin swaps
+  and buffers only, and hold repair to 5 ps. The moved nets are timed on
+  global routes there, which read faster than their extracted wires.
+  Without the margin, ``agg_data[12]`` met on global routes and missed by
+  3.8 ps once routed.
+- Detailed placement with every unchanged cell locked, deletion of the
+  wires of the touched nets and of the ``agg_*`` nets, incremental global
+  and detailed routing, and fill.
+
+On the final layout of commit ``fcc7efd`` the ECO changed 522 cells (68
+moved port buffers, 10 repair buffers, 56 hold buffers and the rest
+resized) and routed 1,171 nets again with no violation. The flow's own
+extraction gave setup +17.9 ps and hold +14.2 ps, the same as revision A.
+``scripts/check_revb.py`` holds the pins to the south edge, the eastern
+third and the reserved span, and the outline, the other pins and the
+macros to revision A. It failed on revision A's own layout, as it must.
+Sign-off's ``frozen`` check holds the logic, the clock tree and the
+outline, and a goal bounds the cells added or moved at 3%.
+
 First placement
 ---------------
 
