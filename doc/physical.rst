@@ -404,8 +404,8 @@ RTL and scripts unchanged, and writes ``build/revb/``:
   and detailed routing, and fill.
 
 On the final layout of commit ``fcc7efd`` the ECO changed 522 cells (68
-moved port buffers, 10 repair buffers, 56 hold buffers and the rest
-resized) and routed 1,171 nets again with no violation. The flow's own
+moved port buffers, 10 repair buffers, 56 hold buffers and 388 resized
+cells) and routed 1,171 nets again with no violation. The flow's own
 extraction gave setup +17.9 ps and hold +14.2 ps, the same as revision A.
 ``scripts/check_revb.py`` holds the pins to the south edge, the eastern
 third and the reserved span, and the outline, the other pins and the
