@@ -328,7 +328,14 @@ These checks run at every edge of every run:
   window is the edge after each edge that saw the pin low.
 - Both pins fall 0.1 ns after time zero, before the first edge. Unknown
   handshake outputs fail from the fourth ``clk`` edge and from the fourth
-  ``axi_clk`` edge on.
+  ``axi_clk`` edge on. Before that the outputs are undefined, so no
+  transfer, offered response or port rule counts at ``clk`` edges 1 to 3
+  (AXI responses up to ``clk`` edge 6). Sign-off's gate-level runs start
+  the flops at random values and at all ones, and failed there on
+  ``cost_ready`` and ``agg_valid`` at edges 1 and 2 until the bench left
+  that window out. The four-state simulator with the tile started at
+  random values (seeds 1 to 3 and 7) and at all ones passed every run
+  tried after the change.
 - No write response or read data may come without an access outstanding,
   and both are held until taken. A response may still come up to the third
   edge after ``axi_rst_n`` falls, while the master has already dropped the

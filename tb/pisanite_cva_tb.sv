@@ -373,10 +373,14 @@ module pisanite_cva_tb;
     logic first_expected;
     logic last_expected;
     logic [31:0] draw;
+    logic power_on;
 
-    cost_taken = (cost_valid === 1'b1) && (cost_ready === 1'b1);
-    wload_taken = (wload_valid === 1'b1) && (wload_ready === 1'b1);
-    agg_taken = (agg_valid === 1'b1) && (agg_ready === 1'b1);
+    // Up to the third edge of the power-on reset the handshake outputs are
+    // still undefined, and from any start state nothing there counts.
+    power_on = (edge_count <= 3);
+    cost_taken = !power_on && (cost_valid === 1'b1) && (cost_ready === 1'b1);
+    wload_taken = !power_on && (wload_valid === 1'b1) && (wload_ready === 1'b1);
+    agg_taken = !power_on && (agg_valid === 1'b1) && (agg_ready === 1'b1);
     core_low_edges <= {core_low_edges[4:0], core_low_since_edge || (rst_n !== 1'b1)};
     core_low_since_edge = (rst_n !== 1'b1);
     core_pin_at_edge <= (rst_n === 1'b1);
@@ -400,9 +404,9 @@ module pisanite_cva_tb;
     end
 
     // Strips and loads
-    if (cost_ready === 1'b1 && wload_ready === 1'b1)
+    if (!power_on && cost_ready === 1'b1 && wload_ready === 1'b1)
       fail("cost_ready and wload_ready are 1 at one edge");
-    if (cost_ready === 1'b1 && !weights_complete)
+    if (!power_on && cost_ready === 1'b1 && !weights_complete)
       fail("cost_ready is 1 while no complete weight set is loaded");
     // A wload_first taken at the edge where wload_ready falls for an armed
     // strip reopens the port one edge later, since the ready is registered
@@ -410,7 +414,8 @@ module pisanite_cva_tb;
     if (load_in_progress && edge_count == load_start_edge + 1 && wload_ready_seen === 1'b1
         && wload_ready !== 1'b1)
       load_started_at_close = 1'b1;
-    else if (cost_allowed && !strip_running && !weights_complete && !core_in_reset && wload_ready !== 1'b1)
+    else if (!power_on && cost_allowed && !strip_running && !weights_complete && !core_in_reset
+             && wload_ready !== 1'b1)
       fail("wload_ready is 0 while an armed strip waits for a complete load");
     if (wload_ready_seen === 1'b1 && wload_ready !== 1'b1)
       wload_ready_fall_edge = edge_count - 1;
@@ -469,7 +474,7 @@ module pisanite_cva_tb;
     if (agg_waiting && !core_in_reset &&
         (agg_valid !== 1'b1 || {agg_first, agg_last, agg_data} !== agg_waiting_beat))
       fail("the tile withdrew or changed an aggregated beat that it had offered");
-    agg_waiting = (agg_valid === 1'b1) && (agg_ready !== 1'b1) && !core_in_reset;
+    agg_waiting = !power_on && (agg_valid === 1'b1) && (agg_ready !== 1'b1) && !core_in_reset;
     agg_waiting_beat = {agg_first, agg_last, agg_data};
 
     if (agg_taken) begin
@@ -498,7 +503,7 @@ module pisanite_cva_tb;
             fail("the strip's last beat fell on the wrong clock phase");
         end
       end
-    end else if (agg_valid === 1'b1 && !agg_active && !core_in_reset && !agg_stray_reported) begin
+    end else if (!power_on && agg_valid === 1'b1 && !agg_active && !core_in_reset && !agg_stray_reported) begin
       fail("agg_valid raised with no strip expected");
       agg_stray_reported = 1'b1;
     end
@@ -606,9 +611,11 @@ module pisanite_cva_tb;
       if (r_waiting && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_waiting_beat))
         fail("the read data was withdrawn or changed before rready");
     end
-    b_waiting = (s_axi_bvalid === 1'b1) && (s_axi_bready !== 1'b1) && !axi_in_reset;
+    // Up to the third axi_clk edge of the power-on reset (clk edge 6) the
+    // outputs are still undefined, so no response counts as offered there.
+    b_waiting = (edge_count > 6) && (s_axi_bvalid === 1'b1) && (s_axi_bready !== 1'b1) && !axi_in_reset;
     b_waiting_resp = s_axi_bresp;
-    r_waiting = (s_axi_rvalid === 1'b1) && (s_axi_rready !== 1'b1) && !axi_in_reset;
+    r_waiting = (edge_count > 6) && (s_axi_rvalid === 1'b1) && (s_axi_rready !== 1'b1) && !axi_in_reset;
     r_waiting_beat = {s_axi_rresp, s_axi_rdata};
 
     if (irq === 1'b1 && !irq_level)
