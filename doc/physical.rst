@@ -244,26 +244,28 @@ needs the data to hold for 50 ps plus 8 ps of uncertainty after its own
 edge. Clock to output and wire must then take at least 58 - L ps, which is
 8 ps at L = 50 and is met by the flop's clock to output alone. The SRAM
 read paths gain the same L, and at SS, where the branch's cells are slower,
-the lead grows to 70 to 80 ps, which the input paths can afford because
+the lead grows to 78 to 103 ps, which the input paths can afford because
 they start at flops beside the macro. The script adds delay buffers at the
 branch root while the mean lead at FF exceeds 50 ps by more than half a
-buffer's delay, and it fails when any macro lies more than 20 ps from
-50 ps. The branch as built needed no delay buffer.
+buffer's delay, and takes the last buffer out again when the mean lead was
+nearer 50 ps without it. It fails when any macro lies more than 20 ps from
+50 ps. The branch as built needed no delay buffer (mean lead 52.0 ps at FF
+after the tree).
 
-The figures below come from the flow's own extraction of the final design
-with the kit's extraction rules, which are those of sign-off. Arrivals are
-midway between the early and the late arrival, as sign-off takes them.
-Port flops are the flops behind the timed ports.
+The figures below come from ``make clock-report`` on the final database
+of commit ``fcc7efd``, with the kit's extraction rules, which are those of
+sign-off. Arrivals are midway between the early and the late arrival, as
+sign-off takes them. Port flops are the flops behind the timed ports.
 
 =================================== ================ ================
 figure                              SS               FF
 =================================== ================ ================
-``clk`` flops                       12,010           12,010
-``clk`` arrival at the flops        282 to 308 ps    168 to 186 ps
-``clk`` mean arrival                293 ps           175 ps
-``clk`` port flops from the mean    12 ps or less    6 ps or less
-``axi_clk`` mean arrival            302 ps           182 ps
-SRAM lead over the launching flops  69 to 81 ps      34 to 51 ps
+``clk`` flops                       12,012           12,012
+``clk`` arrival at the flops        315 to 339 ps    185 to 214 ps
+``clk`` mean arrival                324 ps           193 ps
+``clk`` port flops from the mean    -6 to +10 ps     -3 to +17 ps
+``axi_clk`` mean arrival            335 ps           202 ps
+SRAM lead over the launching flops  78 to 103 ps     38 to 61 ps
 =================================== ================ ================
 
 Sign-off measured the same design at three corners. Its ``clocks`` check
@@ -330,8 +332,8 @@ ECO on the routed design
   moved, and an incremental global and detailed route of those nets
 
 When nothing fails, the stage adds only hold buffers where the margin is
-short. On the final design it added 122 and routed 288 nets again, and the
-detailed route closed in seconds.
+short. On the final design of commit ``fcc7efd`` it added or changed 185
+cells and routed 362 nets again, and the detailed route closed in seconds.
 
 Final database and GDS
 ----------------------
