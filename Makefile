@@ -34,9 +34,9 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci views revb check-revb clean FORCE
 
-all: check eqcheck picture final
+all: check eqcheck picture final revb check-revb views
 
 # REFERENCE MODEL
 model:
@@ -140,6 +140,76 @@ final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 
 picture: $(FLOW_DIR)/3_place.png
 
+# REVISION B
+# An ECO on revision A's routed layout that moves the aggregated-volume port
+# to the east end of the south edge. Revision A's scripts stay as they are.
+REVB_DIR := build/revb
+REVB_CONFIG := signoff/pisanite_cva_revb.toml
+REVB_INPUTS := $(FLOW_DIR)/6_final.odb eco/revb.tcl constraints/func_revb.sdc constraints/scan_shift.sdc \
+    flow/settings.tcl
+
+$(STAMPS)/revb.sha: $(FLOW_DIR)/6_final.def FORCE
+	@$(STAMP) $@ $(REVB_INPUTS)
+
+$(REVB_DIR)/6_final.def: $(STAMPS)/revb.sha
+	mkdir -p $(REVB_DIR)
+	START_DIR=$(FLOW_DIR) REVB_DIR=$(REVB_DIR) REVB_SDC=constraints/func_revb.sdc \
+	    $(LAYOUT) eco/revb.tcl > $(REVB_DIR)/eco.log 2>&1 \
+	    || { tail -n 20 $(REVB_DIR)/eco.log; exit 1; }
+	scripts/check_constraints_log.sh $(REVB_DIR)/eco.log
+
+$(REVB_DIR)/6_final.gds: $(REVB_DIR)/6_final.def flow/gds.py
+	python3 flow/gds.py $< $@ --empty fakeram7_256x256 --empty fakeram_256x128 \
+	    > $(REVB_DIR)/gds.log 2>&1 || { cat $(REVB_DIR)/gds.log; exit 1; }
+
+$(REVB_DIR)/6_final.png: $(REVB_DIR)/6_final.def flow/picture.tcl
+	DEF=$< IMAGE=$(REVB_DIR)/6_final_full.png RESOLUTION=0.12 $(PICTURE) flow/picture.tcl \
+	    > $(REVB_DIR)/picture.log 2>&1 || { tail -n 20 $(REVB_DIR)/picture.log; exit 1; }
+	convert $(REVB_DIR)/6_final_full.png -resize 1000x $@
+
+revb: $(REVB_DIR)/6_final.gds $(REVB_DIR)/6_final.png
+
+check-revb: $(REVB_DIR)/6_final.def
+	python3 scripts/check_revb.py $(FLOW_DIR)/6_final.def $(REVB_DIR)/6_final.def
+
+# HAND-OFF VIEWS
+# Liberty at each corner in a session of its own, the abstract LEF, the
+# routed netlist, SPEF, SDC and GDS, for each revision. The views' SDC
+# leaves out the driving cell, which the integrating design replaces with
+# its own.
+VIEW_DIR := build/views
+VIEW_CORNERS := slow typical fast
+
+$(VIEW_DIR)/revision_a/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/revision_b/views.sdc: constraints/func_revb.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/revision_a/pisanite_cva_%.lib: $(FLOW_DIR)/6_final.def $(VIEW_DIR)/revision_a/views.sdc flow/views.tcl flow/settings.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/revision_b/pisanite_cva_%.lib: $(REVB_DIR)/6_final.def $(VIEW_DIR)/revision_b/views.sdc flow/views.tcl flow/settings.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(REVB_DIR) \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+# $(call hand_off,VIEW FOLDER,LAYOUT FOLDER) copies the layout's files beside its views.
+define hand_off
+	cp $(2)/6_final.v $(1)/pisanite_cva.v
+	cp $(2)/6_final.spef $(1)/pisanite_cva.spef
+	cp $(2)/6_final.gds $(1)/pisanite_cva.gds
+	test -s $(1)/pisanite_cva.lef && test -s $(1)/pisanite_cva.sdc
+endef
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_a/pisanite_cva_$(corner).lib \
+    $(VIEW_DIR)/revision_b/pisanite_cva_$(corner).lib) $(FLOW_DIR)/6_final.gds $(REVB_DIR)/6_final.gds
+	$(call hand_off,$(VIEW_DIR)/revision_a,$(FLOW_DIR))
+	$(call hand_off,$(VIEW_DIR)/revision_b,$(REVB_DIR))
+	ls -l $(VIEW_DIR)/revision_a $(VIEW_DIR)/revision_b
+
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # Standard cells show only at about 0.12 um a pixel, so the picture is
@@ -239,7 +309,8 @@ ci:
 
 # WHOLE SIGN-OFF
 # The project's own checks run on the final layout, then every check of the
-# sign-off command in both modes. Each runs even when one before it fails.
+# sign-off command in both modes, for revision A and then for revision B.
+# Each runs even when one before it fails.
 signoff: final
 	status=0; \
 	$(MAKE) check || status=1; \
@@ -249,7 +320,11 @@ signoff: final
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) revb check-revb || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(REVB_DIR)/6_final.v SCAN_DIR=build/scan_sim_revb || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(REVB_DIR)/6_final.odb || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff $(STAMPS)
+	rm -rf build/synth build/flow build/revb build/views build/eqcheck build/signoff $(STAMPS)

@@ -52,7 +52,8 @@ interface                                    place
 ============================================ ==============================================
 ``cost_*``                                   west edge, middle of the logic band
 ``scan_*``, ``test_mode``                    west edge, below the cost pins
-``agg_*``                                    east edge, middle (revision A)
+``agg_*``                                    east edge, middle (revision A); south edge,
+                                             x = 370.3 to 396.0 um on M5 (revision B)
 ``wload_*``                                  north edge, channel of wgt_ram0 and wgt_ram1
 ``clk``, ``axi_clk``, ``rst_n``,             north edge, middle channel
 ``axi_rst_n``
@@ -63,9 +64,12 @@ Power
 -----
 
 VDD and VSS are M9 straps, 1.6 um wide at a 21.6 um pitch, which the SoC
-grid joins from above. Static drop inside the tile is budgeted at 1% of
-the supply, leaving 2% for the SoC grid out of the 3% that the
-specification allows for the two levels together.
+grid joins from above. Sign-off measured a static drop inside the tile of
+1.59% on VDD and 1.39% on VSS for the workload strip, with ideal supplies
+at the M9 pins. The SoC grid must therefore keep its own drop to those
+pins within 1.4% of the supply, for the 3% that the specification allows
+the two levels together. These figures rest on the SRAMs' estimated
+power.
 
 Software sequence
 -----------------
@@ -88,7 +92,24 @@ the next strip.
 Hand-off views
 --------------
 
-The hand-off set is the GDS, the LEF abstract, Liberty timing views at
-the SS, TT and FF corners, the final netlist, the SPEF and the SDC of each
-mode, for both revisions. The build does not write them yet, and this
-section will name their files once it does.
+``make views`` writes the hand-off set of each revision from its final
+layout, into ``build/views/revision_a/`` and ``build/views/revision_b/``:
+
+===================================== ===============================================
+file                                  contents
+===================================== ===============================================
+``pisanite_cva.gds``                  layout, SRAM cells empty (their views have none)
+``pisanite_cva.lef``                  abstract, every used layer blocked over the die
+``pisanite_cva_slow.lib``             timing model at SS (0.63 V, 100 C)
+``pisanite_cva_typical.lib``          timing model at TT
+``pisanite_cva_fast.lib``             timing model at FF
+``pisanite_cva.v``                    routed netlist without fill and taps
+``pisanite_cva.spef``                 parasitics extracted from the final layout
+``pisanite_cva.sdc``                  ``func`` or ``func_revb`` constraints as the models were written
+===================================== ===============================================
+
+Each Liberty view is written in a session with only its own corner
+loaded, so that no view carries another corner's delays. The views are
+written without the driving cell of the block's own SDC, because the
+integrating design drives the ports with its own cells. The models' SRAM
+arcs rest on the typical-only macro views and are estimates.
