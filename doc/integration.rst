@@ -80,14 +80,16 @@ Software sequence
 #. Write STRIP_CONFIG.QUADS with the strip height over four (30 for a
    120-row strip), and write 1 to CONTROL.START. STATUS.BUSY rises.
 #. Stream the strip on the cost port, starting with ``cost_first``. The
-   aggregated strip leaves on the east port about thirteen rows behind
-   the input.
+   aggregated strip leaves on the aggregated-volume port (east edge in
+   revision A, south edge in revision B) about thirteen rows behind the
+   input.
 #. DONE rises, with ``irq`` if IRQ_ENABLE bit 1 is set, once the last
    aggregated beat has been taken. Clear it by writing 1 to it.
 
 Weights stay in the tile across strips and across core resets, but
 WEIGHTS_LOADED falls at a core reset, so software must reload them before
-the next strip.
+the next strip. A strip armed without a complete weight set waits, with
+``cost_ready`` at 0, until a load completes.
 
 Hand-off views
 --------------
