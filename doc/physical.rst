@@ -253,8 +253,8 @@ nearer 50 ps without it. It fails when any macro lies more than 20 ps from
 after the tree).
 
 The figures below come from ``make clock-report`` on the final database
-of commit ``fcc7efd``, with the kit's extraction rules, which are those of
-sign-off. Arrivals are midway between the early and the late arrival, as
+of commit ``fcc7efd``, with wires estimated from their placement rather
+than extracted. Arrivals are midway between the early and the late arrival, as
 sign-off takes them. Port flops are the flops behind the timed ports.
 
 =================================== ================ ================
@@ -268,26 +268,21 @@ figure                              SS               FF
 SRAM lead over the launching flops  78 to 103 ps     38 to 61 ps
 =================================== ================ ================
 
-Sign-off measured the same design at three corners. Its ``clocks`` check
-passed, with the worst figures below.
+Sign-off measured the same design at three corners, in the whole run at
+commit ``07cfe6b``. Its ``clocks`` check passed, with the figures below.
 
 =================================== ======== ======== ========
 figure                              SS       TT       FF
 =================================== ======== ======== ========
-``clk`` mean arrival                296 ps   219 ps   177 ps
-``axi_clk`` mean arrival            303 ps   228 ps   183 ps
+``clk`` mean arrival                304 ps   225 ps   181 ps
+``axi_clk`` mean arrival            327 ps   245 ps   196 ps
 =================================== ======== ======== ========
 
-The skew between registers joined by a path is at most 27.7 ps, the port
-flops lie within 16.4 ps of their clock's mean (the limit is 30 ps), and
-the clock pins see at most 26.9 ps of slew at TT (the limit is 60 ps).
-
-The placement estimate at the tree stage gave a mean ``clk`` arrival of
-315 ps at SS, 22 ps more than extraction. ``axi_clk`` is mostly cells and
-changed less, so it lands 9 ps after ``clk`` at SS and 7 ps at FF. At the
-tree stage it was 7 ps early at SS. The SRAM lead at FF came out 34 to 51 ps
-against 37 to 58 ps estimated, so some macros lead by less than the plan's
-50 ps. Hold repair covers their inputs.
+The skew between registers joined by a path is at most 34.0 ps, the port
+flops lie within 20.6 ps of their clock's mean (the limit is 30 ps), and
+the clock pins see at most 27.2 ps of slew (the limit is 60 ps). The SRAM
+lead at FF is 38 to 61 ps, so every macro lies within 20 ps of the plan's
+50 ps.
 
 Routing
 -------

@@ -730,15 +730,15 @@ Not covered
   first output beat about 410,000 edges after ``cost_first``, against about
   215,000 for a strip of four rows, and two such strips do not fit the time
   that the runs may take.
-- Sign-off's gate-level runs, which were not run for this version of the
-  bench.
 - Scan capture (``scan_en`` at 0 with ``test_mode`` at 1) and fault
   coverage. Only shift is simulated.
 - Hold on the shift paths. The cells have no delay here, and the scan
   shift mode of sign-off times them.
-- The routed netlist, which does not exist yet. The scan shift run takes
-  it with ``SCAN_NETLIST``, and the clock report takes the routed database
-  with ``CLOCK_DB``, though still on parasitics estimated from placement.
+- The routed netlist in CI. ``make signoff`` gives the routed netlists of
+  both revisions to the scan shift run with ``SCAN_NETLIST``, and the
+  routed databases to the clock report with ``CLOCK_DB``. The clock report
+  times them on wires estimated from placement, not on the extracted
+  wires.
 - Stream traffic in the four-state reset check. Only register accesses are
   made after reset there.
 - The output of three of the five races. Those strips are cut by a core

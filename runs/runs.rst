@@ -27,6 +27,8 @@ first route               ``f871953``  sign-off        +38.3    0         -58.3 
 both modes, port buffers  ``25eb2f4``  sign-off        +32.3    0         +13.5    19         0     8,764
 netlist of ``f9dc859``    ``eddeb55``  sign-off        +23.0    0         +13.2    25         0     8,707
 whole run, SIGNOFF PASS   ``fc02b5a``  sign-off        +23.0    0         +13.2    25         0     8,707
+review changes            ``07cfe6b``  sign-off        +21.3    0         +13.7    60         0     8,737
+revision B ECO            ``07cfe6b``  sign-off        +19.8    0         +13.7    n/a        0     8,753
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -38,3 +40,6 @@ Records:
 - ``signoff-1.rst``: the first whole sign-off run, its unread inputs and
   the GDS cell placement.
 - ``signoff-2.rst``: the whole sign-off run of revision A that passed.
+- ``signoff-3.rst``: revisions A and B after the review changes, and the
+  gate-level runs at power-on.
+- ``revb-1.rst``: revision B's ECO and its cell count.
