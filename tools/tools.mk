@@ -69,3 +69,12 @@ $(CELL_MODELS):
 	mkdir -p $(dir $@)
 	gatesyn models $(addprefix --lib ,$(CELL_MODEL_LIBS)) -o $@ > $(dir $@)cells.log 2>&1 \
 	    || { cat $(dir $@)cells.log; rm -f $@; exit 1; }
+
+# INSTALLED TOOLS
+# CI calls this before anything else, so that a missing tool stops it at once.
+REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck openroad verilator
+
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools: $(REQUIRED_TOOLS)"
