@@ -34,9 +34,9 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report eqcheck early bench ci views revb check-revb clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
-all: check eqcheck picture final revb check-revb views
+all: check equivalence picture final revb check-revb views
 
 # REFERENCE MODEL
 model:
@@ -294,7 +294,7 @@ clock-report: $(CLOCK_DB)
 	    [ $$status -eq 0 ] && grep -q '^CLOCK REPORT PASS' build/clock_report/clock_report.log
 
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	$(run_equivalence)
 
 # SIGN-OFF
@@ -327,4 +327,4 @@ signoff: final
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/revb build/views build/eqcheck build/signoff $(STAMPS)
+	rm -rf build/synth build/flow build/revb build/views $(EQUIV_DIR) build/signoff $(STAMPS)

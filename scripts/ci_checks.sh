@@ -39,7 +39,7 @@ step cases git diff --exit-code --stat -- tests/cases
 # FLOW THROUGH PLACEMENT
 step placement make place
 step floorplan_checks make check
-step equivalence make eqcheck EQUIV_NETLIST=build/flow/3_place.v EQUIV_REMOVED_PORTS=scan_out
+step equivalence make equivalence EQUIV_NETLIST=build/flow/3_place.v EQUIV_REMOVED_PORTS=scan_out
 step scan_shift make scan-sim
 step four_state make xstate
 step reset_sync make reset-sim

@@ -81,7 +81,7 @@ Other targets:
 | `make check` | floorplan, scan and cell-mix checks of the placed design |
 | `make scan-sim`, `make xstate`, `make reset-sim`, `make clock-report` | scan shift through every chain, four-state reset check, reset synchronizer test, clock tree report |
 | `make revb`, `make check-revb` | revision B's ECO on the final layout into `build/revb/`, and its pin check |
-| `make eqcheck` | equivalence of a netlist to the RTL |
+| `make equivalence` | equivalence of a netlist to the RTL |
 | `make early` | `signoff run --early` on the placed design |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
