@@ -68,5 +68,6 @@ FF) and revision B's pin check. The four surviving mutants are those that
 Revision B's ``frozen`` check counted 66 cells added, 173 moved, 450
 resized and none removed, and 1,215 nets routed again, against 56,745
 placed cells. Both runs wrote their figures to ``runs/signoff.csv``. The
-test command ran on a fresh clone at ``80b2653`` with an empty HOME and
-printed ``ci: 10 passed, 0 failed`` in 6 minutes 23 seconds.
+test command ran on fresh clones with an empty HOME and printed
+``ci: 10 passed, 0 failed``, at ``80b2653`` in 6 minutes 23 seconds and at
+``496d530`` in 6 minutes 20 seconds.
