@@ -13,8 +13,10 @@ each stage.
 Outline
 -------
 
-The outline is sized once, from the first synthesis, so that standard cells
-and macros fill 52% of the core. The macros are fixed:
+The outline was sized once, at the RTL freeze, so that standard cells and
+macros fill 52% of the core at about 3:2. It is frozen since then: the
+floorplan settings hold the core as numbers, and a later netlist changes the
+utilization, not the outline. The macros are fixed:
 
 ================== ===== ============== ===============
 macro              count size (um)      area (um2)
@@ -23,26 +25,27 @@ fakeram7_256x256   17    33.25 x 84     47,481.0
 fakeram_256x128    1     16.72 x 84     1,404.5
 ================== ===== ============== ===============
 
-The current netlist holds 43,632 cells of 6,460 um2 (cell outlines), so
-the core needs (6,460 + 48,886) / 0.52 = 106,430 um2. At 3:2
-that is 399.6 x 266.4 um. We round the width to whole sites (0.054 um) and
-the height to steps of eight rows (2.16 um), because 2.16 um is also 45 M4
+The frozen netlist holds 44,653 cells of 6,843.7 um2 (cell outlines), so
+the core needs (6,843.7 + 48,885.5) / 0.52 = 107,172 um2. At 3:2 that is
+400.9 x 267.3 um. We round the width up to whole sites (0.054 um) and the
+height to steps of eight rows (2.16 um), because 2.16 um is also 45 M4
 tracks. Both bands then keep their pins on the M4 track grid. The die adds
 a margin of 2.16 um on every side:
 
-============================ ====================
+============================ =====================================
 item                         size
-============================ ====================
-core                         399.600 x 265.680 um
-die                          403.920 x 270.000 um
+============================ =====================================
+core                         400.950 x 267.840 um (7,425 sites, 992 rows)
+die                          405.270 x 272.160 um
+die area                     110,298 um2, against the 110,300 um2 goal
 north and south bands        84 um each
-logic band                   97.68 um
-utilization at the floorplan 52.1%
-============================ ====================
+logic band                   99.84 um
+utilization at the floorplan 51.9%
+============================ =====================================
 
-The floorplan script computes these figures from the netlist it reads, so a
-later netlist gives a slightly different outline until the die area is
-frozen.
+The floorplan check (``make check``) fails when the starting utilization
+of the netlist it reads leaves 52% by more than a point. The floorplan stops
+when the frozen core is narrower than the north band needs.
 
 Macros
 ------

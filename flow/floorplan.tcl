@@ -11,7 +11,7 @@ source $rc_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CORE SIZE FROM THE NETLIST
+# MACRO BANDS
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -54,25 +54,16 @@ foreach pair $north_pairs {
 if {[dict size $macros] != [llength [concat {*}$north_pairs {*}$south_pairs]]} {
     error "netlist has [dict size $macros] macros, the floorplan places [llength [concat {*}$north_pairs {*}$south_pairs]]"
 }
-
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$core_area / $core_height}]
 if {$core_width < $north_band_width} {
-    puts "floorplan: core widened from [format %.1f $core_width] um to the north band's [format %.1f $north_band_width] um"
-    set core_width $north_band_width
-    set core_height [expr {$core_area / $core_width}]
+    error "the frozen core is [format %.3f $core_width] um wide, the north band needs [format %.3f $north_band_width] um"
 }
 
-# Core height in steps of 8 rows (2.16 um), so that both bands stay on the M4 track grid.
-set height_step [expr {8 * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $height_step) * $height_step}]
+# FROZEN OUTLINE
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \

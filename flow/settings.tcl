@@ -39,9 +39,11 @@ proc read_libraries {} {
 }
 
 # FLOORPLAN
-set core_utilization 0.52
-set core_aspect 1.5                     ;# width over height
+# The outline is frozen at the RTL freeze (52% starting utilization, about 3:2).
+set core_width 400.950                  ;# 7425 sites
+set core_height 267.840                 ;# 992 rows, in steps of 8 rows
 set core_margin 2.16                    ;# 8 rows and 45 M4 tracks
+set core_utilization 0.52               ;# held by the floorplan check
 set row_height 0.27
 set site_width 0.054
 set site_name asap7sc7p5t

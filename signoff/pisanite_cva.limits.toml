@@ -65,3 +65,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_row_cycles"    # steady-state cycles per 512-voxel full-scale slab row, from the workload's FIGURE row_cycles line
 max = 92000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # the outline at the RTL freeze: 52% starting utilization, about 3:2
+max = 110300
