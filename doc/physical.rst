@@ -78,8 +78,8 @@ hold buffers. The north band is 9 x 33.25 + 16.72 + 5 x 15 + 4 x 0.072 =
 
 The south band is 8 x 33.25 + 4 x 15 + 3 x 0.072 = 326.2 um long and ends
 at x = 328.3 um. The south edge from x = 330 um to the core's east edge
-(71.8 um) stays free of macros for revision B's ``agg_*`` pins and port
-buffers. The eastern third of the die starts at x = 269.3 um, so the span
+(73.1 um) stays free of macros for revision B's ``agg_*`` pins and port
+buffers. The eastern third of the die starts at x = 270.2 um, so the span
 lies inside it. The 68 pins need 6.5 um of edge at two M5 tracks.
 
 The placer packed the channels with bank select logic, and the global
@@ -412,64 +412,3 @@ third and the reserved span, and the outline, the other pins and the
 macros to revision A. It failed on revision A's own layout, as it must.
 Sign-off's ``frozen`` check holds the logic, the clock tree and the
 outline, and a goal bounds the cells added or moved at 3%.
-
-First placement
----------------
-
-We placed the current netlist (43,632 cells and the 18 macros) with
-``constraints/func.sdc`` at the slow corner (SS, 0.63 V, 100 C) on 8
-threads. Clocks are ideal and there is no timing repair yet, so the slack
-shows how far synthesis and the floorplan leave the paths, not what the
-block will close at. SRAM timing
-rests on the typical-only model and is an estimate.
-
-=============================== ================================
-figure                          value
-=============================== ================================
-die                             403.920 x 270.000 um
-utilization at the floorplan    52.1%
-utilization after placement     53.7%
-placed cells                    51,239 (SLVT 2.8%)
-scan flops                      10,693 in 8 chains
-worst setup slack, placed       -320 ps
-total negative slack, placed    -8.97 ns
-global route overflow           163 tracks on 162 edges, none
-                                short of tracks
-worst setup slack, global route -384 ps
-total negative slack, route     -10.8 ns
-run time, floorplan and place   30 s
-=============================== ================================
-
-All the worst paths ended in the group select register of the six ENC
-macros, which the activation banks had then, and started at the group's
-macro output stage. About 350 ps went into the buffer tree that carried a
-decoded macro select to the muxes of all 256 bits, and most of the rest
-into long wires between the AO cells of the mux chain, which sat at the pin
-channels of the three ENC pairs. The ENC group spans three south channels
-and 245 um, so its select and read data crossed the band on M6 over the
-macros. The read path is now selected by macro pair and then merged by band
-(``u_act.pair_select`` and ``u_act.band_merge``), one stage longer, and the
-activation banks left the list of failing paths.
-
-Timing repair on a copy of the placed database (sizing, buffering and Vt
-swaps, ideal clocks) reached +52 ps with no negative slack and 3.8% SLVT
-cells. The misses are within reach of the repair that follows the clock
-tree.
-
-The channel blockages came from a comparison at global route, on an earlier
-netlist (43,878 cells):
-
-=============================== ==================== ==================
-figure                          channels open        soft blockages
-=============================== ==================== ==================
-worst setup slack, placed       -183 ps              -260 ps
-total overflow                  9,465 tracks, 336    222 tracks, none
-                                edges short          short
-die above 100% of capacity      0.9%                 0.0%
-worst setup slack, global route -818 ps              -223 ps
-total negative slack, route     -64.1 ns             -4.06 ns
-wire length                     1.282 m              1.313 m
-=============================== ==================== ==================
-
-Not run yet: clock tree, timing repair, detailed routing and sign-off's
-early check, which needs the design description that sign-off reads.

@@ -59,3 +59,21 @@ The global route on a copy of the last placement reports 249 tracks of
 overflow, 208 of them on M6, with no area of the die over 100% and +71 ps
 of slack from global-route parasitics. The clock tree, routing and hold
 repair have not run yet, so hold (-4.9 ps with ideal clocks) is open.
+
+Channel blockages
+-----------------
+
+The soft blockages over the macro channels came from a comparison at
+global route, on an earlier netlist (43,878 cells):
+
+=============================== ==================== ==================
+figure                          channels open        soft blockages
+=============================== ==================== ==================
+worst setup slack, placed       -183 ps              -260 ps
+total overflow                  9,465 tracks, 336    222 tracks, none
+                                edges short          short
+die above 100% of capacity      0.9%                 0.0%
+worst setup slack, global route -818 ps              -223 ps
+total negative slack, route     -64.1 ns             -4.06 ns
+wire length                     1.282 m              1.313 m
+=============================== ==================== ==================
