@@ -34,7 +34,7 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b views-a views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
 all: check equivalence picture final revb check-revb views
 
@@ -204,10 +204,13 @@ define hand_off
 	test -s $(1)/pisanite_cva.lef && test -s $(1)/pisanite_cva.sdc
 endef
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_a/pisanite_cva_$(corner).lib \
-    $(VIEW_DIR)/revision_b/pisanite_cva_$(corner).lib) $(FLOW_DIR)/6_final.gds $(REVB_DIR)/6_final.gds
+views-a: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_a/pisanite_cva_$(corner).lib) $(FLOW_DIR)/6_final.gds
 	$(call hand_off,$(VIEW_DIR)/revision_a,$(FLOW_DIR))
+
+views-b: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_b/pisanite_cva_$(corner).lib) $(REVB_DIR)/6_final.gds
 	$(call hand_off,$(VIEW_DIR)/revision_b,$(REVB_DIR))
+
+views: views-a views-b
 	ls -l $(VIEW_DIR)/revision_a $(VIEW_DIR)/revision_b
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -286,12 +289,13 @@ sim:
 
 # CLOCK TREE REPORT
 CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
+CLOCK_REPORT_DIR ?= build/clock_report
 
 clock-report: $(CLOCK_DB)
-	mkdir -p build/clock_report
-	ODB=$< $(LAYOUT) scripts/clock_report.tcl > build/clock_report/clock_report.log 2>&1; \
-	    status=$$?; grep -v '^read \|^\[INFO\|^\[WARNING STA-11[24]' build/clock_report/clock_report.log; \
-	    [ $$status -eq 0 ] && grep -q '^CLOCK REPORT PASS' build/clock_report/clock_report.log
+	mkdir -p $(CLOCK_REPORT_DIR)
+	ODB=$< $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report.log 2>&1; \
+	    status=$$?; grep -v '^read \|^\[INFO\|^\[WARNING STA-11[24]' $(CLOCK_REPORT_DIR)/clock_report.log; \
+	    [ $$status -eq 0 ] && grep -q '^CLOCK REPORT PASS' $(CLOCK_REPORT_DIR)/clock_report.log
 
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
 equivalence: $(SYNTH_NETLIST)
@@ -308,23 +312,37 @@ ci:
 	scripts/ci_checks.sh
 
 # WHOLE SIGN-OFF
-# The project's own checks run on the final layout, then every check of the
-# sign-off command in both modes, for revision A and then for revision B.
-# Each runs even when one before it fails.
+# Revision A goes to GDS first. Then the two revisions run side by side,
+# each with its own checks, its views and the sign-off command at the
+# release bars, each pinned to SIGNOFF_JOBS parallel checks. Every step
+# runs even when one before it fails, and each line of output is marked
+# with its revision.
+SIGNOFF_JOBS := 7
+SIGNOFF_FLAGS ?= --release
+
 signoff: final
-	status=0; \
+	$(MAKE) -j 2 signoff-a signoff-b
+
+signoff-a: final
+	{ status=0; \
 	$(MAKE) check || status=1; \
 	$(MAKE) cell-mix-final || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) xstate || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
-	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) views-a || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	echo "revision A own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[A] /'
+
+signoff-b: final
+	{ status=0; \
 	$(MAKE) revb check-revb || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(REVB_DIR)/6_final.v SCAN_DIR=build/scan_sim_revb || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(REVB_DIR)/6_final.odb || status=1; \
-	signoff run $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
-	exit $$status
+	$(MAKE) clock-report CLOCK_DB=$(REVB_DIR)/6_final.odb CLOCK_REPORT_DIR=build/clock_report_revb || status=1; \
+	$(MAKE) views-b || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
+	echo "revision B own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[B] /'
 
 clean:
 	rm -rf build/synth build/flow build/revb build/views $(EQUIV_DIR) build/signoff $(STAMPS)
