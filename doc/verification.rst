@@ -515,11 +515,11 @@ Two of the five survivors of the earlier sign-off runs are now caught:
   answers the dropped read after the release, and the run fails on read data
   with no read outstanding.
 
-Four stay survivors. The first three need an internal state that no input
-sequence reaches, and the fourth a short reset at a moment that the bench
-does not yet hit:
+Four stay survivors. The first two need an internal state that no input
+sequence reaches. The last two change a register of the read path only
+while its word cannot reach the staging registers of the window former:
 
-- ``cva_slab_writer.v:119``, the skid's tail write stuck at 0. The skid
+- ``cva_slab_writer.v:121``, the skid's tail write stuck at 0. The skid
   takes a beat only when the packer holds a full word that the IN write
   queue refuses, and the queue refuses only with two words waiting. Only L1
   reads the input rows. By the ring table of the specification, slots 0 and
@@ -543,21 +543,41 @@ does not yet hit:
   the queues, and a HALF word needs at least eight output voxel and group
   steps, so the queue never holds a second word.
 - ``cva_act_banks.v:378``, ``north_stage3`` set instead of cleared by the
-  core reset. The north band register and the final merge register then
-  load once more in the two cycles after the release. They load the pair
-  registers, which a reset of three or more logic edges has cleared (a pin
-  low across one ``clk`` edge gives three), and no read can be issued in
-  those two cycles. Only a shorter reset (a pin pulse between two edges, or
-  ``test_mode`` at 1) that lands within two cycles of a HALF or QTR read
-  could expose it. Since the pair and band registers get a clearing cycle
-  after every reset, the unmutated RTL survives such a pulse, but the two
-  pulses of ``core_reset`` do not catch this mutant.
+  core reset. It sets ``band_stage4`` at the first edge after the release,
+  so the final merge register loads once more at the second edge and keeps
+  that word on ``act_rd_data`` until the next read. After a short reset the
+  word can be a HALF or QTR read caught in the north band register. The
+  window former takes ``act_rd_data`` into its staging only at the edge
+  after the final merge of a read, or at a reset edge, and after every
+  reset it reads again the first word that a tap needs. The unmutated RTL
+  also keeps a read's word in the final merge register after some short
+  resets, without harm for the same reason.
 - ``cva_act_banks.v:378``, ``north_loaded`` cleared instead of set by the
-  core reset, so the north band register gets no clearing cycle after a
-  reset. By our reading of the RTL it keeps a stale word only when a HALF
-  or QTR read is loaded into its pair register at the first reset edge of a
-  short reset. The two pulses of ``core_reset`` evidently do not meet that
-  case, and we have not yet searched for a moment that does.
+  core reset. The north band register then skips its clearing load at the
+  first edge after the release. The reset has set ``pair_loaded``, which
+  sets ``north_loaded`` again at that edge, so the register is cleared at
+  the second edge instead, from pair registers cleared at the first. The
+  final merge register loads at neither edge, because ``band_stage4`` is 0
+  and the reset is over, and a read issued after the release reaches the
+  band registers at the fifth edge at the earliest.
+
+  We searched for a short core reset that kills either mutant, with a copy
+  of the RTL for each. The logic's reset edges were placed from two edges
+  before to six edges after the edge where the banks take an isolated HALF
+  read, an isolated QTR read and a HALF read in a mixed HALF and QTR run of
+  an h4a strip (217,148, 222,305 and 217,187 edges after ``cost_first``).
+  Each moment was tried as a pin pulse between two ``clk`` edges and as a
+  pulse across one edge with ``test_mode`` at 1, and every cut strip was
+  followed by a reload and a full extreme strip. All 54 pulses passed on
+  the RTL and on both mutants. Probes in a copy of the bench, kept out of
+  the repository, saw the word in the north band or the final merge
+  register differ from the unmutated RTL after 11 pulses with
+  ``north_stage3`` set and 12 with ``north_loaded`` cleared. Every word
+  taken into staging and every tap sent to the array still matched the
+  unmutated RTL. On a copy without the clearing cycle the same runs failed
+  at four of the 18 pulses at the first read, from beat 0 of the strip
+  after the pulse. No short core reset can kill these two mutants, so none
+  was added to the bench.
 
 An instrumented copy of the bench, kept out of the repository, saw at most
 one word in the IN and in the HALF queue and an empty skid in every run.
