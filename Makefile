@@ -34,9 +34,9 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b views-a views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
-all: check equivalence picture final revb check-revb views
+all: check equivalence picture final revb check-revb views check-views
 
 # REFERENCE MODEL
 model:
@@ -213,6 +213,25 @@ views-b: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_b/pisanite_cva_$(
 views: views-a views-b
 	ls -l $(VIEW_DIR)/revision_a $(VIEW_DIR)/revision_b
 
+# VIEWS READ BACK
+# Each revision's views are read back in fresh sessions and compared with
+# its routed design: the LEF with the DEF, the Liberty pins with the
+# netlist, and the models' checks and clock-to-output at SS and FF with the
+# block's own timing. It builds nothing, so a missing view fails it.
+VIEWS_CHECK_DIR ?= build/views_check
+
+check-views-a:
+	mkdir -p $(VIEWS_CHECK_DIR)/revision_a
+	python3 scripts/check_views.py --layout "$(LAYOUT)" --work-dir $(VIEWS_CHECK_DIR)/revision_a \
+	    --revision a $(VIEW_DIR)/revision_a $(FLOW_DIR) | tee $(VIEWS_CHECK_DIR)/revision_a/check.log
+
+check-views-b:
+	mkdir -p $(VIEWS_CHECK_DIR)/revision_b
+	python3 scripts/check_views.py --layout "$(LAYOUT)" --work-dir $(VIEWS_CHECK_DIR)/revision_b \
+	    --revision b $(VIEW_DIR)/revision_b $(REVB_DIR) | tee $(VIEWS_CHECK_DIR)/revision_b/check.log
+
+check-views: check-views-a check-views-b
+
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # Standard cells show only at about 0.12 um a pixel, so the picture is
@@ -332,6 +351,7 @@ signoff-a: final
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) views-a || status=1; \
+	$(MAKE) check-views-a || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	echo "revision A own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[A] /'
 
@@ -341,6 +361,7 @@ signoff-b: final
 	$(MAKE) scan-sim SCAN_NETLIST=$(REVB_DIR)/6_final.v SCAN_DIR=build/scan_sim_revb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(REVB_DIR)/6_final.odb CLOCK_REPORT_DIR=build/clock_report_revb || status=1; \
 	$(MAKE) views-b || status=1; \
+	$(MAKE) check-views-b || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
 	echo "revision B own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[B] /'
 
