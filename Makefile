@@ -13,8 +13,6 @@ STAMP := scripts/content_stamp.sh
 STAMPS := build/stamps
 FLOW_DIR := build/flow
 SIGNOFF_CONFIG := signoff/pisanite_cva.toml
-# Extra options for the whole sign-off run, e.g. SIGNOFF_FLAGS="-j 8 --record".
-SIGNOFF_FLAGS ?=
 
 FLOW_SETTINGS := flow/settings.tcl
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc $(FLOW_SETTINGS) \
@@ -34,7 +32,7 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
+.PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b record record-a record-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
 all: check equivalence picture final revb check-revb views check-views
 
@@ -364,6 +362,21 @@ signoff-b: final
 	$(MAKE) check-views-b || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
 	echo "revision B own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[B] /'
+
+# RECORD
+# A release run compares its figures with runs/signoff.csv, and the
+# sign-off command writes that file only in a whole run of its own. This
+# renews it for both revisions from the layouts as built.
+RECORD_JOBS := 3
+
+record: final revb
+	$(MAKE) -j 2 record-a record-b
+
+record-a: final
+	signoff run -j $(RECORD_JOBS) --record $(SIGNOFF_CONFIG) --out build/signoff/record_a 2>&1 | sed -u 's/^/[A] /'
+
+record-b: final revb
+	signoff run -j $(RECORD_JOBS) --record $(REVB_CONFIG) --out build/signoff/record_b 2>&1 | sed -u 's/^/[B] /'
 
 clean:
 	rm -rf build/synth build/flow build/revb build/views $(EQUIV_DIR) build/signoff $(STAMPS)
