@@ -10,15 +10,31 @@ specification, and the floorplan in the physical design notes.
 Clocks and resets
 -----------------
 
-- ``clk`` is the 1.1 GHz core clock. ``axi_clk`` is divided by two from
-  the same source and must rise with every second ``clk`` edge at the
-  tile's pins. The tile balances its ``axi_clk`` tree to the insertion
-  delay of its ``clk`` tree, so the two clocks must arrive at the pins
-  edge-aligned. Paths between them are timed as synchronous and no
-  synchronizer stands between them.
+- ``clk`` is the 1.1 GHz core clock (0.909 ns). ``axi_clk`` (1.818 ns) is
+  divided by two from the same source, and its rising edges must coincide
+  with every second rising edge of ``clk`` at the tile's pins. The tile
+  balances its ``axi_clk`` tree to the insertion delay of its ``clk`` tree,
+  so the two clocks must arrive at the pins edge-aligned. Paths between them
+  are timed as synchronous and no synchronizer stands between them.
+- The clock trees start at the pins. Sign-off measured these mean
+  arrivals at the registers in the release run (commit ``370bf21``), the
+  same in both revisions:
+
+  ========================= ======== ======== ========
+  clock                     SS       TT       FF
+  ========================= ======== ======== ========
+  ``clk``                   304 ps   225 ps   181 ps
+  ``axi_clk``               327 ps   245 ps   196 ps
+  ========================= ======== ======== ========
+
 - ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
-  synchronized inside the tile, so either can be driven from any domain.
-  Either can be asserted alone.
+  synchronized inside the tile in its own domain, so either can be driven
+  from any domain, and either can be asserted alone. The outputs of a
+  domain close at its third clock edge after the pin falls, and its logic
+  runs again from the sixth edge after the pin rises. The interface
+  specification gives the edge counts and what each reset keeps. At
+  power-up the pins must be held low for at least three edges of a running
+  clock.
 - ``test_mode`` at 1 hands both reset pins directly to the logic, and
   ``scan_en`` at 1 shifts the eight chains at 100 MHz. Both must be 0 in
   functional use, and ``scan_in`` should be tied to 0.
@@ -26,21 +42,25 @@ Clocks and resets
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the tile's port registers
-and assume a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each
-output. Every stream input lands in a flop with no logic ahead of it.
+Budgets are the delay outside the tile, counted from the mean clock
+arrival at the tile's port registers, with a ``BUFx2_ASAP7_75t_R`` driving
+each input and 10 fF on each output. The tile has the rest of the period.
+Every stream input lands in a flop with no logic ahead of it.
 
-============================== =========== ============ =========================
-ports                          clock       outside (ps) revision B (ps)
-============================== =========== ============ =========================
-``cost_*``                     clk         591          591
-``agg_*``                      clk         364          455
-``wload_*``                    clk         364          455
-``s_axi_*``, ``irq``           axi_clk     818          818
-============================== =========== ============ =========================
+============================== =========== =========== =========== ===========
+ports                          clock       revision A  built       revision B
+                                           (ps)        against     (ps)
+                                                       (ps)
+============================== =========== =========== =========== ===========
+``cost_*``                     clk         591         591         591
+``agg_*``                      clk         364         455         455
+``wload_*``                    clk         364         455         455
+``s_axi_*``, ``irq``           axi_clk     818         818         818
+============================== =========== =========== =========== ===========
 
-Revision A is built against 455 ps on the ``agg_*`` and ``wload_*``
-ports, so either revision fits either budget. Revision B moves the
+Revision A is built against 455 ps outside on the ``agg_*`` and
+``wload_*`` ports, which leaves the tile 454 ps of the period instead of
+545 ps. It therefore fits revision B's budget too. Revision B moves the
 ``agg_*`` pins to the eastern end of the south edge. Its RTL and port list
 are the same as revision A's.
 
@@ -64,12 +84,35 @@ Power
 -----
 
 VDD and VSS are M9 straps, 1.6 um wide at a 21.6 um pitch, which the SoC
-grid joins from above. Sign-off measured a static drop inside the tile of
-1.59% on VDD and 1.39% on VSS for the workload strip, with ideal supplies
-at the M9 pins. The SoC grid must therefore keep its own drop to those
-pins within 1.4% of the supply, for the 3% that the specification allows
-the two levels together. These figures rest on the SRAMs' estimated
-power.
+grid joins from above. The release run (commit ``370bf21``) measured,
+for the workload strip at TT:
+
+============================== ==================
+figure                         value
+============================== ==================
+power                          184.5 mW (A and B)
+static drop inside the tile    VDD 1.59%, VSS 1.39%
+drop left to the SoC grid      1.4% of the supply
+============================== ==================
+
+The drop inside the tile is taken with ideal supplies at the M9 pins. The
+specification allows 3% for the tile and the SoC grid together, so the SoC
+grid must keep its own drop to those pins within the figure above.
+
+Estimates
+---------
+
+The kit's SRAM views have one corner, typical, and the same view serves
+at SS and FF. Their power comes from that view and the specification's
+estimate (6 mW for each 256x256 macro and 4 mW for the 256x128 macro). These figures rest on them
+and are estimates:
+
+- the SRAM setup, hold and clock-to-output arcs at every corner, and with
+  them the slack of every path to or from a macro
+- the SRAM clock lead of the clock tree (about 50 ps at FF)
+- power, of which the 18 macros are 162.5 mW in the release run
+- the static drop, which the macro power feeds
+- the SRAM arcs inside the hand-off timing models
 
 Software sequence
 -----------------
@@ -95,7 +138,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off set of each revision from its final
-layout, into ``build/views/revision_a/`` and ``build/views/revision_b/``:
+layout, into ``build/views/revision_a/`` (``make views-a``) and
+``build/views/revision_b/`` (``make views-b``). ``make check-views``
+reads each set back and compares it with the routed design
+(``runs/views-1.rst``).
 
 ===================================== ===============================================
 file                                  contents
@@ -103,8 +149,8 @@ file                                  contents
 ``pisanite_cva.gds``                  layout, SRAM cells empty (their views have none)
 ``pisanite_cva.lef``                  abstract, every used layer blocked over the die
 ``pisanite_cva_slow.lib``             timing model at SS (0.63 V, 100 C)
-``pisanite_cva_typical.lib``          timing model at TT
-``pisanite_cva_fast.lib``             timing model at FF
+``pisanite_cva_typical.lib``          timing model at TT (0.70 V, 25 C)
+``pisanite_cva_fast.lib``             timing model at FF (0.77 V, 0 C)
 ``pisanite_cva.v``                    routed netlist without fill and taps
 ``pisanite_cva.spef``                 parasitics extracted from the final layout
 ``pisanite_cva.sdc``                  ``func`` or ``func_revb`` constraints as the models were written
@@ -113,5 +159,38 @@ file                                  contents
 Each Liberty view is written in a session with only its own corner
 loaded, so that no view carries another corner's delays. The views are
 written without the driving cell of the block's own SDC, because the
-integrating design drives the ports with its own cells. The models' SRAM
-arcs rest on the typical-only macro views and are estimates.
+integrating design drives the ports with its own cells. The parasitics
+are one extraction, used at all three corners.
+
+Note the following when the models are used:
+
+- The setup and hold tables include the block's 5% on-chip variation.
+  The clock-to-output arcs carry none, so the SoC must derate the tile's
+  delay arcs as it does its own cells. At SS ``agg_valid`` leaves 27 ps
+  later with the derate than without it.
+- Each output pin carries the capacitance of its net inside the tile
+  (0.2 to 16 fF), and the load index of the clock-to-output tables counts
+  the whole net. A timing tool must add the pin's capacitance to the
+  external load, as the usual tools do.
+- The setup tables read up to 1.9 ps less than the block's own timing for
+  slowly driven inputs with long wires inside the tile.
+
+Revision B by ECO
+-----------------
+
+Revision B is not a layout of its own. ``eco/revb.tcl`` turns revision A's
+final database into revision B, and ``make revb`` runs it after revision
+A's flow. To run it by hand on a copy of revision A's database:
+
+::
+
+    START_DIR=<folder with 6_final.odb> REVB_DIR=<output folder> \
+        REVB_SDC=constraints/func_revb.sdc <layout tool> eco/revb.tcl
+
+tools/README.rst gives the layout tool's command line. The script moves
+the 68 ``agg_*`` pins and their port buffers, keeps the clock tree and the
+macros, repairs timing at the revision B budgets, routes the touched nets
+again and fills. It writes ``6_final.odb``, ``.def``, ``.v`` and
+``.spef`` into the output folder, and ``make check-revb`` then holds the
+pins to the south edge and everything else to revision A. Sign-off's
+``frozen`` check and a goal bound the change at 3% of the cells.

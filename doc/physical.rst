@@ -25,7 +25,7 @@ fakeram7_256x256   17    33.25 x 84     47,481.0
 fakeram_256x128    1     16.72 x 84     1,404.5
 ================== ===== ============== ===============
 
-The frozen netlist holds 44,653 cells of 6,843.7 um2 (cell outlines), so
+The frozen netlist holds 44,635 cells of 6,843.7 um2 (cell outlines), so
 the core needs (6,843.7 + 48,885.5) / 0.52 = 107,172 um2. At 3:2 that is
 400.9 x 267.3 um. We round the width up to whole sites (0.054 um) and the
 height to steps of eight rows (2.16 um), because 2.16 um is also 45 M4
@@ -247,7 +247,7 @@ needs the data to hold for 50 ps plus 8 ps of uncertainty after its own
 edge. Clock to output and wire must then take at least 58 - L ps, which is
 8 ps at L = 50 and is met by the flop's clock to output alone. The SRAM
 read paths gain the same L, and at SS, where the branch's cells are slower,
-the lead grows to 78 to 103 ps, which the input paths can afford because
+the lead grows to 78 to 113 ps, which the input paths can afford because
 they start at flops beside the macro. The script adds delay buffers at the
 branch root while the mean lead at FF exceeds 50 ps by more than half a
 buffer's delay, and takes the last buffer out again when the mean lead was
@@ -256,9 +256,11 @@ nearer 50 ps without it. It fails when any macro lies more than 20 ps from
 after the tree).
 
 The figures below come from ``make clock-report`` on the final database
-of commit ``fcc7efd``, with wires estimated from their placement rather
-than extracted. Arrivals are midway between the early and the late arrival, as
-sign-off takes them. Port flops are the flops behind the timed ports.
+of the release run (commit ``370bf21``), with wires estimated from their
+placement rather than extracted. Arrivals are midway between the early and
+the late arrival, as sign-off takes them. Port flops are the flops behind
+the timed ports. The SRAM lead is taken over the flops that drive each
+macro's inputs.
 
 =================================== ================ ================
 figure                              SS               FF
@@ -268,11 +270,13 @@ figure                              SS               FF
 ``clk`` mean arrival                324 ps           193 ps
 ``clk`` port flops from the mean    -6 to +10 ps     -3 to +17 ps
 ``axi_clk`` mean arrival            335 ps           202 ps
-SRAM lead over the launching flops  78 to 103 ps     38 to 61 ps
+SRAM lead, least over all macros    78 ps            38 ps
+SRAM lead, mean of each macro       86 to 99 ps      43 to 60 ps
+SRAM lead, most over all macros     113 ps           66 ps
 =================================== ================ ================
 
-Sign-off measured the same design at three corners, in the whole run at
-commit ``07cfe6b``. Its ``clocks`` check passed, with the figures below.
+Sign-off measured the same design at three corners, in the release run
+(commit ``370bf21``). Its ``clocks`` check passed, with the figures below.
 
 =================================== ======== ======== ========
 figure                              SS       TT       FF
@@ -283,9 +287,9 @@ figure                              SS       TT       FF
 
 The skew between registers joined by a path is at most 34.0 ps, the port
 flops lie within 20.6 ps of their clock's mean (the limit is 30 ps), and
-the clock pins see at most 27.2 ps of slew (the limit is 60 ps). The SRAM
-lead at FF is 38 to 61 ps, so every macro lies within 20 ps of the plan's
-50 ps.
+the clock pins see at most 27.2 ps of slew (the limit is 60 ps). The mean
+SRAM lead of each macro at FF is 43 to 60 ps, so every macro lies within
+20 ps of the plan's 50 ps.
 
 Routing
 -------
@@ -313,8 +317,8 @@ reported as 25 markers between obstructions and 3,066 with supply pins. The
 floorplan now keeps 72 nm between pairs.
 
 Sign-off's routing check of the final design found no router marker, open,
-short or wire outside the die. The design has 1.044 m of signal wire, 30%
-of it on M6, and 626,526 vias.
+short or wire outside the die. In the release run (commit ``370bf21``) the
+design has 1.064 m of signal wire, 29% of it on M6, and 636,678 vias.
 
 ECO on the routed design
 ------------------------
@@ -330,7 +334,7 @@ ECO on the routed design
   moved, and an incremental global and detailed route of those nets
 
 When nothing fails, the stage adds only hold buffers where the margin is
-short. On the final design of commit ``fcc7efd`` it added or changed 185
+short. In the release run (commit ``370bf21``) it added or changed 185
 cells and routed 362 nets again, and the detailed route closed in seconds.
 
 Final database and GDS
@@ -403,7 +407,7 @@ RTL and scripts unchanged, and writes ``build/revb/``:
   wires of the touched nets and of the ``agg_*`` nets, incremental global
   and detailed routing, and fill.
 
-On the final layout of commit ``fcc7efd`` the ECO changed 522 cells (68
+In the release run (commit ``370bf21``) the ECO changed 522 cells (68
 moved port buffers, 10 repair buffers, 56 hold buffers and 388 resized
 cells) and routed 1,171 nets again with no violation. The flow's own
 extraction gave setup +17.9 ps and hold +14.2 ps, the same as revision A.

@@ -393,7 +393,9 @@ Results
 All seven runs pass on the current RTL, in Verilator under sign-off
 (``signoff run --only lock,design,bench,coverage,mutants`` on the review
 changes) and in the four-state simulator (``make sim``), with the same
-figures in both. ``reload`` passes with the one-edge gap in
+figures in both. The release run (commit ``370bf21``) passed them again under
+sign-off, in the runs of both revisions, with ``row_cycles`` 61,873. The
+table's CPU figures come from the earlier sign-off runs named below. ``reload`` passes with the one-edge gap in
 ``wload_ready`` that the specification now states (see Resets and races).
 
 ================== ====== ============== ======= ===========================================
@@ -486,8 +488,12 @@ one cycle, and it was also dropped to save time.
 Mutants
 ~~~~~~~
 
-The mutant and coverage figures below are from the bench before the reset
-windows of the assertion pipeline and the races. The sign-off run of the
+The release run (commit ``370bf21``) caught 26 of the 30 mutants drawn
+over all modules and all 20 in control logic, with the same four
+survivors, and reached 99.0% of lines and 98.5% of branches. The
+discussion below comes from earlier runs. Its mutant and coverage figures
+are from the bench before the reset windows of the assertion pipeline and
+the races. The sign-off run of the
 review changes (``--only lock,design,bench,coverage,mutants``) passed
 coverage and mutants again, with the same four survivors at the same
 lines (the skid tail now at ``cva_slab_writer.v:121``), in 1,196 s.
