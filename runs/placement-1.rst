@@ -45,15 +45,15 @@ apart the scan enable tree, which case analysis leaves untimed (one net of
 269 loads), so a second electrical repair with a fanout limit of 64 now
 rebuilds it (widest net 54).
 
-================================ ========== ========== ==========
+================================ =========== =========== ===========
 figure                           ``c1ba0ce`` ``28019a8`` ``04a6ef5``
-================================ ========== ========== ==========
-WNS (ps)                         -320       -88        +68
-TNS (ps)                         -8,970     -822       0
-global route overflow (copy)     163        n/a        249
-cells placed (no taps)           51,239     n/a        53,426
-SLVT share                       2.8%       n/a        2.0%
-================================ ========== ========== ==========
+================================ =========== =========== ===========
+WNS (ps)                         -320        -88         +68
+TNS (ps)                         -8,970      -822        0
+global route overflow (copy)     163         n/a         249
+cells placed (no taps)           51,239      n/a         53,426
+SLVT share                       2.8%        n/a         2.0%
+================================ =========== =========== ===========
 
 The global route on a copy of the last placement reports 249 tracks of
 overflow, 208 of them on M6, with no area of the die over 100% and +71 ps

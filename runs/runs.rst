@@ -10,7 +10,7 @@ an estimate.
 
 From the clock tree on, clocks are propagated and hold is the worst over
 SS and FF. Rows marked sign-off come from ``signoff run`` on the final DEF
-and GDS, with both modes (``func`` and ``scan_shift``) and the TT corner as
+and GDS, and rows marked release from ``signoff run --release``, with both modes (``func`` and ``scan_shift``) and the TT corner as
 well. Overflow is then that of the flow's own global route after repair,
 and DRC is the count of the detailed router's markers.
 
@@ -29,6 +29,8 @@ netlist of ``f9dc859``    ``eddeb55``  sign-off        +23.0    0         +13.2 
 whole run, SIGNOFF PASS   ``fc02b5a``  sign-off        +23.0    0         +13.2    25         0     8,707
 review changes            ``07cfe6b``  sign-off        +21.3    0         +13.7    60         0     8,737
 revision B ECO            ``07cfe6b``  sign-off        +19.8    0         +13.7    n/a        0     8,753
+release 1.0, revision A   ``370bf21``  release         +21.3    0         +13.7    60         0     8,737
+release 1.0, revision B   ``370bf21``  release         +19.8    0         +13.7    n/a        0     8,753
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -43,3 +45,5 @@ Records:
 - ``signoff-3.rst``: revisions A and B after the review changes, and the
   gate-level runs at power-on.
 - ``revb-1.rst``: revision B's ECO and its cell count.
+- ``views-1.rst``: the hand-off views of both revisions read back.
+- ``release-1.rst``: the release run of both revisions at the release bars.

@@ -7,7 +7,10 @@ the routed designs they were written from, for the layouts built at commit
 ``scripts/check_views.py`` with the layout tool on 4 threads and times
 each corner in a session of its own with ``scripts/views_timing.tcl``. It
 ended with ``VIEWS PASS`` after 1,368 compared items, in about five
-minutes.
+minutes. The release run (commit ``370bf21``, ``runs/release-1.rst``)
+rebuilt the same layouts, byte for byte, and its read-back of each
+revision again printed ``VIEWS PASS`` after 684 items. The figures below
+are from the first run.
 
 What was compared
 -----------------
@@ -38,8 +41,8 @@ Timed ports:
 =========== =================================================== =====================================================
 interface   inputs                                              outputs
 =========== =================================================== =====================================================
-``cost``    ``cost_valid``, ``cost_data[0]``, ``cost_data[63]``, ``cost_ready``
-            ``cost_last``
+``cost``    ``cost_valid``, ``cost_data[0]``,                   ``cost_ready``
+            ``cost_data[63]``, ``cost_last``
 ``agg``     ``agg_ready``                                       ``agg_valid``, ``agg_data[0]``, ``agg_data[63]``,
                                                                 ``agg_last``
 ``wload``   ``wload_valid``, ``wload_data[0]``,                 ``wload_ready``
@@ -148,8 +151,7 @@ slowly, which is under the tolerance but close to it.
 The model's clock-to-output carries no OCV derate. With the views SDC's
 derate, ``agg_valid`` leaves at 573.2 ps at SS, against 545.9 ps without
 it and 546.6 ps in the model. That is right only if the integrating design
-derates the block's delay arcs, and the integration notes do not say so
-yet.
+derates the block's delay arcs, which the integration notes now ask for.
 
 Failing inputs
 --------------

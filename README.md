@@ -16,15 +16,56 @@ the north band, the input and encoder banks in the south band, the logic
 between them, and the macro-free span at the east end of the south edge
 that revision B's pins use (`runs/6_final_revb.png`).
 
-## Status
+## Release 1.0
 
-Both revisions are signed off. At commit `07cfe6b` a whole sign-off run of
-each gave SIGNOFF PASS: revision A (`signoff/pisanite_cva.toml`, 28 checks
-passed) and revision B (`signoff/pisanite_cva_revb.toml`, 29 checks passed,
-its ECO within 0.42% of the cells). The project's own checks passed on
-both layouts. `runs/signoff-3.rst` has the records, and no item is
-pending. SRAM timing, power and IR drop rest on the typical-only macro views
-and are estimates.
+Release 1.0 of both revisions is signed off at the release bars. On a
+fresh clone of commit `370bf21`, with an empty build folder, one call of
+`make signoff` rebuilt revision A to GDS, ran revision B's ECO, the own
+checks, the hand-off views and their read-back of both, and
+`signoff run --release` on both configurations, side by side at 7
+parallel checks each, with synthesis and layout on 8 threads. It took
+2 h 31 min on 15 cores and 47 GB, and printed:
+
+    [A] SIGNOFF PASS pisanite_cva: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [B] SIGNOFF PASS pisanite_cva_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+`runs/release-1.rst` has the record. Each sign-off run holds up to 13 GB,
+so `make signoff` needs about 32 GB and nothing else of that size beside
+it. The figures below are from that run.
+
+| target | goal | revision A | revision B | from |
+|---|---|---|---|---|
+| setup | 0.909 ns at SS, 5% OCV, 30 ps uncertainty | +21.3 ps | +19.8 ps | sign-off slack |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +13.7 ps (FF) | +13.7 ps (FF) | sign-off slack |
+| port budgets | `agg_*`, `wload_*` 364 ps (A), 455 ps (B); others as specified | met, built against 455 ps | met | sign-off slack and sdc |
+| clocks | port registers within 30 ps of the mean | 20.6 ps; skew 34 ps; SRAM lead 43 to 60 ps mean at FF | 20.7 ps; skew 34 ps | sign-off clocks, `make clock-report` |
+| throughput | at most 92,000 cycles per slab row | 61,873 | 61,873 | bench workload run, `FIGURE row_cycles` |
+| outline | die area at most 110,300 um2 | 110,298 um2 (405.27 x 272.16 um) | the same | sign-off goals |
+| cells | about 50,000 (limit 100,000, synthesis at most 1.5 times) | 44,635 synthesized, 56,679 placed | 56,745 placed | sign-off size and placement |
+| SLVT share | at most 35% of cells | 2.6% | | `make cell-mix-final` |
+| utilization | 52% at the start | 51.9% at the floorplan | | `make check` |
+| routing | no violation, signals on M1 to M7 | 0 router markers; routing passes | same | sign-off routing |
+| function | bench, gate-level runs, equivalence | bench, gatesim, equiv, rtl, crossings pass | same | sign-off |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.5% branches; 26 of 30 and 20 of 20 | same | sign-off coverage and mutants |
+| IR drop | at most 3% per rail | VDD 1.59%, VSS 1.39% | VDD 1.59%, VSS 1.39% | sign-off ir |
+| power | workload at TT | 184.5 mW | 184.5 mW | sign-off power |
+| LVS, DRC | every pin on its net; no error beyond a stock block's | pass | pass | sign-off lvs and drc |
+| revision B ECO | at most 3% of cells added or moved; clock tree and macros fixed | | 0.42% (66 added, 173 moved); frozen passes | sign-off frozen and goals, `make check-revb` |
+| hand-off views | read back equal to the routed design | 684 items, VIEWS PASS | 684 items, VIEWS PASS | `make check-views` |
+
+Estimates. SRAM timing, power and IR drop rest on the typical-only macro
+views and the specification's macro power, as `doc/integration.rst` lists.
+
+Open:
+
+- The figure record (`runs/signoff.csv`) is that of the whole runs at
+  `07cfe6b`. The sign-off command refuses to record in a release run, and
+  the release run found all its figures equal to the record. The record
+  runs of this commit (`make record`) were stopped when four sign-off runs
+  at once ran out of memory, and were not repeated.
+- Four mutants survive, with reasons in `doc/verification.rst`. No short
+  core reset kills the two at `cva_act_banks.v:378`.
+- `signoff/pending` is empty.
 
 The RTL was frozen at commit `f9dc859`. Two changes followed, each for a
 case of the second design review with its failing test: the reset
@@ -33,32 +74,12 @@ the cost port waits for a complete weight set (`67cef9a`). An RTL change
 still needs a reason from a report, a review or a failing test, named in
 its commit.
 
-Figures are from the whole sign-off runs at commit `07cfe6b` unless named
-otherwise.
-
-| target | goal | revision A | revision B | from |
-|---|---|---|---|---|
-| setup | 0.909 ns at SS, 5% OCV, 30 ps uncertainty | +21.3 ps | +19.8 ps | sign-off slack |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | +13.7 ps (FF) | +13.7 ps (FF) | sign-off slack |
-| port budgets | `agg_*`, `wload_*` 364 ps (A), 455 ps (B); others as specified | met, built against 455 ps | met | sign-off slack and sdc |
-| clocks | port registers within 30 ps of the mean | 20.6 ps; skew 34 ps; SRAM lead 38 to 61 ps at FF | 20.7 ps; skew 34 ps | sign-off clocks, `make clock-report` |
-| throughput | at most 92,000 cycles per slab row | 61,873 | same RTL | bench workload run, `FIGURE row_cycles` |
-| cells | about 50,000 (limit 100,000, synthesis at most 1.5 times) | 44,635 synthesized, 56,679 placed | 56,745 placed | sign-off size and placement |
-| SLVT share | at most 35% of cells | 2.6% | | `make cell-mix-final` |
-| utilization | 52% at the start | 51.9% at the floorplan | | `make check` |
-| routing | no violation, signals on M1 to M7 | 0 router markers; routing passes | same | sign-off routing |
-| function | bench, gate-level runs, equivalence | bench, gatesim, equiv, rtl, crossings pass | same | whole sign-off runs |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.5% branches; 26 of 30 and 20 of 20 | same | sign-off coverage and mutants |
-| IR drop | at most 3% per rail | VDD 1.59%, VSS 1.39% | VDD 1.59%, VSS 1.39% | sign-off ir |
-| LVS, DRC | every pin on its net; no error beyond a stock block's | pass | pass | sign-off lvs and drc |
-| revision B ECO | at most 3% of cells added or moved; clock tree and macros fixed | | 0.42% (66 added, 173 moved); frozen passes | sign-off frozen and goals, `make check-revb` |
-
 ## Building
 
 `make` rebuilds everything from the committed files: synthesis, floorplan,
 placement, the floorplan checks, equivalence of the synthesized netlist,
 clock tree, routing, fill, the GDS, the pictures, revision B and the
-hand-off views of both revisions. Each stage is redone
+hand-off views of both revisions, read back. Each stage is redone
 when the content of its inputs changes. The test command is
 
     make ci
@@ -84,8 +105,9 @@ Other targets:
 | `make equivalence` | equivalence of a netlist to the RTL |
 | `make early` | `signoff run --early` on the placed design |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | the whole flow to GDS, the own checks on the final layout, and the whole sign-off run, for revision A and then revision B |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC (`views-a`, `views-b` for one revision) |
+| `make check-views` | reads each revision's views back and compares them with its routed design |
+| `make signoff` | the release run: revision A to GDS, then both revisions side by side, each with its own checks, its views read back and `signoff run --release` |
 
 ## Tools
 
