@@ -24,13 +24,6 @@ step() {
     fi
 }
 
-# The bench, coverage and mutants need only the sources, so they run beside the flow.
-bench() {
-    signoff run signoff/pisanite_cva.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
-}
-bench > build/ci/bench.log 2>&1 &
-bench_pid=$!
-bench_start=$SECONDS
 
 # REFERENCE MODEL AND COMMITTED CASES
 step model make model
@@ -46,7 +39,12 @@ step reset_sync make reset-sim
 step early_signoff make early
 
 # BENCH
-if wait $bench_pid; then
+# The mutant check proves some mutants equivalent within a CPU-time limit,
+# so the bench runs alone, after the flow, to keep the flow's jobs from
+# slowing the proofs.
+bench_start=$SECONDS
+if signoff run signoff/pisanite_cva.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench \
+        > build/ci/bench.log 2>&1; then
     passed=$((passed + 1))
     echo "ci: bench passed in $((SECONDS - bench_start)) s"
 else
