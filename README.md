@@ -65,6 +65,14 @@ Open:
   at once ran out of memory, and were not repeated.
 - Four mutants survive, with reasons in `doc/verification.rst`. No short
   core reset kills the two at `cva_act_banks.v:378`.
+- The mutant check is not stable in CI. Its proof that one mutant
+  (`cva_sequencer.v:208`, `count2 < half_rows` stuck at 1) changes no
+  output finished in both release runs but not in two runs of `make ci`
+  at `fa1b3dd` and `05760ef`, which then failed the check at 25 of 30.
+  The term is redundant (while `count2` is at least `half_rows`, the
+  other term needs more rows than `count1` can reach), so no test can
+  catch the mutant, and the check's verdict depends on whether the proof
+  ends within its time limit. The design is not changed for a mutant.
 - `signoff/pending` is empty.
 
 The RTL was frozen at commit `f9dc859`. Two changes followed, each for a
