@@ -585,6 +585,31 @@ while its word cannot reach the staging registers of the window former:
   after the pulse. No short core reset can kill these two mutants, so none
   was added to the bench.
 
+Two mutants of the release draw over all modules and one in control logic
+change no output, and the check replaced them once its proofs showed that.
+One of them, ``cva_sequencer.v:208``, ``count2 < half_rows`` stuck at 1 in
+``ready[2]``, needs a proof close to the check's time limit. The term is
+redundant: ``need2`` is ``2 * count2 + 2``, so while ``count2`` is at
+least ``half_rows`` (``2 * strip_quads``) the other term asks for at least
+``4 * strip_quads + 2`` rows of L1, and ``count1`` never exceeds
+``full_rows`` (``4 * strip_quads``). No test can catch the mutant.
+
+The check gives that proof (a reachability proof on the mutant's logic
+beside the RTL's) 16 s of CPU time, and ``patience`` does not lengthen it:
+a run at commit ``43b7043`` with ``patience = 6`` showed the same limit in
+the proof's command line. Where the proof finished, its own report gave
+9.4 to 12.5 s (release runs of ``370bf21``, the record run of revision A
+and three runs of the check alone at ``43b7043``). Run by hand on the
+logic that the check wrote, on an idle host, it took 9.7 and 11.7 s of CPU
+in all, and 13.1 to 14.6 s each with fifteen copies at once. On a busier host it runs out: it ended with no verdict in two local runs
+of ``make ci`` at ``fa1b3dd`` and ``05760ef``, which took 600 and 950 s
+where an earlier one took 476 s, and in revision B's record run at
+``43b7043``, which ran beside revision A's routing and DRC checks. The check then counted the mutant as a survivor,
+25 of 30, and failed. The design is not changed for a mutant, so this
+check's verdict depends on the load of the host while that proof runs.
+``make ci`` runs the bench alone, after the flow steps, and the landings'
+CI runs passed it.
+
 An instrumented copy of the bench, kept out of the repository, saw at most
 one word in the IN and in the HALF queue and an empty skid in every run.
 

@@ -90,7 +90,7 @@ renews ``runs/signoff.csv`` with two more whole sign-off runs. Each run
 held up to 13 GB, and with four at once the machine's 47 GB ran out: the
 kernel stopped revision A's release run 25 minutes in and revision B's
 record run after 2 hours. The release call was started again alone, on a
-fresh clone, and the record was not renewed (see below).
+fresh clone, and the record was renewed later (see below).
 
 The record
 ----------
@@ -105,3 +105,30 @@ the same flow inputs. The release run's ``record`` check found
 every one of its figures equal to the recorded one, die area included, for
 both revisions. ``make record`` renews the record in two
 whole runs of its own. It must not run beside ``make signoff``.
+
+The record runs
+---------------
+
+``make record`` then ran alone at commit ``43b7043``, whose RTL, flow and
+constraints are those of ``370bf21``, on the build that ``make final`` and
+``make revb`` found up to date: two whole runs side by side, each
+``signoff run -j 3 --record``, from 15:38 to 18:56 UTC. Both wrote their
+figures to ``runs/signoff.csv``, and the file came out byte for byte equal
+to the committed one. Their verdicts:
+
+::
+
+    [A] N/A   record       14 figures were written to runs/signoff.csv, not compared
+    [A] SIGNOFF PASS pisanite_cva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    [B] FAIL  mutants      1 of 2 items passed, 11443 s
+    [B]         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    [B]         note: survivor 20 (all): rtl/cva_sequencer.v:208: 'count2 < half_rows' stuck at 1, in the logic of u_seq.ready
+    [B] N/A   record       15 figures were written to runs/signoff.csv, not compared
+    [B] SIGNOFF FAIL pisanite_cva_revb (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Revision B failed the mutant check alone. Its proof that mutant 20 changes
+no output ended with no verdict at the check's limit of 16 s of CPU
+time, while revision A's routing and DRC checks ran beside it; in the
+release runs and in revision A's record run the same proof finished in
+9.4 to 12.5 s. ``doc/verification.rst`` (Mutants) has the measurements.
+Every other check of both runs passed.

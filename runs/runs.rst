@@ -31,6 +31,8 @@ review changes            ``07cfe6b``  sign-off        +21.3    0         +13.7 
 revision B ECO            ``07cfe6b``  sign-off        +19.8    0         +13.7    n/a        0     8,753
 release 1.0, revision A   ``370bf21``  release         +21.3    0         +13.7    60         0     8,737
 release 1.0, revision B   ``370bf21``  release         +19.8    0         +13.7    n/a        0     8,753
+record, revision A        ``43b7043``  sign-off        +21.3    0         +13.7    60         0     8,737
+record, revision B        ``43b7043``  sign-off        +19.8    0         +13.7    n/a        0     8,753
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -46,4 +48,5 @@ Records:
   gate-level runs at power-on.
 - ``revb-1.rst``: revision B's ECO and its cell count.
 - ``views-1.rst``: the hand-off views of both revisions read back.
-- ``release-1.rst``: the release run of both revisions at the release bars.
+- ``release-1.rst``: the release run of both revisions at the release bars,
+  and the record runs that wrote ``runs/signoff.csv`` again.

@@ -58,21 +58,25 @@ views and the specification's macro power, as `doc/integration.rst` lists.
 
 Open:
 
-- The figure record (`runs/signoff.csv`) is that of the whole runs at
-  `07cfe6b`. The sign-off command refuses to record in a release run, and
-  the release run found all its figures equal to the record. The record
-  runs of this commit (`make record`) were stopped when four sign-off runs
-  at once ran out of memory, and were not repeated.
+- The figure record (`runs/signoff.csv`) was written again by
+  `make record` at `43b7043`, whose design and layouts are those of the
+  release run, and is unchanged. Revision A's record run gave
+  SIGNOFF PASS (28 passed). Revision B's gave SIGNOFF FAIL on the mutant
+  check alone (25 of 30, see below), with every figure written and equal
+  to the record. The sign-off command refuses to record in a release run.
 - Four mutants survive, with reasons in `doc/verification.rst`. No short
   core reset kills the two at `cva_act_banks.v:378`.
-- The mutant check is not stable in CI. Its proof that one mutant
-  (`cva_sequencer.v:208`, `count2 < half_rows` stuck at 1) changes no
-  output finished in both release runs but not in two runs of `make ci`
-  at `fa1b3dd` and `05760ef`, which then failed the check at 25 of 30.
-  The term is redundant (while `count2` is at least `half_rows`, the
-  other term needs more rows than `count1` can reach), so no test can
-  catch the mutant, and the check's verdict depends on whether the proof
-  ends within its time limit. The design is not changed for a mutant.
+- The mutant check's verdict depends on the host's load. Its proof that
+  one mutant (`cva_sequencer.v:208`, `count2 < half_rows` stuck at 1)
+  changes no output takes 9.7 to 11.7 s of CPU on an idle host, under a
+  fixed limit of 16 s that `patience` does not lengthen. On a busier
+  host it ran out three times: in two local runs of `make ci`
+  (`fa1b3dd`, `05760ef`) and in revision B's record run at `43b7043`,
+  beside revision A's. The check then counted the mutant as a survivor, 25 of 30,
+  and failed. It finished in both release runs, revision A's record run,
+  the landings' CI runs and every run of the check alone. The term is
+  redundant, so no test can catch the mutant, and the design is not
+  changed for a mutant (`doc/verification.rst`, Mutants).
 - `signoff/pending` is empty.
 
 The RTL was frozen at commit `f9dc859`. Two changes followed, each for a
