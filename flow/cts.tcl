@@ -125,14 +125,81 @@ if {[llength $sram_delays] && abs($mean_lead - $sram_clock_lead) > abs($last_lea
     set leads [dict values [sram_leads]]
     set mean_lead [expr {[tcl::mathop::+ {*}$leads] / double([llength $leads])}]
 }
+puts [format "cts: %d delay buffers on the SRAM branch, mean lead %.1f ps at the fast corner" \
+    [llength $sram_delays] $mean_lead]
+
+# REGISTER TREE DELAY
+# Where the register tree comes out faster than the SRAM branch, so that the mean lead falls short of
+# the plan, delay buffers go ahead of the register tree's root instead, each raising every flop's
+# arrival, until the mean lead is within half a buffer's step of the plan.
+proc update_launch_means {} {
+    foreach name $::sram_names {
+        lassign [arrival_summary [sram_launch_pins $name] fast] low mean high
+        dict set ::launch_means $name $mean
+    }
+}
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set register_delays {}
+if {[llength $sram_delays] == 0 && $mean_lead < $sram_clock_lead} {
+    set register_root {}
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst getName] ne [get_full_name $sram_root]} {
+            lappend register_root $inst
+        }
+    }
+    if {[llength $register_root] != 1} {
+        error "cts: the clock port net feeds [llength $register_root] cells besides the SRAM branch"
+    }
+    set register_root [lindex $register_root 0]
+    set root_input {}
+    foreach iterm [$register_root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend root_input [get_pins [$register_root getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set step 0.0
+    while 1 {
+        if {[llength $register_delays]} {
+            set step [expr {$mean_lead - $last_lead}]
+        }
+        if {$sram_clock_lead - $mean_lead <= $step / 2.0} {
+            break
+        }
+        if {[llength $register_delays] >= 20} {
+            error "cts: SRAM clock lead still [format %.1f $mean_lead] ps after 20 register tree delay buffers"
+        }
+        set last_lead $mean_lead
+        lappend register_delays [insert_buffer -buffer_cell $sram_delay_buffer -load_pins $root_input \
+            -location $sram_root_location -buffer_name register_clock_delay -net_name register_clock_delay]
+        estimate_parasitics -placement
+        update_launch_means
+        set leads [dict values [sram_leads]]
+        set mean_lead [mean_of $leads]
+    }
+    if {[llength $register_delays] && abs($mean_lead - $sram_clock_lead) > abs($last_lead - $sram_clock_lead)} {
+        set last_delay [get_full_name [lindex $register_delays end]]
+        if {[$block findInst $last_delay] eq "NULL"} {
+            error "cts: register tree delay buffer $last_delay not found"
+        }
+        remove_buffers $last_delay
+        set register_delays [lrange $register_delays 0 end-1]
+        estimate_parasitics -placement
+        update_launch_means
+        set leads [dict values [sram_leads]]
+        set mean_lead [mean_of $leads]
+    }
+}
 set low_lead [tcl::mathfunc::min {*}$leads]
 set high_lead [tcl::mathfunc::max {*}$leads]
-puts [format "cts: %d delay buffers on the SRAM branch, lead %.1f to %.1f ps (mean %.1f) at the fast corner" \
-    [llength $sram_delays] $low_lead $high_lead $mean_lead]
+puts [format "cts: %d delay buffers ahead of the register tree, lead %.1f to %.1f ps (mean %.1f) at the fast corner" \
+    [llength $register_delays] $low_lead $high_lead $mean_lead]
 if {$low_lead < $sram_clock_lead - $sram_lead_tolerance || $high_lead > $sram_clock_lead + $sram_lead_tolerance} {
     error "cts: an SRAM clock lead is more than $sram_lead_tolerance ps from $sram_clock_lead ps"
 }
-foreach cell [concat [list $sram_root] $sram_delays] {
+foreach cell [concat [list $sram_root] $sram_delays $register_delays] {
     set_dont_touch $cell
 }
 
