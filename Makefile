@@ -18,7 +18,7 @@ FLOW_SETTINGS := flow/settings.tcl
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc $(FLOW_SETTINGS) \
     flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETTINGS) \
-    flow/place.tcl flow/scan_stitch.tcl
+    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_list.tcl
 # From the clock tree on, the stages time the functional and the scan shift modes together.
 FLOW_CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
@@ -29,12 +29,13 @@ ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) flo
 ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/eco.tcl flow/clock_measure.tcl
 FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
-    flow/finish.tcl flow/clock_measure.tcl
+    flow/finish.tcl flow/clock_measure.tcl flow/spare_list.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
+.PHONY: spare-picture check-spares check-spares-a check-spares-b check-spares-faults
 .PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b record record-a record-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
-all: check equivalence picture final revb check-revb views check-views
+all: check equivalence picture final spare-picture revb check-revb check-spares views check-views
 
 # REFERENCE MODEL
 model:
@@ -130,6 +131,19 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	    > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1; }
 	convert $(FLOW_DIR)/6_final_full.png -resize 1000x $@
 
+# Revision A with its spare clusters ringed and numbered. The picture covers the die exactly, so that
+# the list's places map to pixels.
+SPARE_PICTURE_RESOLUTION := 0.12
+$(FLOW_DIR)/6_final_spares.png: $(FLOW_DIR)/6_final.def flow/picture.tcl scripts/mark_spares.py
+	DEF=$< IMAGE=$(FLOW_DIR)/6_final_die.png DIE_AREA=1 RESOLUTION=$(SPARE_PICTURE_RESOLUTION) $(PICTURE) flow/picture.tcl \
+	    > $(FLOW_DIR)/spare_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/spare_picture.log; exit 1; }
+	python3 scripts/mark_spares.py $(FLOW_DIR)/6_final_spares.txt --resolution $(SPARE_PICTURE_RESOLUTION) \
+	    --die-height $$(awk '/^DIEAREA/ {print $$8 / 1000; exit}' $<) > $(FLOW_DIR)/spare_marks.txt
+	convert $(FLOW_DIR)/6_final_die.png -draw "$$(cat $(FLOW_DIR)/spare_marks.txt)" -resize 1000x $(FLOW_DIR)/spares_tmp.png
+	mv $(FLOW_DIR)/spares_tmp.png $@
+
+spare-picture: $(FLOW_DIR)/6_final_spares.png
+
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -144,7 +158,7 @@ picture: $(FLOW_DIR)/3_place.png
 REVB_DIR := build/revb
 REVB_CONFIG := signoff/pisanite_cva_revb.toml
 REVB_INPUTS := $(FLOW_DIR)/6_final.odb eco/revb.tcl constraints/func_revb.sdc constraints/scan_shift.sdc \
-    flow/settings.tcl
+    flow/settings.tcl flow/spare_list.tcl
 
 $(STAMPS)/revb.sha: $(FLOW_DIR)/6_final.def FORCE
 	@$(STAMP) $@ $(REVB_INPUTS)
@@ -199,6 +213,7 @@ define hand_off
 	cp $(2)/6_final.v $(1)/pisanite_cva.v
 	cp $(2)/6_final.spef $(1)/pisanite_cva.spef
 	cp $(2)/6_final.gds $(1)/pisanite_cva.gds
+	cp $(2)/6_final_spares.txt $(1)/pisanite_cva_spares.txt
 	test -s $(1)/pisanite_cva.lef && test -s $(1)/pisanite_cva.sdc
 endef
 
@@ -229,6 +244,50 @@ check-views-b:
 	    --revision b $(VIEW_DIR)/revision_b $(REVB_DIR) | tee $(VIEWS_CHECK_DIR)/revision_b/check.log
 
 check-views: check-views-a check-views-b
+
+# SPARE CELLS
+# Each revision's final database against the plan that the placement stage wrote and against the list
+# that its own final stage wrote; revision B also against revision A's list.
+SPARE_PLAN := $(FLOW_DIR)/spare_plan.txt
+SPARE_CHECK_DIR ?= build/spares
+# $(call check_spares,NAME,DATABASE,REFERENCE LISTS) runs the check once for each reference list.
+define check_spares
+	mkdir -p $(SPARE_CHECK_DIR)
+	@status=0; for reference in $(3); do \
+	    log=$(SPARE_CHECK_DIR)/$(1)_$$(basename $$(dirname $$reference)).log; \
+	    ODB=$(2) PLAN=$(SPARE_PLAN) REFERENCE=$$reference $(LAYOUT) scripts/check_spares.tcl > $$log 2>&1 || status=1; \
+	    echo "$(1) against $$reference:"; grep -E '^(PASS|FAIL|INFO|SPARES|Error)' $$log; \
+	    grep -q '^SPARES PASS' $$log || status=1; \
+	done; exit $$status
+endef
+
+check-spares-a: $(FLOW_DIR)/6_final.def
+	$(call check_spares,revision_a,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final_spares.txt)
+
+check-spares-b: $(REVB_DIR)/6_final.def
+	$(call check_spares,revision_b,$(REVB_DIR)/6_final.odb,$(REVB_DIR)/6_final_spares.txt $(FLOW_DIR)/6_final_spares.txt)
+
+check-spares: check-spares-a check-spares-b
+
+# The check on bad databases: one spare removed, one moved, one input joined to a functional net.
+# Each must fail on the line named beside it.
+SPARE_FAULT_DIR := build/spare_faults
+check-spares-faults: $(FLOW_DIR)/6_final.def
+	mkdir -p $(SPARE_FAULT_DIR)
+	ODB=$(FLOW_DIR)/6_final.odb OUT_DIR=$(SPARE_FAULT_DIR) $(LAYOUT) scripts/spare_faults.tcl \
+	    > $(SPARE_FAULT_DIR)/faults.log 2>&1 || { tail -n 20 $(SPARE_FAULT_DIR)/faults.log; exit 1; }
+	@status=0; for fault in removed:'every planned spare is in the database' moved:'every spare at its planned place' \
+	        joined:'every tied spare input is on a tie net of its own cluster'; do \
+	    name=$${fault%%:*}; line=$${fault#*:}; \
+	    ODB=$(SPARE_FAULT_DIR)/$$name.odb PLAN=$(SPARE_PLAN) REFERENCE= $(LAYOUT) scripts/check_spares.tcl \
+	        > $(SPARE_FAULT_DIR)/$$name.log 2>&1; code=$$?; \
+	    if [ $$code -ne 0 ] && grep -q "^SPARES FAIL" $(SPARE_FAULT_DIR)/$$name.log \
+	            && grep -q "^FAIL  $$line" $(SPARE_FAULT_DIR)/$$name.log; then \
+	        echo "spare check failed on the $$name spare, as it should:"; grep '^FAIL' $(SPARE_FAULT_DIR)/$$name.log; \
+	    else \
+	        echo "spare check did not fail on the $$name spare (exit $$code)"; status=1; \
+	    fi; \
+	done; exit $$status
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
@@ -348,6 +407,9 @@ signoff-a: final
 	$(MAKE) xstate || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) check-spares-a || status=1; \
+	$(MAKE) check-spares-faults || status=1; \
+	$(MAKE) spare-picture || status=1; \
 	$(MAKE) views-a || status=1; \
 	$(MAKE) check-views-a || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
@@ -358,6 +420,7 @@ signoff-b: final
 	$(MAKE) revb check-revb || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(REVB_DIR)/6_final.v SCAN_DIR=build/scan_sim_revb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(REVB_DIR)/6_final.odb CLOCK_REPORT_DIR=build/clock_report_revb || status=1; \
+	$(MAKE) check-spares-b || status=1; \
 	$(MAKE) views-b || status=1; \
 	$(MAKE) check-views-b || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
@@ -379,4 +442,4 @@ record-b: final revb
 	signoff run -j $(RECORD_JOBS) --record $(REVB_CONFIG) --out build/signoff/record_b 2>&1 | sed -u 's/^/[B] /'
 
 clean:
-	rm -rf build/synth build/flow build/revb build/views $(EQUIV_DIR) build/signoff $(STAMPS)
+	rm -rf build/synth build/flow build/revb build/views $(EQUIV_DIR) build/signoff $(SPARE_CHECK_DIR) $(SPARE_FAULT_DIR) $(STAMPS)

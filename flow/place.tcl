@@ -14,6 +14,9 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
+
+# SPARE CELLS
+source $flow_dir/spares.tcl
 global_connect
 
 write_db $result_dir/3_1_global.odb

@@ -103,12 +103,48 @@ set place_density 0.70
 set place_setup_margin 20          ;# ps
 set scan_chains_core 7
 set scan_enable_fanout 64               ;# widest net of the scan_en tree
-set scan_excluded {^u_(core|axi)_reset[./]}
+# The reset synchronizers and the spare cells stay plain flops, outside the chains.
+set scan_excluded {^(u_(core|axi)_reset[./]|spare_)}
 set scan_swap_map {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
     DFFHQNx3 SDFHx3
 }
+
+# SPARE CELLS
+# Clusters of unused cells for later fixes in metal and vias alone, inserted after global placement
+# and held by placement status from then on. Each cluster holds one cell of each spare type and its
+# own tie cells, in one row. Clusters follow the logic: one for each grid tile that holds logic,
+# at the centre of that logic, then more until every logic cell lies within the reach of a cluster.
+# The units that late fixes touch most, the register file, the sequencer, the requantizer, the
+# output stage and the reset synchronizers, get a shorter reach and so a denser grid.
+set spare_prefix spare_                 ;# also in the scan exclusion pattern above
+set spare_cells {
+    inv1   INVx1_ASAP7_75t_R
+    inv2   INVx2_ASAP7_75t_R
+    buf2   BUFx2_ASAP7_75t_R
+    nand2  NAND2x1_ASAP7_75t_R
+    nor2   NOR2x1_ASAP7_75t_R
+    aoi22  AOI22x1_ASAP7_75t_R
+    oai22  OAI22x1_ASAP7_75t_R
+    xor2   XOR2x1_ASAP7_75t_R
+    xnor2  XNOR2x1_ASAP7_75t_R
+    dff    DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_high_inputs {nand2 aoi22 xnor2}  ;# tied high; every other input is tied low
+set spare_flop_clock clk
+set spare_reach 40.0                    ;# um, from any logic cell to the nearest cluster
+set spare_dense_reach 20.0              ;# um, from any cell of the units below
+set spare_dense_units {^u_(regs|seq|requant|out|core_reset|axi_reset)[./]}
+set spare_placement_allowance 4.0       ;# um of the reach kept for legalization and later repair
+set spare_grid_pitch 45.0               ;# um, about the reach times the square root of 2, less the allowance
+set spare_tile_min_cells 20             ;# logic cells that make a tile carry a cluster
+set spare_macro_clearance 3.0           ;# um from any macro: its halo and its pin access
+set spare_edge_clearance 8.0            ;# um from the core edge, where the port pins and buffers sit
+set spare_search_rows 40                ;# rows above and below a target searched for a free span
+set spare_sample_pitch 5.0              ;# um between the points along the rows that stand for later cells
 
 # ROUTING
 set signal_layers M2-M7

@@ -70,6 +70,17 @@ check [expr {$netlist_cells > 0 && abs($start_utilization - $core_utilization) <
     [format "starting utilization %.1f%% (%d netlist cells, %.0f um2), target %.0f%%" \
         [expr {100 * $start_utilization}] $netlist_cells $netlist_area [expr {100 * $core_utilization}]]
 puts [format "INFO  placed utilization %.1f%% (cells, taps and macros over the core)" [expr {100 * $placed_area / $core_area}]]
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {[string first $spare_prefix [$inst getName]] == 0} {
+        set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+        incr spare_count
+    }
+}
+puts [format "INFO  starting utilization with the %d spare and tie cells (%.1f um2): %.2f%%, against %.2f%% without" \
+    $spare_count $spare_area [expr {100 * ($netlist_area + $macro_area + $spare_area) / $core_area}] \
+    [expr {100 * $start_utilization}]]
 
 # MACROS
 set macros [dict create]
@@ -395,18 +406,26 @@ for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
 
 set unchained {}
 set unscanned {}
+set synchronizer_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match SDFH* $master_name]} {
         if {![dict exists $on_chain [$inst getName]]} {
             lappend unchained [$inst getName]
         }
-    } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master_name] && ![regexp $scan_excluded [$inst getName]]} {
-        lappend unscanned [$inst getName]
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master_name]} {
+        if {![regexp $scan_excluded [$inst getName]]} {
+            lappend unscanned [$inst getName]
+        } elseif {[string first $spare_prefix [$inst getName]] == 0} {
+            incr spare_flops
+        } else {
+            incr synchronizer_flops
+        }
     }
 }
 check [expr {[llength $unchained] == 0}] "every scan flop on a chain ([llength $unchained] left) [lrange $unchained 0 4]"
-check [expr {[llength $unscanned] == 0}] "every register outside the reset synchronizers is a scan flop ([llength $unscanned] not) [lrange $unscanned 0 4]"
+check [expr {[llength $unscanned] == 0}] "every register outside the reset synchronizers and the spare cells is a scan flop ([llength $unscanned] not; $synchronizer_flops synchronizer and $spare_flops spare flops) [lrange $unscanned 0 4]"
 
 set enable_sinks [net_sinks [[$block findBTerm scan_en] getNet]]
 set enable_pins 0

@@ -763,9 +763,93 @@ def read_ports(path):
     return ports
 
 
+# SPARE CELL LIST
+# The hand-off list gives each spare's cell, lower-left corner in um, orientation and the net of its
+# tied inputs (a tie cell's output net). It is compared with the routed DEF, read independently of the
+# database code that wrote the list. Outputs of spare gates and flops (Y, QN) and the flop's clock are
+# not tie nets.
+DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MY90", "FE": "MX90"}
+SPARE_UNTIED_PINS = {"Y", "QN", "CLK"}
+
+
+def read_spare_list(path):
+    entries = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise ParseError(f"{path}:{number}: expected 6 fields, found {len(fields)}")
+            name, cell, x, y, orientation, tie = fields
+            entries[name] = (cell, round(float(x) * 1000), round(float(y) * 1000), orientation, tie)
+    return entries
+
+
+def read_def_spares(path, prefix):
+    components = {}
+    nets = {}
+    units = None
+    section = None
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                if line.startswith("COMPONENTS "):
+                    section = "components"
+                elif line.startswith("NETS "):
+                    section = "nets"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "components" and line.lstrip().startswith("- " + prefix):
+                match = re.search(r"-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+"
+                                  r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", line)
+                if not match:
+                    raise ParseError(f"{path}: cannot read spare component {line.strip()!r}")
+                name, cell, x, y, orientation = match.groups()
+                components[name] = (cell, int(x), int(y), DEF_ORIENT[orientation])
+            elif section == "nets":
+                start = re.match(r"\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1).replace("\\", "")
+                for inst, pin in re.findall(r"\(\s*(" + re.escape(prefix) + r"\S+)\s+(\S+)\s*\)", line):
+                    if net is None:
+                        raise ParseError(f"{path}: connection outside a net: {line.strip()!r}")
+                    nets.setdefault(inst, []).append((pin, net))
+    if units is None:
+        raise ParseError(f"{path}: no UNITS line")
+    return units, components, nets
+
+
+def check_spare_list(report, revision, list_path, def_path, prefix="spare_"):
+    listed = read_spare_list(list_path)
+    units, components, nets = read_def_spares(def_path, prefix)
+    report.line(len(listed) > 0 and len(listed) == len(components),
+                f"rev {revision} spare list holds {len(listed)} cells, the DEF {len(components)}")
+    differences = []
+    for name, (cell, x, y, orientation) in sorted(components.items()):
+        if name not in listed:
+            differences.append(f"{name} not in the list")
+            continue
+        scale = units / 1000
+        ties = sorted({net for pin, net in nets.get(name, []) if pin not in SPARE_UNTIED_PINS})
+        found = (cell, round(x / scale), round(y / scale), orientation, ",".join(ties) or "-")
+        if found != listed[name]:
+            differences.append(f"{name}: DEF {found}, list {listed[name]}")
+    differences += [f"{name} not in the DEF" for name in sorted(set(listed) - set(components))]
+    report.line(not differences, f"rev {revision} spare list equals the DEF's cells, places, orientations and "
+                f"tie nets {differences[:3]}")
+
+
 def check_revision(report, arguments, revision, views, layout_dir):
     design = "pisanite_cva"
-    names = [f"{design}.lef", f"{design}.v", f"{design}.spef", f"{design}.gds", f"{design}.sdc", "views.sdc"]
+    names = [f"{design}.lef", f"{design}.v", f"{design}.spef", f"{design}.gds", f"{design}.sdc", "views.sdc",
+             f"{design}_spares.txt"]
     names += [f"{design}_{corner}.lib" for corner in ALL_CORNERS]
     layout_files = ["6_final.def", "6_final.odb", "6_final.v", "6_final.spef", "6_final.gds"]
     missing = [os.path.join(views, name) for name in names if not os.path.isfile(os.path.join(views, name))]
@@ -779,6 +863,9 @@ def check_revision(report, arguments, revision, views, layout_dir):
     for suffix in ("v", "spef", "gds"):
         same = digest(os.path.join(views, f"{design}.{suffix}")) == digest(os.path.join(layout_dir, f"6_final.{suffix}"))
         report.line(same, f"rev {revision} {design}.{suffix} equals {layout_dir}/6_final.{suffix}")
+
+    check_spare_list(report, revision, os.path.join(views, f"{design}_spares.txt"),
+                     os.path.join(layout_dir, "6_final.def"))
 
     design = check_lef(report, revision, os.path.join(views, f"{design}.lef"), os.path.join(layout_dir, "6_final.def"))
     models = check_liberty_pins(report, revision, views, design, os.path.join(layout_dir, "6_final.v"))
