@@ -429,8 +429,9 @@ signoff-b: final
 # RECORD
 # A release run compares its figures with runs/signoff.csv, and the
 # sign-off command writes that file only in a whole run of its own. This
-# renews it for both revisions from the layouts as built.
-RECORD_JOBS := 3
+# renews it for both revisions from the layouts as built, at the release
+# run's parallelism, so that both take about the same time.
+RECORD_JOBS := $(SIGNOFF_JOBS)
 
 record: final revb
 	$(MAKE) -j 2 record-a record-b
