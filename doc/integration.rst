@@ -154,6 +154,8 @@ file                                  contents
 ``pisanite_cva.v``                    routed netlist without fill and taps
 ``pisanite_cva.spef``                 parasitics extracted from the final layout
 ``pisanite_cva.sdc``                  ``func`` or ``func_revb`` constraints as the models were written
+``pisanite_cva_spares.txt``           spare cells: instance, cell, lower-left x and y
+                                      (um), orientation and tie net, one a line
 ===================================== ===============================================
 
 Each Liberty view is written in a session with only its own corner
@@ -174,6 +176,37 @@ Note the following when the models are used:
   external load, as the usual tools do.
 - The setup tables read up to 1.9 ps less than the block's own timing for
   slowly driven inputs with long wires inside the tile.
+
+Spare cells
+-----------
+
+Both revisions carry 68 clusters of spare cells for a later fix in metal
+and vias alone; ``doc/physical.rst`` (Spare cells) gives the mix, the
+grid and the rules that keep them. The spare list of each revision's
+views names every spare, its place and the tie net that holds its inputs.
+A fix takes a spare by cutting its input off the tie net at the cluster
+and wiring it to the logic; the spare's output is open until then. A spare
+flop's clock pin is on a ``clk`` leaf net already.
+
+The spares are physical: they are in the routed netlist, the GDS and the
+SPEF, and a netlist comparison of the tile must expect them. They drive
+nothing, so no timing model arc or port changes. The spare flops are 68
+``clk`` sinks of the tree, and their clock and leakage power are in the
+tile's power figures.
+
+Base for the next metal-only change
+-----------------------------------
+
+The two revisions both ship and their base layers differ, since revision
+B's ECO added, moved and resized cells. Each revision's final database of
+release 1.1 is therefore the base of its own next change: ``build/flow/``
+for revision A and ``build/revb/`` for revision B, each with its
+``6_final.odb``, ``6_final.def`` and ``6_final.gds`` as the release run
+builds them from the commit that the README's Release 1.1 section names.
+A metal-only change of a revision is held by sign-off's ``frozen`` check,
+with ``keep`` holding ``base_layers`` (the same cells in the same places,
+fill too) and ``start`` naming that revision's final database of release
+1.1, never the other's.
 
 Revision B by ECO
 -----------------

@@ -173,7 +173,7 @@ Scan
 After the floorplan every flop becomes a scan flop (DFFHQNx1 to SDFHx1,
 and likewise for x2 and x3), with its name and connections kept. The six
 flops of the two reset synchronizers (``u_core_reset`` and ``u_axi_reset``)
-stay out. ASAP7's SDFH cells have only QN, so the data inverts at every
+stay out, and so do the spare flops (see Spare cells). ASAP7's SDFH cells have only QN, so the data inverts at every
 stage of a chain, and the shift test must expect it.
 
 After global placement the flops are stitched by location:
@@ -204,8 +204,118 @@ Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
 supply mesh. Global placement is timing driven at a target density of 0.7.
 Detailed placement follows the electrical repair. Each stage writes its
 database and a DEF copy to ``build/flow/`` (``2_floorplan``, ``3_1_global``
-after global placement and stitching, ``3_place``) and the placed netlist
-``3_place.v``.
+after global placement, stitching and the spare cells, ``3_place``) and
+the placed netlist ``3_place.v``, and the spare cell plan
+``spare_plan.txt``.
+
+Spare cells
+-----------
+
+Both revisions carry a base of spare cells, so that a fix found after
+tapeout can be made in metal and vias alone. ``flow/spares.tcl`` inserts
+them in the placement stage, after global placement and the scan stitch,
+so that the clusters follow where the logic landed. The settings are the
+SPARE CELLS section of ``flow/settings.tcl``, which every stage, revision B
+and the views stamp.
+
+**Mix.** A cluster is one row of twelve RVT cells, about 5.1 um long: ten
+spares and the two tie cells that hold their inputs.
+
+=============== ================================================================
+cells           why
+=============== ================================================================
+``INVx1``,      inversions and polarity fixes are the most common late fix in
+``INVx2``       control logic; two strengths let one drive a longer wire
+``BUFx2``       a hold fix, or splitting a net's load
+``NAND2x1``,    the two-input gating and decode terms of a state machine or a
+``NOR2x1``      register field
+``AOI22x1``,    a two-way select or a qualified enable in one cell, which a
+``OAI22x1``     fix in a mux or a condition needs
+``XOR2x1``,     a comparison or parity term, and a controlled inversion
+``XNOR2x1``
+``DFFHQNx1``    a missing pipeline stage or a sticky status bit
+``TIEHIx1``,    the cluster's own constants: every spare input hangs on one of
+``TIELOx1``     them, so that a metal change cuts it there
+=============== ================================================================
+
+The inputs of ``NAND2x1``, ``AOI22x1`` and ``XNOR2x1`` are tied high and all
+others low, which shares the tie load (at most eleven pins a tie cell) and
+brings both constants into every cluster. In the row the low tie sits
+beside the cells it drives, then the flop, then the high tie beside its
+own. Outputs stay open.
+
+**Flops.** The spare flop is a plain ``DFFHQNx1``, not a scan flop, and
+joins no chain. Its clock pin is on ``clk`` from insertion, so that the
+timing setup, the clock tree and sign-off see a clocked sink, and only its
+D is tied. Spares are named ``spare_cNNN_KIND``, and the scan exclusion
+setting covers ``spare_`` beside the reset synchronizers, so the scan swap
+and the floorplan check leave them out. A spare flop is not dont_touch,
+because the clock tree builder stops on a dont_touch sink; its placement
+status and ``make check-spares`` hold it. The cost is 68 more ``clk``
+sinks, 12,080 against 12,012 in release 1.0 (0.6%).
+
+**Amount and place.** The rule is that every logic cell lies within 40 um
+of a cluster that holds every type, and every cell of the register file,
+the sequencer, the requantizer, the output stage and the reset
+synchronizers within 20 um. Insertion keeps 4 um of each reach for
+legalization and later repair (36 and 16 um). A square grid of pitch p
+leaves no point farther than p / sqrt(2) from a grid point, so 36 um
+allows 51 um; the cluster stands at the centre of its tile's logic rather
+than at the tile's centre, so the pitch is 45 um. Insertion runs in three
+steps:
+
+1. a cluster for every tile of a 45 um grid over the core that holds at
+   least 20 logic cells, at the centre of those cells
+2. a cluster for every tile of a 22.5 um grid (the pitch times the ratio
+   of the reaches) whose cells of the five units above are not yet within
+   16 um, at the centre of those cells
+3. clusters for what is left, seeded south to north at the first cell out
+   of reach, at the centre of the open cells within half a reach of it
+
+Cells that global placement left over a macro (839) are left out, since
+legalization moves them. Repair, the clock tree and the ECO add cells
+later, anywhere on the rows, so step 3 also covers points every 5 um
+along every 18th row. Only a strip of 26 such points, the 10 um of rows
+between the east edge and the north band, is out of reach of any span
+that can take a cluster; no logic stands there. Each cluster takes the
+free span nearest its target, site-aligned in one row segment, with the
+row's orientation, at least 3 um from any macro (its 1 um halo and the
+pin access along its edge) and 8 um from the core edge, where the port
+pins and their buffers sit, and clear of taps and other clusters.
+
+================================ =============================================
+figure                           value
+================================ =============================================
+clusters                         68 (37 on the grid, 12 on the dense grid,
+                                 19 to cover the rest)
+spare cells                      680, and 136 tie cells
+cell area                        93.2 um2
+share of placed cells            1.19% of 57,119 without taps and fill
+                                 (1.43% with the ties, 1.00% with the taps)
+farthest logic cell              35.7 um; 15.1 um in the dense units
+starting utilization             51.89% of the logic, 51.98% with the spares
+================================ =============================================
+
+These figures are from the final database of commit ``a052c57``
+(``make check-spares`` and ``make check``). The 52% starting utilization
+stays the logic's figure, which the floorplan check holds within a point;
+the outline stays frozen at 405.27 x 272.16 um.
+
+**Ties.** Each cluster has its own ``TIEHIx1`` and ``TIELOx1`` and its own
+two tie nets (``spare_cNNN_hi`` and ``spare_cNNN_lo``), which reach no cell
+outside it. The spare gates, the tie cells and the tie nets are
+dont_touch.
+
+**Kept.** Every spare is FIRM from insertion, which the database itself
+enforces: it refuses to move a FIRM cell or to rewire a dont_touch one.
+Placement repair, the clock tree, the routed-database ECO, the fill and
+revision B's ECO leave them as they are, and none of them is used, sized,
+buffered or removed. Revision B inherits revision A's spares from A's
+final database and inserts none: ``eco/revb.tcl`` sets dont_touch on all
+816 before its repair (the flops too, since B builds no clock tree).
+
+``make spare-picture`` draws revision A's final layout with the clusters
+ringed and numbered (``runs/6_final_spares.png``).
 
 Clock tree
 ----------
@@ -229,6 +339,8 @@ against 19 ohm/um). The stage runs in this order:
   get subtrees of their own.
 - The macros get a balanced tree of their own, the SRAM branch, tapped from
   the clock port net ahead of the root buffer of the register tree.
+- Delay buffers go at the root of the SRAM branch, or ahead of the root
+  of the register tree, until the SRAM lead meets the plan (below).
 - ``axi_clk`` gets a chain of ``BUFx4`` cells at its root until its mean
   arrival meets that of ``clk`` at SS.
 - ``constraints/func.sdc`` is read again with ``::clock_tree_built`` set, so
@@ -248,48 +360,59 @@ edge. Clock to output and wire must then take at least 58 - L ps, which is
 8 ps at L = 50 and is met by the flop's clock to output alone. The SRAM
 read paths gain the same L, and at SS, where the branch's cells are slower,
 the lead grows to 78 to 113 ps, which the input paths can afford because
-they start at flops beside the macro. The script adds delay buffers at the
-branch root while the mean lead at FF exceeds 50 ps by more than half a
-buffer's delay, and takes the last buffer out again when the mean lead was
-nearer 50 ps without it. It fails when any macro lies more than 20 ps from
-50 ps. The branch as built needed no delay buffer (mean lead 52.0 ps at FF
-after the tree).
+they start at flops beside the macro. The script adds ``BUFx2`` delay
+buffers at the branch root while the mean lead at FF exceeds 50 ps by more
+than half a buffer's delay, and takes the last buffer out again when the
+mean lead was nearer 50 ps without it. When the register tree comes out
+faster than the branch, so that the mean lead falls short of 50 ps, it
+adds the buffers ahead of the register tree's root instead, by the same
+rule. It fails when any macro lies more than 20 ps from 50 ps. In release
+1.0 the tree as built needed no delay buffer (mean lead 52.0 ps at FF).
+With the spare flops in, the register tree was built with 639 buffers
+instead of 784 and came out 21 ps faster, so that the mean lead was
+38.1 ps and one macro stood at 28.8 ps; one buffer ahead of the register
+tree brought the mean lead to 52.4 ps (43.1 to 61.4 ps, commit
+``a052c57``).
 
 The figures below come from ``make clock-report`` on the final database
-of the release run (commit ``370bf21``), with wires estimated from their
+of commit ``a052c57`` (release 1.1's flow, spares in), beside those of
+release 1.0 (commit ``370bf21``), with wires estimated from their
 placement rather than extracted. Arrivals are midway between the early and
 the late arrival, as sign-off takes them. Port flops are the flops behind
 the timed ports. The SRAM lead is taken over the flops that drive each
 macro's inputs.
 
-=================================== ================ ================
-figure                              SS               FF
-=================================== ================ ================
-``clk`` flops                       12,012           12,012
-``clk`` arrival at the flops        315 to 339 ps    185 to 214 ps
-``clk`` mean arrival                324 ps           193 ps
-``clk`` port flops from the mean    -6 to +10 ps     -3 to +17 ps
-``axi_clk`` mean arrival            335 ps           202 ps
-SRAM lead, least over all macros    78 ps            38 ps
-SRAM lead, mean of each macro       86 to 99 ps      43 to 60 ps
-SRAM lead, most over all macros     113 ps           66 ps
-=================================== ================ ================
+=================================== ================ ================ ================ ================
+figure                              SS, 1.0          FF, 1.0          SS, 1.1          FF, 1.1
+=================================== ================ ================ ================ ================
+``clk`` flops                       12,012           12,012           12,080           12,080
+``clk`` arrival at the flops        315 to 339 ps    185 to 214 ps    313 to 340 ps    180 to 213 ps
+``clk`` mean arrival                324 ps           193 ps           322 ps           191 ps
+``clk`` port flops from the mean    -6 to +10 ps     -3 to +17 ps     -6 to +11 ps     0 to +13 ps
+``axi_clk`` mean arrival            335 ps           202 ps           335 ps           202 ps
+SRAM lead, least over all macros    78 ps            38 ps            83 ps            39 ps
+SRAM lead, mean of each macro       86 to 99 ps      43 to 60 ps      89 to 104 ps     43 to 61 ps
+SRAM lead, most over all macros     113 ps           66 ps            113 ps           72 ps
+=================================== ================ ================ ================ ================
 
-Sign-off measured the same design at three corners, in the release run
-(commit ``370bf21``). Its ``clocks`` check passed, with the figures below.
+Sign-off measured the design at three corners, in the release run of
+release 1.0 (commit ``370bf21``) and in the record run of release 1.1
+(commit ``0768754``). Its ``clocks`` check passed in both, with the
+figures below.
 
-=================================== ======== ======== ========
-figure                              SS       TT       FF
-=================================== ======== ======== ========
-``clk`` mean arrival                304 ps   225 ps   181 ps
-``axi_clk`` mean arrival            327 ps   245 ps   196 ps
-=================================== ======== ======== ========
+=================================== ======== ======== ======== ======== ======== ========
+figure                              SS, 1.0  TT, 1.0  FF, 1.0  SS, 1.1  TT, 1.1  FF, 1.1
+=================================== ======== ======== ======== ======== ======== ========
+``clk`` mean arrival                304 ps   225 ps   181 ps   301 ps   222 ps   178 ps
+``axi_clk`` mean arrival            327 ps   245 ps   196 ps   326 ps   245 ps   196 ps
+=================================== ======== ======== ======== ======== ======== ========
 
-The skew between registers joined by a path is at most 34.0 ps, the port
-flops lie within 20.6 ps of their clock's mean (the limit is 30 ps), and
-the clock pins see at most 27.2 ps of slew (the limit is 60 ps). The mean
-SRAM lead of each macro at FF is 43 to 60 ps, so every macro lies within
-20 ps of the plan's 50 ps.
+In release 1.1 the skew between registers joined by a path is at most
+39.9 ps (34.0 ps in 1.0), the port flops lie within 20.1 ps of their
+clock's mean (20.6 ps; the limit is 30 ps), and the clock pins see at most
+26.5 ps of slew (27.2 ps; the limit is 60 ps). The mean SRAM lead of each
+macro at FF is 43 to 61 ps, so every macro lies within 20 ps of the plan's
+50 ps.
 
 Routing
 -------
@@ -334,8 +457,10 @@ ECO on the routed design
   moved, and an incremental global and detailed route of those nets
 
 When nothing fails, the stage adds only hold buffers where the margin is
-short. In the release run (commit ``370bf21``) it added or changed 185
-cells and routed 362 nets again, and the detailed route closed in seconds.
+short. In the release run of release 1.0 (commit ``370bf21``) it added or
+changed 185 cells and routed 362 nets again; with the spares in (commit
+``a052c57``) it added 146 hold buffers and resized 25 cells, 171 cells in
+all, and routed 340 nets again. The detailed route closed in seconds.
 
 Final database and GDS
 ----------------------
@@ -381,6 +506,33 @@ the synthesized netlist, and fails on any of the following:
 ``scripts/cell_mix.tcl`` counts the placed cells by threshold voltage and
 fails when SLVT cells exceed 35%. It also prints the utilization.
 
+``scripts/check_spares.tcl`` (``make check-spares``) reads each revision's
+final database with the plan that the placement stage wrote
+(``build/flow/spare_plan.txt``) and fails on any of the following:
+
+- a planned cluster without one cell of each kind, a planned spare that is
+  missing, or a spare that the plan does not hold
+- a spare of another cell than planned (resized or swapped), at another
+  place or orientation, or not FIRM, LOCKED or FIXED
+- a spare gate or tie cell that is not dont_touch
+- a tied input whose net is not driven by a tie cell of its own cluster,
+  or a tie net that reaches a cell outside its cluster
+- a spare output with a load
+- a spare flop whose clock net does not lead back to the ``clk`` port
+  through buffers and inverters alone, or that also feeds a tree cell
+- a logic cell farther than 40 um from a complete cluster, or a cell of
+  the five dense units farther than 20 um
+- a spare list that differs from the list written by the revision's own
+  final stage (``6_final_spares.txt``) and, for revision B, from
+  revision A's
+
+It prints the clusters, the spare and tie cells, their area and their
+share of the placed cells. ``make check-spares-faults`` writes three bad
+copies of revision A's final database, one with a spare gate removed, one
+with it moved by ten sites and one with a tied input joined to a functional
+net, and requires the check to fail on each, on the line that names the
+fault.
+
 Revision B
 ----------
 
@@ -398,6 +550,8 @@ RTL and scripts unchanged, and writes ``build/revb/``:
 - Each pin's own port buffer moves to the core edge beside it.
 - Every clock net and every cell that drives one is kept from the repair,
   and the macros stay fixed.
+- Revision A's 816 spare and tie cells are kept from the repair
+  (dont_touch) and stay in their FIRM places; B inserts none.
 - Electrical repair, setup repair to a 20 ps margin by sizing, pin swaps
   and buffers only, and hold repair to 5 ps. The moved nets are timed on
   global routes there, which read faster than their extracted wires.
@@ -407,10 +561,14 @@ RTL and scripts unchanged, and writes ``build/revb/``:
   wires of the touched nets and of the ``agg_*`` nets, incremental global
   and detailed routing, and fill.
 
-In the release run (commit ``370bf21``) the ECO changed 522 cells (68
-moved port buffers, 10 repair buffers, 56 hold buffers and 388 resized
-cells) and routed 1,171 nets again with no violation. The flow's own
-extraction gave setup +17.9 ps and hold +14.2 ps, the same as revision A.
+In the release run of release 1.0 (commit ``370bf21``) the ECO changed
+522 cells (68 moved port buffers, 10 repair buffers, 56 hold buffers and
+388 resized cells) and routed 1,171 nets again with no violation. With the
+spares in (commit ``a052c57``) it changed 404 cells (68 moved port
+buffers, 13 repair buffers, 24 hold buffers and 299 resized cells), kept
+the 816 spare and tie cells and the 704 clock cells, and routed 817 nets
+again with no violation; the flow's own extraction gave setup +14.8 ps
+and hold +13.9 ps.
 ``scripts/check_revb.py`` holds the pins to the south edge, the eastern
 third and the reserved span, and the outline, the other pins and the
 macros to revision A. It failed on revision A's own layout, as it must.

@@ -637,9 +637,9 @@ The ``test_mode`` paths of ``cva_reset_sync.v`` are now reached by the
 Own checks outside sign-off
 ---------------------------
 
-Three short checks cover what the sign-off command does not: a scan shift
-through every chain, a four-state run of the RTL after reset, and a report
-of the clock tree. Each ends with a PASS or FAIL line and a non-zero exit
+Four short checks cover what the sign-off command does not: a scan shift
+through every chain, a four-state run of the RTL after reset, a report of
+the clock tree and a check of the spare cells. Each ends with a PASS or FAIL line and a non-zero exit
 on failure.
 
 ================ ================================================== ==========
@@ -650,7 +650,45 @@ target           checks                                             run time
 ``xstate``       no control output is unknown from reset on         under 1 s
 ``clock-report`` insertion delay, skew, port registers and SRAM     8 s
                  clock lead at SS and FF
+``check-spares`` each revision's spare cells against their plan:    30 s
+                 presence, cell, place, ties, clocks, open outputs,
+                 reach; revision B's against revision A's
 ================ ================================================== ==========
+
+Spare cell check
+~~~~~~~~~~~~~~~~
+
+``make check-spares`` runs ``scripts/check_spares.tcl`` on the final
+database of each revision; ``doc/physical.rst`` (Checks) lists what it
+holds. On commit ``a052c57`` it passed on both: 68 clusters, 680 spare
+cells and 136 tie cells, 93.2 um2, every logic cell within 35.7 um of a
+cluster and every cell of the dense units within 15.1 um, and revision B's
+816 entries equal to revision A's.
+
+``make check-spares-faults`` gives the check three bad databases written
+from revision A's final one by ``scripts/spare_faults.tcl``. The database
+refuses to move a FIRM cell or to rewire a dont_touch cell or net, so the
+script releases the victim (``spare_c001_nand2``) for each edit and holds it
+again before writing. On commit ``a052c57`` the check failed on each, as it
+must:
+
+=============================== ================================================
+bad input                       lines that failed
+=============================== ================================================
+``spare_c001_nand2`` removed    every planned spare is in the database (1
+                                missing); the reach, since cluster 1 is no
+                                longer complete (logic 86.7 um from a complete
+                                cluster)
+``spare_c001_nand2`` moved by   every spare at its planned place and
+ten sites (0.54 um)             orientation (44.010 against 43.470 um)
+``spare_c001_nand2/A`` joined   every tied spare input is on a tie net of its
+to a functional net             own cluster (``_050874_``)
+=============================== ================================================
+
+The views' spare list is compared with the DEF by ``make check-views``,
+which reads the DEF on its own rather than the database. With one entry of
+a copy of the list moved to x = 1.000 um, that comparison reported the
+difference (``spare_c001_aoi22``: DEF 43,794, list 1,000 database units).
 
 Scan shift
 ~~~~~~~~~~

@@ -33,6 +33,8 @@ release 1.0, revision A   ``370bf21``  release         +21.3    0         +13.7 
 release 1.0, revision B   ``370bf21``  release         +19.8    0         +13.7    n/a        0     8,753
 record, revision A        ``43b7043``  sign-off        +21.3    0         +13.7    60         0     8,737
 record, revision B        ``43b7043``  sign-off        +19.8    0         +13.7    n/a        0     8,753
+spares, record 1.1, A     ``0768754``  sign-off        +12.8    0         +13.7    42         0     8,801
+spares, record 1.1, B     ``0768754``  sign-off        +13.8    0         +13.7    n/a        0     8,814
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -50,3 +52,5 @@ Records:
 - ``views-1.rst``: the hand-off views of both revisions read back.
 - ``release-1.rst``: the release run of both revisions at the release bars,
   and the record runs that wrote ``runs/signoff.csv`` again.
+- ``release-1.1.rst``: release 1.1 with the spare cells; the record runs
+  that renewed ``runs/signoff.csv``.

@@ -16,9 +16,108 @@ the north band, the input and encoder banks in the south band, the logic
 between them, and the macro-free span at the east end of the south edge
 that revision B's pins use (`runs/6_final_revb.png`).
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds a base of spare cells to both revisions, so that a fix
+found after tapeout can be made in metal and vias alone. The RTL, the
+outline and its die-area goal, the pins, the macro places and every
+target stay as in release 1.0.
+
+![Spare clusters](runs/6_final_spares.png)
+
+The picture is revision A's final layout with its 68 spare clusters
+ringed and numbered (`make spare-picture`). Each cluster is one row of ten
+RVT spares (two inverters, a buffer, NAND2, NOR2, AOI22, OAI22, XOR2,
+XNOR2 and a plain flop) and its own TIEHI and TIELO cells. The grid
+follows the placed logic and is denser over the register file, the
+sequencer, the requantizer, the output stage and the reset synchronizers;
+`doc/physical.rst` (Spare cells) derives it. Revision B inherits revision
+A's spares and inserts none.
+
+| spare cells | figure | from |
+|---|---|---|
+| clusters | 68 (37 on the 45 um grid, 12 on the dense grid, 19 to complete the reach) | placement log |
+| cells | 680 spares and 136 tie cells, 93.2 um2 | `make check-spares` |
+| share of placed cells | 1.19% of 57,119 without taps and fill (1.43% with the ties) | `make check-spares` |
+| reach | every logic cell within 35.7 um of a cluster (rule 40 um); the dense units within 15.1 um (rule 20 um) | `make check-spares` |
+| utilization at the start | 51.9% of the logic (52% target), 51.98% with the spares | `make check` |
+| clock sinks | 12,080 on `clk`, 68 more than release 1.0 | clock tree log |
+| power at the workload, TT | 184.71 mW against 184.50 mW (+0.21 mW): clock 5.344 against 5.249 mW, leakage 2.347 mW against 2.347 mW | sign-off power, record runs |
+
+`make check-spares` holds each revision's spares to their plan and
+revision B's to revision A's, and `make check-spares-faults` shows it
+failing on a removed, a moved and a joined spare
+(`doc/verification.rst`, Spare cell check).
+
+Done so far: the figure record was renewed by `make record` at commit
+`0768754`, two whole runs side by side at 7 parallel checks each, alone on
+the machine, in 2 h 41 min. Both passed every check:
+
+    [A] SIGNOFF PASS pisanite_cva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    [B] SIGNOFF PASS pisanite_cva_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release run, one `make signoff` call on a fresh clone with an empty
+build folder at the release bars, has not been made yet. The figures below
+are from the record runs (`runs/release-1.1.rst`), which judged everything
+the release run judges except the project's own checks, the views and the
+bars that only `--release` sets.
+
+| target | goal | revision A | revision B | from |
+|---|---|---|---|---|
+| setup | 0.909 ns at SS, 5% OCV, 30 ps uncertainty | +12.8 ps | +13.8 ps | sign-off slack |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +13.7 ps (FF) | +13.7 ps (FF) | sign-off slack |
+| port budgets | `agg_*`, `wload_*` 364 ps (A), 455 ps (B); others as specified | met, built against 455 ps | met | sign-off slack and sdc |
+| clocks | port registers within 30 ps of the mean | 20.1 ps; skew 39.9 ps; SRAM lead 43 to 61 ps mean at FF | 20.1 ps; skew 39.9 ps | sign-off clocks, `make clock-report` |
+| throughput | at most 92,000 cycles per slab row | 61,873 | 61,873 | bench workload run, `FIGURE row_cycles` |
+| outline | die area at most 110,300 um2 | 110,298 um2 (405.27 x 272.16 um) | the same | sign-off goals |
+| cells | about 50,000 (limit 100,000, synthesis at most 1.5 times) | 44,635 synthesized, 57,119 placed | 57,156 placed | sign-off size and placement |
+| SLVT share | at most 35% of cells | 2.5% placed, 2.7% final | | `make check`, `make cell-mix-final` |
+| utilization | 52% at the start | 51.9% at the floorplan | | `make check` |
+| routing | no violation, signals on M1 to M7 | 0 router markers; routing passes | same | sign-off routing |
+| function | bench, gate-level runs, equivalence | bench, gatesim, equiv, rtl, crossings pass | same | sign-off |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.5% branches; 26 of 30 and 20 of 20 | same | sign-off coverage and mutants |
+| IR drop | at most 3% per rail | VDD 1.59%, VSS 1.39% | VDD 1.59%, VSS 1.39% | sign-off ir |
+| power | workload at TT | 184.71 mW | 184.72 mW | sign-off power |
+| LVS, DRC | every pin on its net; no error beyond a stock block's | pass | pass | sign-off lvs and drc |
+| revision B ECO | at most 3% of cells added or moved; clock tree and macros fixed | | 0.36% (37 added, 169 moved); frozen passes | sign-off frozen and goals, `make check-revb` |
+| spare cells | planned clusters kept, ties, clocks, reach | SPARES PASS | SPARES PASS, equal to A's | `make check-spares` |
+| hand-off views | read back equal to the routed design | 686 items, VIEWS PASS, spare list equal to the DEF | 686 items, VIEWS PASS | `make check-views` |
+
+The own checks above (floorplan, cell mix, scan shift on the routed
+netlist, clock report, spare check and its bad inputs, views read-back,
+revision B's pin check) were run on the same build, outside the record
+runs.
+
+Estimates. SRAM timing, power and IR drop rest on the typical-only macro
+views and the specification's macro power, as `doc/integration.rst` lists.
+
+Open:
+
+- The release run of release 1.1 (one `make signoff` on a fresh clone of
+  this commit, about 3 h 15 min with the own checks) is still to be made,
+  and with it the README's and the notes' figures from that run.
+- The base for the next metal-only change is each revision's final
+  database and GDS of that release run (`doc/integration.rst`, Base for
+  the next metal-only change); its commit is named once the run is made.
+- Four mutants survive, with reasons in `doc/verification.rst`. No short
+  core reset kills the two at `cva_act_banks.v:378`.
+- The mutant check's verdict depends on the host's load. Its proof that
+  one mutant (`cva_sequencer.v:208`, `count2 < half_rows` stuck at 1)
+  changes no output takes 9.7 to 11.7 s of CPU on an idle host, under a
+  fixed limit of 16 s that `patience` does not lengthen. On a busier
+  host it ran out three times (two local runs of `make ci` and one record
+  run of release 1.0). It finished in both record runs of release 1.1.
+  The term is redundant, so no test can catch the mutant, and the design
+  is not changed for a mutant (`doc/verification.rst`, Mutants).
+- A strip of rows 10 um wide between the east edge and the north band is
+  out of reach of any place that can take a cluster. No logic stands
+  there; the spare check would fail if a later step put a cell there.
+- `signoff/pending` is empty.
+
 ## Release 1.0
 
-Release 1.0 of both revisions is signed off at the release bars. On a
+Release 1.0 is the base without spare cells; commit `370bf21` rebuilds it.
+Both revisions were signed off at the release bars. On a
 fresh clone of commit `370bf21`, with an empty build folder, one call of
 `make signoff` rebuilt revision A to GDS, ran revision B's ECO, the own
 checks, the hand-off views and their read-back of both, and
@@ -31,7 +130,7 @@ parallel checks each, with synthesis and layout on 8 threads. It took
 
 `runs/release-1.rst` has the record. Each sign-off run holds up to 13 GB,
 so `make signoff` needs about 32 GB and nothing else of that size beside
-it. The figures below are from that run.
+it. The figures below are from that run, kept as history.
 
 | target | goal | revision A | revision B | from |
 |---|---|---|---|---|
@@ -53,32 +152,6 @@ it. The figures below are from that run.
 | revision B ECO | at most 3% of cells added or moved; clock tree and macros fixed | | 0.42% (66 added, 173 moved); frozen passes | sign-off frozen and goals, `make check-revb` |
 | hand-off views | read back equal to the routed design | 684 items, VIEWS PASS | 684 items, VIEWS PASS | `make check-views` |
 
-Estimates. SRAM timing, power and IR drop rest on the typical-only macro
-views and the specification's macro power, as `doc/integration.rst` lists.
-
-Open:
-
-- The figure record (`runs/signoff.csv`) was written again by
-  `make record` at `43b7043`, whose design and layouts are those of the
-  release run, and is unchanged. Revision A's record run gave
-  SIGNOFF PASS (28 passed). Revision B's gave SIGNOFF FAIL on the mutant
-  check alone (25 of 30, see below), with every figure written and equal
-  to the record. The sign-off command refuses to record in a release run.
-- Four mutants survive, with reasons in `doc/verification.rst`. No short
-  core reset kills the two at `cva_act_banks.v:378`.
-- The mutant check's verdict depends on the host's load. Its proof that
-  one mutant (`cva_sequencer.v:208`, `count2 < half_rows` stuck at 1)
-  changes no output takes 9.7 to 11.7 s of CPU on an idle host, under a
-  fixed limit of 16 s that `patience` does not lengthen. On a busier
-  host it ran out three times: in two local runs of `make ci`
-  (`fa1b3dd`, `05760ef`) and in revision B's record run at `43b7043`,
-  beside revision A's. The check then counted the mutant as a survivor, 25 of 30,
-  and failed. It finished in both release runs, revision A's record run,
-  the landings' CI runs and every run of the check alone. The term is
-  redundant, so no test can catch the mutant, and the design is not
-  changed for a mutant (`doc/verification.rst`, Mutants).
-- `signoff/pending` is empty.
-
 The RTL was frozen at commit `f9dc859`. Two changes followed, each for a
 case of the second design review with its failing test: the reset
 synchronizer samples the assertion through two more flops (`01debc1`), and
@@ -90,8 +163,8 @@ its commit.
 
 `make` rebuilds everything from the committed files: synthesis, floorplan,
 placement, the floorplan checks, equivalence of the synthesized netlist,
-clock tree, routing, fill, the GDS, the pictures, revision B and the
-hand-off views of both revisions, read back. Each stage is redone
+clock tree, routing, fill, the GDS, the pictures, revision B, the spare
+cell checks and the hand-off views of both revisions, read back. Each stage is redone
 when the content of its inputs changes. The test command is
 
     make ci
@@ -109,7 +182,7 @@ Other targets:
 | `make model` | reference model self-checks, then regenerates `tests/cases/` |
 | `make sim` | every bench run in the simulator, outside sign-off |
 | `make synth` | synthesis into `build/synth/` |
-| `make place` | floorplan, power grid, scan flops, placement and chains into `build/flow/` |
+| `make place` | floorplan, power grid, scan flops, placement, chains and spare cells into `build/flow/` |
 | `make final` | clock tree, routing, ECO stage, fill, final database, GDS and picture |
 | `make check` | floorplan, scan and cell-mix checks of the placed design |
 | `make scan-sim`, `make xstate`, `make reset-sim`, `make clock-report` | scan shift through every chain, four-state reset check, reset synchronizer test, clock tree report |
@@ -118,8 +191,12 @@ Other targets:
 | `make early` | `signoff run --early` on the placed design |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC (`views-a`, `views-b` for one revision) |
-| `make check-views` | reads each revision's views back and compares them with its routed design |
-| `make signoff` | the release run: revision A to GDS, then both revisions side by side, each with its own checks, its views read back and `signoff run --release` |
+| `make check-views` | reads each revision's views back and compares them with its routed design, the spare list with the DEF |
+| `make check-spares` | each revision's spare cells against the placement stage's plan, revision B's against revision A's |
+| `make check-spares-faults` | the spare check on three bad copies of revision A's database, each of which it must fail |
+| `make spare-picture` | revision A's final layout with the spare clusters ringed, `build/flow/6_final_spares.png` |
+| `make record` | renews `runs/signoff.csv` in two whole sign-off runs of its own; never beside `make signoff` |
+| `make signoff` | the release run: revision A to GDS, then both revisions side by side, each with its own checks (spare checks included), its views read back and `signoff run --release` |
 
 ## Tools
 
