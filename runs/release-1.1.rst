@@ -57,3 +57,45 @@ at SS; the port budgets count from the mean. The spares cost 0.21 mW of
 the workload's power (0.12%): 0.095 mW more clock power for 68 more
 sinks, and no more leakage, since the 816 cells' leakage is offset by the
 145 fewer buffers of the register tree (639 against 784).
+
+A first release call
+--------------------
+
+A first call of ``make signoff`` on a fresh clone of commit ``fccd782``
+with an empty build folder started at 01:56 UTC. Synthesis to GDS took 15
+minutes, and the final DEF of revision A came out byte for byte equal to
+that of the record runs' build, as did its spare list. Every own check
+passed:
+
+::
+
+    [A] check_floorplan: all passed
+    [A] SLVT share 2.5%, limit 35%          (placed design)
+    [A] SLVT share 2.7%, limit 35%          (final design)
+    [A] SCAN PASS: 8 chains, 1972 edges
+    [A] XSTATE PASS
+    [A] RESET SYNC PASS: 44 trials, 160 checks
+    [A] CLOCK REPORT PASS
+    [A] SPARES PASS
+    [A] spare check failed on the removed spare, as it should:
+    [A] spare check failed on the moved spare, as it should:
+    [A] spare check failed on the joined spare, as it should:
+    [A] VIEWS PASS
+    [B] REVB CHECK PASS
+    [B] SCAN PASS: 8 chains, 1972 edges
+    [B] CLOCK REPORT PASS
+    [B] SPARES PASS                         (against revision B's own list)
+    [B] SPARES PASS                         (against revision A's list)
+    [B] VIEWS PASS
+
+The two sign-off runs started at 02:25 and 02:27 UTC. By 03:46 UTC, 15
+checks of each had passed at the release bars and none had failed:
+size, structure, design, bench, coverage, equiv, rtl, gatesim, crossings,
+mutants (26 of 30 and 20 of 20 in both), placement, grid, lvs and drc,
+with macros for revision A and frozen for revision B. Routing, power,
+ir, the timing checks and the goals were still running. The call was stopped before its sign-off
+runs finished, because the time left for the work did not cover the
+remaining two hours, and its lock check read as not applicable, since
+the clone stood in a folder without the locked limits beside it. It is
+no release run: the release run of release 1.1 is still to be made, on a
+clone that stands where the project does.

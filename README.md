@@ -95,7 +95,11 @@ Open:
 
 - The release run of release 1.1 (one `make signoff` on a fresh clone of
   this commit, about 3 h 15 min with the own checks) is still to be made,
-  and with it the README's and the notes' figures from that run.
+  and with it the README's and the notes' figures from that run. A first
+  call on a fresh clone of `fccd782` rebuilt the layout byte for byte,
+  passed every own check and the first 15 sign-off checks of each
+  revision, and was stopped before its sign-off runs ended
+  (`runs/release-1.1.rst`).
 - The base for the next metal-only change is each revision's final
   database and GDS of that release run (`doc/integration.rst`, Base for
   the next metal-only change); its commit is named once the run is made.
