@@ -199,10 +199,19 @@ Base for the next metal-only change
 
 The two revisions both ship and their base layers differ, since revision
 B's ECO added, moved and resized cells. Each revision's final database of
-release 1.1 is therefore the base of its own next change: ``build/flow/``
-for revision A and ``build/revb/`` for revision B, each with its
-``6_final.odb``, ``6_final.def`` and ``6_final.gds`` as the release run
-builds them from the commit that the README's Release 1.1 section names.
+release 1.1 is therefore the base of its own next change. The base is
+commit ``a5a2a4b``, the commit of release 1.1's release run:
+
+- revision A: ``build/flow/6_final.odb``, with its ``6_final.def`` and
+  ``6_final.gds``;
+- revision B: ``build/revb/6_final.odb``, with its ``6_final.def`` and
+  ``6_final.gds``;
+
+as ``make signoff``, or ``make final`` and ``make revb``, build them from
+that commit. The release run's digests of these files are in the run
+record of release 1.1 (Base for the next metal-only change); a rebuild
+gives the same database and DEF, and a GDS whose layout records are the
+same but whose dates are new.
 A metal-only change of a revision is held by sign-off's ``frozen`` check,
 with ``keep`` holding ``base_layers`` (the same cells in the same places,
 fill too) and ``start`` naming that revision's final database of release

@@ -297,7 +297,8 @@ starting utilization             51.89% of the logic, 51.98% with the spares
 ================================ =============================================
 
 These figures are from the final database of commit ``a052c57``
-(``make check-spares`` and ``make check``). The 52% starting utilization
+(``make check-spares`` and ``make check``); the release run of release 1.1
+(commit ``a5a2a4b``) rebuilt the same database and gave the same figures. The 52% starting utilization
 stays the logic's figure, which the floorplan check holds within a point;
 the outline stays frozen at 405.27 x 272.16 um.
 
@@ -398,7 +399,8 @@ SRAM lead, most over all macros     113 ps           66 ps            113 ps    
 Sign-off measured the design at three corners, in the release run of
 release 1.0 (commit ``370bf21``) and in the record run of release 1.1
 (commit ``0768754``). Its ``clocks`` check passed in both, with the
-figures below.
+figures below; the release run of release 1.1 (commit ``a5a2a4b``) passed
+it again with the same figures.
 
 =================================== ======== ======== ======== ======== ======== ========
 figure                              SS, 1.0  TT, 1.0  FF, 1.0  SS, 1.1  TT, 1.1  FF, 1.1
@@ -568,7 +570,9 @@ spares in (commit ``a052c57``) it changed 404 cells (68 moved port
 buffers, 13 repair buffers, 24 hold buffers and 299 resized cells), kept
 the 816 spare and tie cells and the 704 clock cells, and routed 817 nets
 again with no violation; the flow's own extraction gave setup +14.8 ps
-and hold +13.9 ps.
+and hold +13.9 ps. In the release run of release 1.1 (commit ``a5a2a4b``)
+sign-off counted 37 cells added and 169 moved, 0.36% of the placed cells,
+with the logic, the clock tree and the outline unchanged.
 ``scripts/check_revb.py`` holds the pins to the south edge, the eastern
 third and the reserved span, and the outline, the other pins and the
 macros to revision A. It failed on revision A's own layout, as it must.

@@ -488,9 +488,11 @@ one cycle, and it was also dropped to save time.
 Mutants
 ~~~~~~~
 
-The release run (commit ``370bf21``) caught 26 of the 30 mutants drawn
-over all modules and all 20 in control logic, with the same four
-survivors, and reached 99.0% of lines and 98.5% of branches. The
+The release run of release 1.0 (commit ``370bf21``) caught 26 of the 30
+mutants drawn over all modules and all 20 in control logic, with the same
+four survivors, and reached 99.0% of lines and 98.5% of branches. Both
+runs of release 1.1's release run (commit ``a5a2a4b``) gave the same
+figures and survivors. The
 discussion below comes from earlier runs. Its mutant and coverage figures
 are from the bench before the reset windows of the assertion pipeline and
 the races. The sign-off run of the
@@ -605,7 +607,10 @@ in all, and 13.1 to 14.6 s each with fifteen copies at once. On a busier host it
 of ``make ci`` at ``fa1b3dd`` and ``05760ef``, which took 600 and 950 s
 where an earlier one took 476 s, and in revision B's record run at
 ``43b7043``, which ran beside revision A's routing and DRC checks. The check then counted the mutant as a survivor,
-25 of 30, and failed. The design is not changed for a mutant, so this
+25 of 30, and failed. It finished in both record runs of release 1.1
+(commit ``0768754``) and in both runs of its release call (commit
+``a5a2a4b``), each at seven parallel checks on an otherwise idle host.
+The design is not changed for a mutant, so this
 check's verdict depends on the load of the host while that proof runs.
 ``make ci`` runs the bench alone, after the flow steps, and the landings'
 CI runs passed it.
@@ -663,13 +668,15 @@ database of each revision; ``doc/physical.rst`` (Checks) lists what it
 holds. On commit ``a052c57`` it passed on both: 68 clusters, 680 spare
 cells and 136 tie cells, 93.2 um2, every logic cell within 35.7 um of a
 cluster and every cell of the dense units within 15.1 um, and revision B's
-816 entries equal to revision A's.
+816 entries equal to revision A's. The release run of release 1.1 (commit
+``a5a2a4b``) passed it on both revisions with the same figures.
 
 ``make check-spares-faults`` gives the check three bad databases written
 from revision A's final one by ``scripts/spare_faults.tcl``. The database
 refuses to move a FIRM cell or to rewire a dont_touch cell or net, so the
 script releases the victim (``spare_c001_nand2``) for each edit and holds it
-again before writing. On commit ``a052c57`` the check failed on each, as it
+again before writing. On commit ``a052c57``, and again in the release run
+of release 1.1 (commit ``a5a2a4b``), the check failed on each, as it
 must:
 
 =============================== ================================================

@@ -35,6 +35,8 @@ record, revision A        ``43b7043``  sign-off        +21.3    0         +13.7 
 record, revision B        ``43b7043``  sign-off        +19.8    0         +13.7    n/a        0     8,753
 spares, record 1.1, A     ``0768754``  sign-off        +12.8    0         +13.7    42         0     8,801
 spares, record 1.1, B     ``0768754``  sign-off        +13.8    0         +13.7    n/a        0     8,814
+release 1.1, revision A   ``a5a2a4b``  release         +12.8    0         +13.7    42         0     8,801
+release 1.1, revision B   ``a5a2a4b``  release         +13.8    0         +13.7    n/a        0     8,814
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -52,5 +54,7 @@ Records:
 - ``views-1.rst``: the hand-off views of both revisions read back.
 - ``release-1.rst``: the release run of both revisions at the release bars,
   and the record runs that wrote ``runs/signoff.csv`` again.
-- ``release-1.1.rst``: release 1.1 with the spare cells; the record runs
-  that renewed ``runs/signoff.csv``.
+- ``release-1.1.rst``: release 1.1 with the spare cells: the record runs
+  that renewed ``runs/signoff.csv``, a first call that was stopped, and the
+  release run of both revisions with the base of the next metal-only
+  change.

@@ -16,7 +16,7 @@ the north band, the input and encoder banks in the south band, the logic
 between them, and the macro-free span at the east end of the south edge
 that revision B's pins use (`runs/6_final_revb.png`).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 adds a base of spare cells to both revisions, so that a fix
 found after tapeout can be made in metal and vias alone. The RTL, the
@@ -42,25 +42,28 @@ A's spares and inserts none.
 | reach | every logic cell within 35.7 um of a cluster (rule 40 um); the dense units within 15.1 um (rule 20 um) | `make check-spares` |
 | utilization at the start | 51.9% of the logic (52% target), 51.98% with the spares | `make check` |
 | clock sinks | 12,080 on `clk`, 68 more than release 1.0 | clock tree log |
-| power at the workload, TT | 184.71 mW against 184.50 mW (+0.21 mW): clock 5.344 against 5.249 mW, leakage 2.347 mW against 2.347 mW | sign-off power, record runs |
+| power at the workload, TT | 184.71 mW against 184.50 mW (+0.21 mW): clock 5.344 against 5.249 mW, leakage 2.347 mW against 2.347 mW | sign-off power, release runs of 1.1 and 1.0 |
 
 `make check-spares` holds each revision's spares to their plan and
 revision B's to revision A's, and `make check-spares-faults` shows it
 failing on a removed, a moved and a joined spare
 (`doc/verification.rst`, Spare cell check).
 
-Done so far: the figure record was renewed by `make record` at commit
-`0768754`, two whole runs side by side at 7 parallel checks each, alone on
-the machine, in 2 h 41 min. Both passed every check:
+Release 1.1 is signed off at commit `a5a2a4b`. On a fresh clone of that
+commit, with an empty build folder, one call of `make signoff` rebuilt
+both revisions, ran the own checks and the views of each, and ran
+`signoff run --release` on each, in 2 h 25 min (8,696 s, 04:02 to 06:27
+UTC, `runs/release-1.1.rst`). Both revisions passed at the release bars:
 
-    [A] SIGNOFF PASS pisanite_cva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    [B] SIGNOFF PASS pisanite_cva_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    [A] SIGNOFF PASS pisanite_cva: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [A] revision A own checks and sign-off: exit 0
+    [B] SIGNOFF PASS pisanite_cva_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    [B] revision B own checks and sign-off: exit 0
 
-The release run, one `make signoff` call on a fresh clone with an empty
-build folder at the release bars, has not been made yet. The figures below
-are from the record runs (`runs/release-1.1.rst`), which judged everything
-the release run judges except the project's own checks, the views and the
-bars that only `--release` sets.
+Before it, `make record` at commit `0768754` renewed the figure record
+(`runs/signoff.csv`); the release run's final databases came out byte for
+byte equal to that build's, and its figures equal to the record. The
+figures below are those of the release run.
 
 | target | goal | revision A | revision B | from |
 |---|---|---|---|---|
@@ -84,25 +87,23 @@ bars that only `--release` sets.
 | hand-off views | read back equal to the routed design | 686 items, VIEWS PASS, spare list equal to the DEF | 686 items, VIEWS PASS | `make check-views` |
 
 The own checks above (floorplan, cell mix, scan shift on the routed
-netlist, clock report, spare check and its bad inputs, views read-back,
-revision B's pin check) were run on the same build, outside the record
-runs.
+netlist, four-state and reset synchronizer runs, clock report, spare check
+and its bad inputs, views read-back, revision B's pin check) ran in the
+same call, on the same build as the sign-off runs.
+
+Base for the next metal-only change: commit `a5a2a4b`, with revision A's
+`build/flow/6_final.odb` and `6_final.gds` and revision B's
+`build/revb/6_final.odb` and `6_final.gds` as `make signoff` (or
+`make final` and `make revb`) builds them. Each revision is the base of
+its own change; `runs/release-1.1.rst` gives their digests in the release
+run and `doc/integration.rst` (Base for the next metal-only change) how
+sign-off's `frozen` check holds the change.
 
 Estimates. SRAM timing, power and IR drop rest on the typical-only macro
 views and the specification's macro power, as `doc/integration.rst` lists.
 
 Open:
 
-- The release run of release 1.1 (one `make signoff` on a fresh clone of
-  this commit, about 3 h 15 min with the own checks) is still to be made,
-  and with it the README's and the notes' figures from that run. A first
-  call on a fresh clone of `fccd782` rebuilt the layout byte for byte,
-  passed every own check and the first 15 sign-off checks of each
-  revision, and was stopped before its sign-off runs ended
-  (`runs/release-1.1.rst`).
-- The base for the next metal-only change is each revision's final
-  database and GDS of that release run (`doc/integration.rst`, Base for
-  the next metal-only change); its commit is named once the run is made.
 - Four mutants survive, with reasons in `doc/verification.rst`. No short
   core reset kills the two at `cva_act_banks.v:378`.
 - The mutant check's verdict depends on the host's load. Its proof that
@@ -110,7 +111,8 @@ Open:
   changes no output takes 9.7 to 11.7 s of CPU on an idle host, under a
   fixed limit of 16 s that `patience` does not lengthen. On a busier
   host it ran out three times (two local runs of `make ci` and one record
-  run of release 1.0). It finished in both record runs of release 1.1.
+  run of release 1.0). It finished in both record runs of release 1.1
+  and in both runs of its release call.
   The term is redundant, so no test can catch the mutant, and the design
   is not changed for a mutant (`doc/verification.rst`, Mutants).
 - A strip of rows 10 um wide between the east edge and the north band is
