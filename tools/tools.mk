@@ -5,6 +5,8 @@ SYNTH_SDC := $(SYNTH_DIR)/pisanite_cva.sdc
 SYNTH_VT ?= RVT LVT
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SYNTHESIZE = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES)
+# $(call synthesize_files,FOLDER,SOURCES) synthesizes other sources the same way.
+synthesize_files = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(1) constraints/func.sdc $(2)
 
 SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 
@@ -23,6 +25,7 @@ EQUIV_DIR := build/eqcheck
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_REMOVED_PORTS ?=
+EQUIV_RTL_FILES ?= $(RTL_FILES)
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
@@ -30,7 +33,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 EQUIV_REFERENCE = gatesyn ref --top pisanite_cva \
     $(addprefix --lib ,$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)) \
     $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
-    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES)
+    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_RTL_FILES)
 EQUIV_JOB = sed "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" tools/equiv.yaml
 EQUIV_CHECK = eqcheck --config job.yaml
 
