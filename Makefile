@@ -32,10 +32,12 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl flow/spare_list.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
+.PHONY: irq-sources sim-irq irq-synth check-irq-bench-faults a1 b1 check-base check-base-fault signoff-eco signoff-a1 signoff-b1 record-eco record-a1 record-b1 views-a1 views-b1 check-views-a1 check-views-b1 check-spares-a1 check-spares-b1 check-spares-faults-eco
 .PHONY: spare-picture check-spares check-spares-a check-spares-b check-spares-faults
 .PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b record record-a record-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
-all: check equivalence picture final spare-picture revb check-revb check-spares views check-views
+all: check equivalence picture final spare-picture revb check-revb check-spares views check-views \
+    a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1
 
 # REFERENCE MODEL
 model:
@@ -134,13 +136,18 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 # Revision A with its spare clusters ringed and numbered. The picture covers the die exactly, so that
 # the list's places map to pixels.
 SPARE_PICTURE_RESOLUTION := 0.12
+# $(call spare_picture,LAYOUT FOLDER)
+define spare_picture
+	DEF=$(1)/6_final.def IMAGE=$(1)/6_final_die.png DIE_AREA=1 RESOLUTION=$(SPARE_PICTURE_RESOLUTION) \
+	    $(PICTURE) flow/picture.tcl > $(1)/spare_picture.log 2>&1 || { tail -n 20 $(1)/spare_picture.log; exit 1; }
+	python3 scripts/mark_spares.py $(1)/6_final_spares.txt --resolution $(SPARE_PICTURE_RESOLUTION) \
+	    --die-height $$(awk '/^DIEAREA/ {print $$8 / 1000; exit}' $(1)/6_final.def) > $(1)/spare_marks.txt
+	convert $(1)/6_final_die.png -draw "$$(cat $(1)/spare_marks.txt)" -resize 1000x $(1)/spares_tmp.png
+	mv $(1)/spares_tmp.png $(1)/6_final_spares.png
+endef
+
 $(FLOW_DIR)/6_final_spares.png: $(FLOW_DIR)/6_final.def flow/picture.tcl scripts/mark_spares.py
-	DEF=$< IMAGE=$(FLOW_DIR)/6_final_die.png DIE_AREA=1 RESOLUTION=$(SPARE_PICTURE_RESOLUTION) $(PICTURE) flow/picture.tcl \
-	    > $(FLOW_DIR)/spare_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/spare_picture.log; exit 1; }
-	python3 scripts/mark_spares.py $(FLOW_DIR)/6_final_spares.txt --resolution $(SPARE_PICTURE_RESOLUTION) \
-	    --die-height $$(awk '/^DIEAREA/ {print $$8 / 1000; exit}' $<) > $(FLOW_DIR)/spare_marks.txt
-	convert $(FLOW_DIR)/6_final_die.png -draw "$$(cat $(FLOW_DIR)/spare_marks.txt)" -resize 1000x $(FLOW_DIR)/spares_tmp.png
-	mv $(FLOW_DIR)/spares_tmp.png $@
+	$(call spare_picture,$(FLOW_DIR))
 
 spare-picture: $(FLOW_DIR)/6_final_spares.png
 
@@ -184,6 +191,61 @@ revb: $(REVB_DIR)/6_final.gds $(REVB_DIR)/6_final.png
 check-revb: $(REVB_DIR)/6_final.def
 	python3 scripts/check_revb.py $(FLOW_DIR)/6_final.def $(REVB_DIR)/6_final.def
 
+# REVISIONS A1 AND B1
+# IRQ_PENDING added to each revision's release 1.1 layout in metal and vias alone. The script
+# connects spare gates, the changed nets are routed in a copy where every other net is held as
+# special wiring, and their wiring is spliced into the patched DEF, which is then read back.
+A1_DIR := build/a1
+B1_DIR := build/b1
+A1_CONFIG := signoff/pisanite_cva_a1.toml
+B1_CONFIG := signoff/pisanite_cva_b1.toml
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+METAL_CHANGE_INPUTS = $(IRQ_ECO)/eco.tcl $(IRQ_ECO)/gates.tcl scripts/eco_def.py flow/settings.tcl \
+    flow/spare_list.tcl constraints/scan_shift.sdc
+
+# $(call metal_change,START FOLDER,NEW FOLDER,SDC)
+define metal_change
+	mkdir -p $(2)
+	STEP=connect START_DIR=$(1) ECO_DIR=$(2) $(LAYOUT) $(IRQ_ECO)/eco.tcl > $(2)/connect.log 2>&1 \
+	    || { tail -n 20 $(2)/connect.log; exit 1; }
+	python3 scripts/eco_def.py layers $(1)/6_final.def --lef $(TECH_LEF) --nets $(2)/changed_nets.txt \
+	    > $(2)/base_layers.txt
+	python3 scripts/eco_def.py hold $(2)/eco_connect.def --lef $(TECH_LEF) --nets $(2)/changed_nets.txt \
+	    --out $(2)/eco_scratch.def
+	STEP=route START_DIR=$(1) ECO_DIR=$(2) ROUTE_LAYERS=$$(awk '$$1 == "route" {print $$2}' $(2)/base_layers.txt) \
+	    $(LAYOUT) $(IRQ_ECO)/eco.tcl > $(2)/route.log 2>&1 || { tail -n 20 $(2)/route.log; exit 1; }
+	python3 scripts/eco_def.py splice $(2)/eco_connect.def --routed $(2)/eco_routed.def --lef $(TECH_LEF) \
+	    --nets $(2)/changed_nets.txt --held $$(awk '$$1 == "held" {print $$2}' $(2)/base_layers.txt) \
+	    --out $(2)/6_final.def
+	STEP=finish START_DIR=$(1) ECO_DIR=$(2) ECO_SDC=$(3) $(LAYOUT) $(IRQ_ECO)/eco.tcl > $(2)/finish.log 2>&1 \
+	    || { tail -n 20 $(2)/finish.log; exit 1; }
+	scripts/check_constraints_log.sh $(2)/finish.log
+	rm -f $(2)/eco_connect.def $(2)/eco_scratch.def $(2)/eco_routed.def
+endef
+
+$(STAMPS)/a1.sha: $(FLOW_DIR)/6_final.def FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/6_final.def $(METAL_CHANGE_INPUTS) constraints/func.sdc
+
+$(STAMPS)/b1.sha: $(REVB_DIR)/6_final.def FORCE
+	@$(STAMP) $@ $(REVB_DIR)/6_final.def $(METAL_CHANGE_INPUTS) constraints/func_revb.sdc
+
+$(A1_DIR)/6_final.def: $(STAMPS)/a1.sha
+	$(call metal_change,$(FLOW_DIR),$(A1_DIR),constraints/func.sdc)
+
+$(B1_DIR)/6_final.def: $(STAMPS)/b1.sha
+	$(call metal_change,$(REVB_DIR),$(B1_DIR),constraints/func_revb.sdc)
+
+$(A1_DIR)/6_final.gds $(B1_DIR)/6_final.gds: %/6_final.gds: %/6_final.def flow/gds.py
+	python3 flow/gds.py $< $@ --empty fakeram7_256x256 --empty fakeram_256x128 \
+	    > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+
+# The picture rings every spare cluster and marks the used spares.
+$(A1_DIR)/6_final_spares.png $(B1_DIR)/6_final_spares.png: %/6_final_spares.png: %/6_final.def flow/picture.tcl scripts/mark_spares.py
+	$(call spare_picture,$(@D))
+
+a1: $(A1_DIR)/6_final.gds $(A1_DIR)/6_final_spares.png
+b1: $(B1_DIR)/6_final.gds $(B1_DIR)/6_final_spares.png
+
 # HAND-OFF VIEWS
 # Liberty at each corner in a session of its own, the abstract LEF, the
 # routed netlist, SPEF, SDC and GDS, for each revision. The views' SDC
@@ -208,6 +270,22 @@ $(VIEW_DIR)/revision_b/pisanite_cva_%.lib: $(REVB_DIR)/6_final.def $(VIEW_DIR)/r
 	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(REVB_DIR) \
 	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
 
+$(VIEW_DIR)/revision_a1/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/revision_b1/views.sdc: constraints/func_revb.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/revision_a1/pisanite_cva_%.lib: $(A1_DIR)/6_final.def $(VIEW_DIR)/revision_a1/views.sdc flow/views.tcl flow/settings.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(A1_DIR) \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/revision_b1/pisanite_cva_%.lib: $(B1_DIR)/6_final.def $(VIEW_DIR)/revision_b1/views.sdc flow/views.tcl flow/settings.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(B1_DIR) \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
 # $(call hand_off,VIEW FOLDER,LAYOUT FOLDER) copies the layout's files beside its views.
 define hand_off
 	cp $(2)/6_final.v $(1)/pisanite_cva.v
@@ -225,6 +303,12 @@ views-b: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_b/pisanite_cva_$(
 
 views: views-a views-b
 	ls -l $(VIEW_DIR)/revision_a $(VIEW_DIR)/revision_b
+
+views-a1: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_a1/pisanite_cva_$(corner).lib) $(A1_DIR)/6_final.gds
+	$(call hand_off,$(VIEW_DIR)/revision_a1,$(A1_DIR))
+
+views-b1: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_b1/pisanite_cva_$(corner).lib) $(B1_DIR)/6_final.gds
+	$(call hand_off,$(VIEW_DIR)/revision_b1,$(B1_DIR))
 
 # VIEWS READ BACK
 # Each revision's views are read back in fresh sessions and compared with
@@ -245,17 +329,28 @@ check-views-b:
 
 check-views: check-views-a check-views-b
 
+check-views-a1:
+	mkdir -p $(VIEWS_CHECK_DIR)/revision_a1
+	python3 scripts/check_views.py --layout "$(LAYOUT)" --work-dir $(VIEWS_CHECK_DIR)/revision_a1 \
+	    --revision a1 $(VIEW_DIR)/revision_a1 $(A1_DIR) | tee $(VIEWS_CHECK_DIR)/revision_a1/check.log
+
+check-views-b1:
+	mkdir -p $(VIEWS_CHECK_DIR)/revision_b1
+	python3 scripts/check_views.py --layout "$(LAYOUT)" --work-dir $(VIEWS_CHECK_DIR)/revision_b1 \
+	    --revision b1 $(VIEW_DIR)/revision_b1 $(B1_DIR) | tee $(VIEWS_CHECK_DIR)/revision_b1/check.log
+
 # SPARE CELLS
 # Each revision's final database against the plan that the placement stage wrote and against the list
 # that its own final stage wrote; revision B also against revision A's list.
 SPARE_PLAN := $(FLOW_DIR)/spare_plan.txt
 SPARE_CHECK_DIR ?= build/spares
-# $(call check_spares,NAME,DATABASE,REFERENCE LISTS) runs the check once for each reference list.
+# $(call check_spares,NAME,DATABASE,REFERENCE LISTS[,GATE LIST]) runs the check once for each
+# reference list. A metal-only change gives its gate list, whose spares must be those in use.
 define check_spares
 	mkdir -p $(SPARE_CHECK_DIR)
 	@status=0; for reference in $(3); do \
 	    log=$(SPARE_CHECK_DIR)/$(1)_$$(basename $$(dirname $$reference)).log; \
-	    ODB=$(2) PLAN=$(SPARE_PLAN) REFERENCE=$$reference $(LAYOUT) scripts/check_spares.tcl > $$log 2>&1 || status=1; \
+	    ODB=$(2) PLAN=$(SPARE_PLAN) REFERENCE=$$reference USED=$(4) $(LAYOUT) scripts/check_spares.tcl > $$log 2>&1 || status=1; \
 	    echo "$(1) against $$reference:"; grep -E '^(PASS|FAIL|INFO|SPARES|Error)' $$log; \
 	    grep -q '^SPARES PASS' $$log || status=1; \
 	done; exit $$status
@@ -268,6 +363,34 @@ check-spares-b: $(REVB_DIR)/6_final.def
 	$(call check_spares,revision_b,$(REVB_DIR)/6_final.odb,$(REVB_DIR)/6_final_spares.txt $(FLOW_DIR)/6_final_spares.txt)
 
 check-spares: check-spares-a check-spares-b
+
+# A1 and B1 against their own lists and against the lists of the layouts they came from.
+check-spares-a1: $(A1_DIR)/6_final.def
+	$(call check_spares,revision_a1,$(A1_DIR)/6_final.odb,$(A1_DIR)/6_final_spares.txt $(FLOW_DIR)/6_final_spares.txt,$(IRQ_ECO)/gates.tcl)
+
+check-spares-b1: $(B1_DIR)/6_final.def
+	$(call check_spares,revision_b1,$(B1_DIR)/6_final.odb,$(B1_DIR)/6_final_spares.txt $(REVB_DIR)/6_final_spares.txt,$(IRQ_ECO)/gates.tcl)
+
+# The check of a changed layout on bad inputs: an unused spare released, a used spare left off the
+# list, an unused spare put on it. Each must fail on the line named beside it.
+SPARE_FAULT_ECO_DIR := build/spare_faults_eco
+check-spares-faults-eco: $(A1_DIR)/6_final.def
+	mkdir -p $(SPARE_FAULT_ECO_DIR)
+	ODB=$(A1_DIR)/6_final.odb USED=$(IRQ_ECO)/gates.tcl OUT_DIR=$(SPARE_FAULT_ECO_DIR) $(LAYOUT) scripts/spare_faults_eco.tcl \
+	    > $(SPARE_FAULT_ECO_DIR)/faults.log 2>&1 || { tail -n 20 $(SPARE_FAULT_ECO_DIR)/faults.log; exit 1; }
+	@status=0; for fault in touched.odb:$(IRQ_ECO)/gates.tcl:'every unused spare gate and tie cell is dont_touch' \
+	        $(A1_DIR)/6_final.odb:$(SPARE_FAULT_ECO_DIR)/short.tcl:'the spares in use are exactly' \
+	        $(A1_DIR)/6_final.odb:$(SPARE_FAULT_ECO_DIR)/long.tcl:'every pin of a used spare is connected'; do \
+	    database=$${fault%%:*}; rest=$${fault#*:}; list=$${rest%%:*}; line=$${rest#*:}; \
+	    [[ $$database == */* ]] || database=$(SPARE_FAULT_ECO_DIR)/$$database; \
+	    log=$(SPARE_FAULT_ECO_DIR)/$$(basename $$database .odb)_$$(basename $$list .tcl).log; \
+	    ODB=$$database PLAN=$(SPARE_PLAN) REFERENCE= USED=$$list $(LAYOUT) scripts/check_spares.tcl > $$log 2>&1; code=$$?; \
+	    if [ $$code -ne 0 ] && grep -q "^SPARES FAIL" $$log && grep -q "^FAIL  $$line" $$log; then \
+	        echo "spare check failed on $$(basename $$database) with $$(basename $$list), as it should:"; grep '^FAIL' $$log; \
+	    else \
+	        echo "spare check did not fail on $$(basename $$database) with $$(basename $$list) (exit $$code)"; status=1; \
+	    fi; \
+	done; exit $$status
 
 # The check on bad databases: one spare removed, one moved, one input joined to a functional net.
 # Each must fail on the line named beside it.
@@ -346,9 +469,10 @@ reset-sim:
 # in the four-state simulator and outside sign-off.
 SIM_DIR := build/sim
 BENCH_FILES = tb/pisanite_cva_tb.sv $(RTL_FILES) $(wildcard tb/models/*.v)
+DESIGN_JSON ?= design.json
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
-    for run in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+    for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 sim:
 	mkdir -p $(SIM_DIR)
@@ -377,6 +501,70 @@ clock-report: $(CLOCK_DB)
 equivalence: $(SYNTH_NETLIST)
 	$(run_equivalence)
 
+# METAL-ONLY CHANGE: IRQ_PENDING (REVISIONS A1 AND B1)
+# The change's RTL and bench are patches in eco/irq_pending, applied here to
+# copies under build/irq_pending. The patches must apply exactly, without
+# offset or fuzz, so that a change to the frozen sources stops the build.
+# patch refuses a path through a symbolic link, so it writes to the real one.
+IRQ_ECO := eco/irq_pending
+IRQ_DIR := build/irq_pending
+IRQ_DESIGN := $(IRQ_ECO)/design.json
+IRQ_RTL := $(IRQ_DIR)/rtl/cva_axi_regs.v
+IRQ_TB := $(IRQ_DIR)/tb/pisanite_cva_tb.sv
+IRQ_RTL_FILES := $(sort $(filter-out rtl/cva_axi_regs.v,$(RTL_FILES)) $(IRQ_RTL))
+# $(call apply_patch,ORIGINAL,PATCH,COPY)
+define apply_patch
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	patch --fuzz=0 --no-backup-if-mismatch --reject-file=- -o "$$(realpath -m $(3))" $(1) $(2) > $(3).log 2>&1 \
+	    || { cat $(3).log; rm -f $(3); exit 1; }
+	! grep -q -i 'offset\|fuzz' $(3).log || { cat $(3).log; rm -f $(3); exit 1; }
+endef
+
+$(IRQ_RTL): rtl/cva_axi_regs.v $(IRQ_ECO)/rtl.patch
+	$(call apply_patch,rtl/cva_axi_regs.v,$(IRQ_ECO)/rtl.patch,$@)
+
+$(IRQ_TB): tb/pisanite_cva_tb.sv $(IRQ_ECO)/tb.patch
+	$(call apply_patch,tb/pisanite_cva_tb.sv,$(IRQ_ECO)/tb.patch,$@)
+
+irq-sources: $(IRQ_RTL) $(IRQ_TB)
+
+# The patched RTL synthesized as the frozen RTL was: the netlist that the
+# sign-off of A1 and B1 compares the patched layouts with.
+IRQ_SYNTH_DIR := $(IRQ_DIR)/synth
+IRQ_SYNTH_NETLIST := $(IRQ_SYNTH_DIR)/pisanite_cva.v
+
+$(STAMPS)/irq_synth.sha: $(IRQ_RTL) FORCE
+	@$(STAMP) $@ tools/synth.tcl constraints/func.sdc $(IRQ_RTL_FILES)
+
+$(IRQ_SYNTH_NETLIST): $(STAMPS)/irq_synth.sha
+	mkdir -p $(IRQ_SYNTH_DIR)
+	rm -f $@
+	$(call synthesize_files,$(IRQ_SYNTH_DIR),$(IRQ_RTL_FILES)) > $(IRQ_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 20 $(IRQ_SYNTH_DIR)/synth.log; exit 1; }
+
+irq-synth: $(IRQ_SYNTH_NETLIST)
+
+# Every bench run of the change's design file on the patched RTL.
+sim-irq: $(IRQ_RTL) $(IRQ_TB)
+	$(MAKE) sim SIM_DIR=$(IRQ_DIR)/sim DESIGN_JSON=$(IRQ_DESIGN) \
+	    BENCH_FILES="$(IRQ_TB) $(IRQ_RTL_FILES) $(wildcard tb/models/*.v)"
+
+# The benches on the wrong RTL: the patched bench on the frozen RTL and the frozen bench on the patched
+# RTL must each fail their register test.
+check-irq-bench-faults: $(IRQ_RTL) $(IRQ_TB)
+	mkdir -p $(IRQ_DIR)/bench_faults
+	@status=0; for pair in patched_bench:"$(IRQ_TB) $(RTL_FILES)" frozen_bench:"tb/pisanite_cva_tb.sv $(IRQ_RTL_FILES)"; do \
+	    name=$${pair%%:*}; files=$${pair#*:}; log=$(IRQ_DIR)/bench_faults/$$name.log; \
+	    $(call simulate_rtl,pisanite_cva_tb,$$files $(wildcard tb/models/*.v) +test=registers +period_ns=$(BENCH_PERIOD)) \
+	        > $$log 2>&1; code=$$?; \
+	    if [ $$code -ne 0 ] && grep -q '^BENCH FAIL' $$log; then \
+	        echo "$$name on the other RTL failed, as it should:"; grep -m 2 'FAIL' $$log; \
+	    else \
+	        echo "$$name on the other RTL did not fail (exit $$code)"; status=1; \
+	    fi; \
+	done; exit $$status
+
 # SIGN-OFF
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
@@ -398,6 +586,7 @@ SIGNOFF_FLAGS ?= --release
 
 signoff: final
 	$(MAKE) -j 2 signoff-a signoff-b
+	$(MAKE) -j 2 signoff-a1 signoff-b1
 
 signoff-a: final
 	{ status=0; \
@@ -426,6 +615,57 @@ signoff-b: final
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
 	echo "revision B own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[B] /'
 
+# METAL-ONLY CHANGE SIGN-OFF
+# A and B are rebuilt and must equal release 1.1, whose final databases are the change's start.
+# Then A1 and B1 run side by side, each with its own checks, its views and the sign-off command.
+BASE_DIGESTS := runs/release-1.1.sha256
+
+check-base: final revb
+	sha256sum --check --strict $(BASE_DIGESTS)
+
+# The digest check on a bad input: A1's layout in place of A's must fail it.
+check-base-fault: $(A1_DIR)/6_final.def
+	mkdir -p build/base_fault/build/flow build/base_fault/build/revb
+	sed -n 's| build/flow/| build/base_fault/build/flow/|p; s| build/revb/| build/base_fault/build/revb/|p' $(BASE_DIGESTS) \
+	    > build/base_fault/digests.sha256
+	cp $(A1_DIR)/6_final.odb $(A1_DIR)/6_final.def build/base_fault/build/flow/
+	cp $(REVB_DIR)/6_final.odb $(REVB_DIR)/6_final.def build/base_fault/build/revb/
+	@if sha256sum --check --strict build/base_fault/digests.sha256 > build/base_fault/check.log 2>&1; then \
+	    echo "the digest check passed A1's layout as A's"; exit 1; \
+	else \
+	    echo "the digest check failed on A1's layout in place of A's, as it should:"; grep FAILED build/base_fault/check.log; \
+	fi
+
+signoff-eco: check-base
+	$(MAKE) -j 2 signoff-a1 signoff-b1
+
+signoff-a1: final
+	{ status=0; \
+	$(MAKE) a1 || status=1; \
+	DEF=$(A1_DIR)/6_final.def $(LAYOUT) scripts/cell_mix.tcl | tee $(A1_DIR)/cell_mix_final.log || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(A1_DIR)/6_final.v SCAN_DIR=build/scan_sim_a1 || status=1; \
+	$(MAKE) xstate XSTATE_DIR=build/xstate_a1 XSTATE_RTL="$(IRQ_RTL_FILES)" || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(A1_DIR)/6_final.odb CLOCK_REPORT_DIR=build/clock_report_a1 || status=1; \
+	$(MAKE) check-spares-a1 || status=1; \
+	$(MAKE) check-spares-faults-eco || status=1; \
+	$(MAKE) check-base-fault || status=1; \
+	$(MAKE) views-a1 || status=1; \
+	$(MAKE) check-views-a1 || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(A1_CONFIG) || status=1; \
+	echo "revision A1 own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[A1] /'
+
+signoff-b1: final revb
+	{ status=0; \
+	$(MAKE) b1 || status=1; \
+	DEF=$(B1_DIR)/6_final.def $(LAYOUT) scripts/cell_mix.tcl | tee $(B1_DIR)/cell_mix_final.log || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(B1_DIR)/6_final.v SCAN_DIR=build/scan_sim_b1 || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(B1_DIR)/6_final.odb CLOCK_REPORT_DIR=build/clock_report_b1 || status=1; \
+	$(MAKE) check-spares-b1 || status=1; \
+	$(MAKE) views-b1 || status=1; \
+	$(MAKE) check-views-b1 || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(B1_CONFIG) || status=1; \
+	echo "revision B1 own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[B1] /'
+
 # RECORD
 # A release run compares its figures with runs/signoff.csv, and the
 # sign-off command writes that file only in a whole run of its own. This
@@ -442,5 +682,14 @@ record-a: final
 record-b: final revb
 	signoff run -j $(RECORD_JOBS) --record $(REVB_CONFIG) --out build/signoff/record_b 2>&1 | sed -u 's/^/[B] /'
 
+record-eco: a1 b1
+	$(MAKE) -j 2 record-a1 record-b1
+
+record-a1: a1
+	signoff run -j $(RECORD_JOBS) --record $(A1_CONFIG) --out build/signoff/record_a1 2>&1 | sed -u 's/^/[A1] /'
+
+record-b1: b1
+	signoff run -j $(RECORD_JOBS) --record $(B1_CONFIG) --out build/signoff/record_b1 2>&1 | sed -u 's/^/[B1] /'
+
 clean:
-	rm -rf build/synth build/flow build/revb build/views $(EQUIV_DIR) build/signoff $(SPARE_CHECK_DIR) $(SPARE_FAULT_DIR) $(STAMPS)
+	rm -rf build/synth build/flow build/revb build/a1 build/b1 build/irq_pending build/views $(EQUIV_DIR) build/signoff $(SPARE_CHECK_DIR) $(SPARE_FAULT_DIR) $(STAMPS)

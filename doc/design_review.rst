@@ -152,3 +152,84 @@ domain is in reset. Both now have directed tests.
        ``cost_first`` are dropped with FRAME_ERROR. The RTL already did
        this.
      - ``core_reset`` (reset in input row 1, source resuming at beat 704).
+
+Review of the metal-only change
+-------------------------------
+
+The plan for IRQ_PENDING (release 1.2), made in metal and vias alone on
+each revision's release 1.1 database, was worked through against the
+register file's gates, the spare plan, the sign-off checks and the run
+schedule. The gate-level terms (an OR at the data inputs of
+``s_axi_rdata[4:1]``, and index 7 taken out of the SLVERR decodes of
+``s_axi_rresp[1]`` and ``s_axi_bresp[1]``) were checked for every index,
+for reads beside writes and for events beside W1C writes, and held. Each
+row is a case that the plan as first drafted would have failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. A spare's output pin is on M1 and open in the start layout.
+       Wiring it adds a V1 via, and the frozen check counts a via as a
+       shape on each layer from its bottom to its top, so holding M1
+       fails for every spare used.
+     - high
+     - M1 and V1 are not held, since ``base_layers`` already holds the
+       cells. The held set is V7, M8, V8 and M9 at least, and every other
+       layer that the changed nets do not use in that revision's start
+       layout.
+     - The frozen check of A1 and B1 with the held set V5, M6, V6, M7,
+       V7, M8, V8 and M9, derived in ``build/a1/base_layers.txt`` and
+       ``build/b1/base_layers.txt``.
+   * - E2. ``runs/signoff.csv`` has rows for ``pisanite_cva`` and
+       ``pisanite_cva_revb`` only, so a release run of the new
+       configurations cannot pass its record check. Only a whole run with
+       ``--record`` writes the rows.
+     - high
+     - Whole runs of both new configurations with ``--record``
+       (``make record-eco``), committed before the release call.
+     - The record check in the release run of A1 and B1.
+   * - E3. Lowering the top layer on a routed database stops at old
+       guides (DRT-0155). Kept at M7, the router moves neighbours and
+       clock trunks, so held upper layers change. Destroying a tapped
+       net's wire removes whatever it had on upper layers.
+     - high
+     - The changed nets are routed in a scratch session from the patched
+       DEF, with every other net held as special wiring
+       (``scripts/eco_def.py hold``), within the metals that the changed
+       nets used before (M2 to M5). Their wiring is then spliced into the
+       patched DEF, and the splice fails if it reaches a held layer. The
+       held set follows the listing of the changed nets' layers in the
+       start layout.
+     - ``nets_rerouted`` at most the 42 changed nets, and the frozen check
+       with the held layers.
+   * - E4. With only QN outputs on the flops and ten index bits for each
+       channel, a two-input mapping needs about 34 two-input gates and 9
+       inverters. A cluster has one gate of each two-input kind, and 2 or
+       3 clusters lie within 20 um of the register file, so nine clusters
+       would lose all their two-input cells, and a check that counts used
+       cells as present would not see it.
+     - medium
+     - The patch taps the read decodes that synthesis already made, moves
+       two existing inputs, uses AOI22 and OAI22 as four-input cells with
+       their tied inputs kept, and XOR2 and XNOR2 as the OR of two
+       exclusive terms: 18 spares in 3 clusters. The two nearest
+       clusters stay complete, and the clusters are chosen so that every
+       logic cell keeps a complete cluster within reach.
+     - The patch table in the physical design notes (Metal-only change),
+       and ``make check-spares-a1`` and ``check-spares-b1``, which count
+       used spares as used.
+   * - E5. Spare gates, tie cells and tie nets are dont_touch, and the
+       database refuses to rewire a dont_touch cell or net, so the first
+       disconnect from a tie net fails.
+     - medium
+     - The script clears dont_touch on exactly the used spares and the
+       tie nets that they leave. The spare check exempts only the change's
+       list and holds every other spare as before.
+     - ``make check-spares-a1`` and ``check-spares-b1``, and
+       ``make check-spares-faults-eco`` (an unused spare released, a used
+       spare left off the list, an unused one put on it).

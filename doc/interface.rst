@@ -168,6 +168,8 @@ offset  register         access fields
 0x010   IRQ_ENABLE       RW     bits 4..1, one for each sticky STATUS bit
 0x014   STRIP_CYCLES     RO     clk cycles of the last completed strip
 0x018   ROWS_OUT         RO     output rows sent in the current strip
+0x01C   IRQ_PENDING      RO     revisions A1 and B1 only: bits 4..1, STATUS
+                                bits 4..1 AND IRQ_ENABLE bits 4..1
 ======= ================ ====== ==============================================
 
 CONTROL reads 0. Bits of a register that the table does not name read 0
@@ -191,10 +193,27 @@ bit   name             access meaning
 ``irq`` is 1 while any sticky STATUS bit and its IRQ_ENABLE bit are both 1.
 It is a registered output.
 
+IRQ_PENDING (revisions A1 and B1 only) shows in one read which enabled
+event holds ``irq`` at 1: bit *n*, for *n* from 1 to 4, is STATUS bit *n*
+AND IRQ_ENABLE bit *n*, and bits 0 and 5 to 31 read 0. It is read-only: a
+write to it answers OKAY and changes nothing. It is computed from the
+registers at the edge that returns the read, so it never disagrees with
+STATUS and IRQ_ENABLE read at that edge. Outside the register resets,
+``irq`` is 1 exactly when IRQ_PENDING is not 0.
+
 STRIP_CYCLES counts ``clk`` cycles from the edge that accepts
 ``cost_first`` to the edge that transfers the strip's last aggregated beat.
 It is 0 after a core reset and saturates at 2^32 - 1. ROWS_OUT counts the
 ``agg_last`` beats transferred since the last accepted ``cost_first``.
+
+Revisions
+~~~~~~~~~
+
+Revisions A and B have the register table above without IRQ_PENDING.
+Revisions A1 and B1 are A and B with IRQ_PENDING added, made by a change
+in metal and vias alone; nothing else at the ports or registers differs.
+Software tells them apart by a read of 0x01C: A1 and B1 answer OKAY, A
+and B answer SLVERR with data 0. The ID register is the same in all four.
 
 Strip control
 ~~~~~~~~~~~~~
@@ -219,6 +238,12 @@ case                                        outcome
 AXI read and write of one register at one   the read returns the value before the write
 edge
 W1C write and a new event at one edge       the event wins, so the bit stays 1
+read of IRQ_PENDING at the edge where an    the read returns the value before the event:
+event sets a STATUS bit (A1, B1)            the bit reads 0; the next read shows it
+read of IRQ_PENDING at the edge where a     the read returns the value before the write:
+W1C write clears a STATUS bit (A1, B1)      the bit reads 1 if it was pending; if an
+                                            event comes at that edge too, the event
+                                            wins and the next read shows the bit
 START while BUSY                            ignored; START_IGNORED
 START while a weight load is in progress    the strip is armed; ``cost_ready`` stays 0
                                             until the load ends, and ``wload_ready``

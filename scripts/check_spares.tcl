@@ -5,6 +5,8 @@
 #   PLAN       the spare cell plan (build/flow/spare_plan.txt)
 #   REFERENCE  optional: another revision's spare list, which this database's list must equal
 #   LIST_OUT   optional: where to write this database's spare list
+#   USED       optional: the gate list of a metal-only change (eco/NAME/gates.tcl), whose spares must
+#              be exactly those in use, with dont_touch cleared on them and on the tie nets they left
 # Prints one line per check and ends with SPARES PASS, or SPARES FAIL and exits 1.
 
 set script_dir [file dirname [file normalize [info script]]]
@@ -79,6 +81,30 @@ proc kind_of {name} {
     set cluster [cluster_of $name]
     return [string range $name [expr {[string length $cluster] + 1}] end]
 }
+# USED SPARES
+# A used spare's list line reads "used" in place of its tie net.
+set used {}
+rename spare_tie_net spare_tie_net_unused
+proc spare_tie_net {inst} {
+    if {[is_used [$inst getName]]} {
+        return used
+    }
+    return [spare_tie_net_unused $inst]
+}
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+    if {[catch {source $::env(USED)} message] || ![info exists patch_gates]} {
+        check 0 "change's gate list $::env(USED) readable: $message"
+        finish
+    }
+    foreach {name function pins} $patch_gates {
+        lappend used $name
+    }
+    check [expr {[llength $used] > 0}] "the change lists [llength $used] used spares"
+}
+proc is_used {name} {
+    return [expr {[lsearch -exact $::used $name] >= 0}]
+}
+
 set clusters [dict create]
 dict for {name entry} $plan {
     dict lappend clusters [cluster_of $name] [kind_of $name]
@@ -137,12 +163,20 @@ check [expr {[llength $loose] == 0}] "every spare held by its placement status [
 
 # KEPT FROM REPAIR
 set touchable {}
+set held_used {}
 dict for {name inst} $spares {
-    if {[kind_of $name] ne "dff" && ![$inst isDoNotTouch]} {
+    if {[is_used $name]} {
+        if {[$inst isDoNotTouch]} {
+            lappend held_used $name
+        }
+    } elseif {[kind_of $name] ne "dff" && ![$inst isDoNotTouch]} {
         lappend touchable $name
     }
 }
-check [expr {[llength $touchable] == 0}] "every spare gate and tie cell is dont_touch [lrange $touchable 0 9]"
+check [expr {[llength $touchable] == 0}] "every unused spare gate and tie cell is dont_touch [lrange $touchable 0 9]"
+if {[llength $used]} {
+    check [expr {[llength $held_used] == 0}] "no used spare is dont_touch [lrange $held_used 0 9]"
+}
 
 # TIES AND OUTPUTS
 set bad_ties {}
@@ -151,8 +185,24 @@ set shared_ties {}
 proc is_tie {inst} {
     return [expr {[[$inst getMaster] getName] in [list $::spare_tie_high $::spare_tie_low]}]
 }
+set in_use {}
+set dangling {}
 dict for {name inst} $spares {
     set cluster [cluster_of $name]
+    if {[is_used $name]} {
+        # A used spare drives a load and has every input on a driven net.
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set others [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            if {$others < 1} {
+                lappend dangling "$name/[[$iterm getMTerm] getName]"
+            }
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -190,12 +240,52 @@ dict for {name inst} $spares {
         }
         if {[llength $driver] != 1 || ![is_tie [lindex $driver 0]] || [cluster_of [[lindex $driver 0] getName]] ne $cluster} {
             lappend bad_ties "$name/[$mterm getName] on [expr {$net eq {NULL} ? {no net} : [$net getName]}]"
+            lappend in_use $name
         }
     }
 }
 check [expr {[llength $bad_ties] == 0}] "every tied spare input is on a tie net of its own cluster [lrange $bad_ties 0 4]"
 check [expr {[llength $shared_ties] == 0}] "every tie net stays inside its cluster [lrange $shared_ties 0 4]"
-check [expr {[llength $loaded] == 0}] "no spare output has a load [lrange $loaded 0 4]"
+check [expr {[llength $loaded] == 0}] "no unused spare output has a load [lrange $loaded 0 4]"
+if {[llength $used]} {
+    check [expr {[llength $dangling] == 0}] "every pin of a used spare is connected [lrange $dangling 0 4]"
+
+    # A tie net that a used spare left has dont_touch cleared, every other one keeps it, and each
+    # keeps a load.
+    set left {}
+    foreach name $used {
+        set kind [kind_of $name]
+        dict set left [cluster_of $name]_[expr {$kind in $spare_high_inputs ? "hi" : "lo"}] 1
+    }
+    set tie_errors {}
+    dict for {name inst} $spares {
+        if {![is_tie $inst]} {
+            continue
+        }
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+            lappend tie_errors "$name drives no load"
+            continue
+        }
+        set expected [expr {![dict exists $left [$net getName]]}]
+        if {[$net isDoNotTouch] != $expected} {
+            lappend tie_errors "[$net getName] dont_touch [$net isDoNotTouch]"
+        }
+    }
+    check [expr {[llength $tie_errors] == 0}] "dont_touch is off exactly on the [dict size $left] tie nets that used spares left, and every tie net has a load [lrange $tie_errors 0 4]"
+}
+
+if {[llength $used]} {
+    set found [lsort -unique [concat $in_use [lmap item $loaded {lindex $item 0}]]]
+    set found [lmap item $found {lindex [split $item /] 0}]
+    set found [lsort -unique $found]
+    check [expr {[llength $found] == 0}] "the spares in use are exactly the [llength $used] that the change lists [lrange $found 0 9]"
+}
 
 # SPARE FLOP CLOCKS
 # The clock pin's net leads back to the clock port through buffers and inverters only, and is a leaf:
@@ -265,7 +355,7 @@ dict for {cluster members} $clusters {
     set y1 -Inf
     set complete 1
     foreach kind $members {
-        if {![dict exists $spares ${cluster}_$kind]} {
+        if {![dict exists $spares ${cluster}_$kind] || [is_used ${cluster}_$kind]} {
             set complete 0
             break
         }
@@ -338,6 +428,8 @@ if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
             set name [lindex $line 0]
             if {![dict exists $reference $name]} {
                 lappend differences "$name not in the reference"
+            } elseif {[is_used $name] && [lrange [dict get $reference $name] 0 3] eq [lrange $line 1 4]} {
+                continue
             } elseif {[dict get $reference $name] ne [lrange $line 1 end]} {
                 lappend differences "$name: [lrange $line 1 end], reference [dict get $reference $name]"
             }

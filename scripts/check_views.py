@@ -37,6 +37,9 @@ AGG_PLACES = {
     "a": {"edge": "east", "layer": "M4", "axis": "y", "low": "logic band", "high": "logic band"},
     "b": {"edge": "south", "layer": "M5", "axis": "x", "low": 370.3, "high": 396.0},
 }
+# Revisions A1 and B1 are A and B with a metal-only change, and keep their pins.
+AGG_PLACES["a1"] = AGG_PLACES["a"]
+AGG_PLACES["b1"] = AGG_PLACES["b"]
 PLACE_ROUNDING = 0.05                   # um, the notes give the span to 0.1 um
 
 
@@ -839,6 +842,10 @@ def check_spare_list(report, revision, list_path, def_path, prefix="spare_"):
         scale = units / 1000
         ties = sorted({net for pin, net in nets.get(name, []) if pin not in SPARE_UNTIED_PINS})
         found = (cell, round(x / scale), round(y / scale), orientation, ",".join(ties) or "-")
+        if listed[name][4] == "used":
+            # A used spare is listed as such and must be off its tie nets in the DEF.
+            on_ties = all(net.startswith(prefix) for net in ties)
+            found = found[:4] + ("tied" if on_ties else "used",)
         if found != listed[name]:
             differences.append(f"{name}: DEF {found}, list {listed[name]}")
     differences += [f"{name} not in the DEF" for name in sorted(set(listed) - set(components))]

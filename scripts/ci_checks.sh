@@ -38,22 +38,33 @@ step four_state make xstate
 step reset_sync make reset-sim
 step early_signoff make early
 
+# IRQ_PENDING CHANGE
+# The patched bench on the patched RTL in the four-state simulator, and each bench on the other RTL.
+step irq_bench make sim-irq
+step irq_bench_faults make check-irq-bench-faults
+
 # BENCH
 # The mutant check proves some mutants equivalent within a CPU-time limit,
-# so the bench runs alone, after the flow, to keep the flow's jobs from
-# slowing the proofs.
-bench_start=$SECONDS
-if signoff run signoff/pisanite_cva.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench \
-        > build/ci/bench.log 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: bench passed in $((SECONDS - bench_start)) s"
-else
-    failed=$((failed + 1))
-    failures+=(bench)
-    echo "ci: bench FAILED in $((SECONDS - bench_start)) s, last lines of build/ci/bench.log:"
-    tail -n 40 build/ci/bench.log
-fi
-grep -E "^(PASS|FAIL|OPEN) |FIGURE|figures:" build/ci/bench.log || true
+# so the benches run alone, after the flow, to keep the flow's jobs from
+# slowing the proofs. The second is the patched bench of revisions A1 and B1
+# on their patched RTL.
+signoff_step() {
+    local name=$1 config=$2 checks=$3
+    local start=$SECONDS
+    if signoff run "$config" --only "$checks" --out "build/signoff/$name" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+        tail -n 40 "build/ci/$name.log"
+    fi
+    grep -E "^(PASS|FAIL|OPEN) |FIGURE|figures:" "build/ci/$name.log" || true
+}
+
+signoff_step bench signoff/pisanite_cva.toml lock,design,bench,coverage,mutants
+signoff_step bench_a1 signoff/pisanite_cva_a1.toml lock,design,bench
 
 if [ $failed -gt 0 ]; then
     echo "ci: failed: ${failures[*]}"

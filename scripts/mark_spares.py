@@ -2,8 +2,9 @@
 """Marks the spare cell clusters on a picture of the whole die.
 
 Reads a spare cell list (instance cell x_um y_um orientation tie_net), groups it by cluster and writes
-ImageMagick draw commands: a ring round each cluster and its number. The picture must cover the die
-exactly, from (0, 0) at the lower left, at the given um per pixel.
+ImageMagick draw commands: a ring round each cluster and its number, and a red box on each spare whose
+tie net reads "used". The picture must cover the die exactly, from (0, 0) at the lower left, at the
+given um per pixel.
 """
 import argparse
 import re
@@ -20,6 +21,7 @@ def main():
     arguments = parser.parse_args()
 
     clusters = {}
+    used = []
     with open(arguments.spares) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
@@ -30,6 +32,8 @@ def main():
                 sys.exit(f"{arguments.spares}:{number}: cannot read {line.strip()!r}")
             x, y = float(fields[2]), float(fields[3])
             clusters.setdefault(int(match.group(1)), []).append((x, y))
+            if fields[5] == "used":
+                used.append((x, y))
     if not clusters:
         sys.exit(f"{arguments.spares}: no spare cells")
 
@@ -46,7 +50,13 @@ def main():
         x = (min(p[0] for p in places) + ring / scale * 1.2) * scale
         y = (arguments.die_height - sum(p[1] for p in places) / len(places)) * scale - ring
         print("text %.0f,%.0f '%d'" % (x, y, cluster))
-    print(f"{len(clusters)} clusters marked", file=sys.stderr)
+    if used:
+        # A box one row high from each used cell's lower-left corner.
+        print("fill none stroke red stroke-width %.0f" % max(2.0, ring / 8))
+        for x, y in used:
+            print("rectangle %.0f,%.0f %.0f,%.0f" % (x * scale, (arguments.die_height - y - 0.27) * scale,
+                                                    (x + 0.5) * scale, (arguments.die_height - y) * scale))
+    print(f"{len(clusters)} clusters marked, {len(used)} used spares", file=sys.stderr)
 
 
 if __name__ == "__main__":

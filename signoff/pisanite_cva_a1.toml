@@ -1,0 +1,114 @@
+include = "signoff/pisanite_cva.limits.toml"
+design = "eco/irq_pending/design.json"
+patience = 3
+related_clocks = [["clk", "axi_clk"]]
+
+# Revision A1 is revision A with IRQ_PENDING, made in metal and vias alone
+# on revision A's release 1.1 layout. Its RTL and bench are the patched
+# copies that make writes under build/irq_pending. The layout folders can be
+# pointed at copies with -D.
+[vars]
+layout = "build/a1"
+start = "build/flow"
+
+[files]
+synth = "build/irq_pending/synth/pisanite_cva.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# PORT BUDGETS
+# The interrupt is timed as the AXI4-Lite outputs it sits beside.
+[[timing.port]]
+name = ["irq"]
+modes = ["func*"]
+output_ns = [0.0, 0.818]
+
+# Scan outputs carry nothing in functional use and get half a period.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func*"]
+output_ns = [0.0, 0.455]
+
+# Scan shift gives the tester half of its 10 ns period on every port.
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# STRUCTURE
+# The register file ignores address bits 1 and 0, and every writable field
+# lies in bits 4 to 0, so these inputs drive nothing.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]",
+    "s_axi_awaddr[1]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+    "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]",
+    "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+    "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+    "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+    "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+    "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+    "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+    "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
+    "s_axi_wstrb[3]"]
+reason = "the interface ignores AXI address bits 1 and 0, and all writable register fields sit in write data bits 4 to 0 under wstrb[0]"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each asynchronous reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode hands both reset pins straight to the logic, around the synchronizers, for the tester"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# METAL-ONLY CHANGE
+# Only metal and vias may change, on the layers that the changed nets used in
+# the start layout: M1 to M5 and V1 to V4, as build/a1/base_layers.txt lists
+# them. Every other layer is held.
+[frozen]
+start = "$start/6_final.def"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "IRQ_PENDING is added in metal and vias alone, with spare cells that the start layout already holds"
+
+[[goal]]
+figure = "eco_cells_changed"   # cells added, removed, moved or resized by the change
+value = "cells_added + cells_removed + cells_moved + cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"       # at most the nets whose connections the change alters
+max = 42
