@@ -194,6 +194,26 @@ nothing, so no timing model arc or port changes. The spare flops are 68
 ``clk`` sinks of the tree, and their clock and leakage power are in the
 tile's power figures.
 
+Revisions A1 and B1
+-------------------
+
+Release 1.2 adds revisions A1 and B1: A and B with the read-only register
+IRQ_PENDING at 0x01C, made in metal and vias alone on each revision's
+release 1.1 database. Pins, outline, cells and the clock tree are those of
+A and B, so A1 drops into A's place and B1 into B's with the same LEF
+footprint, and nothing outside the tile changes but software. A read of
+0x01C tells the revisions apart: A1 and B1 answer OKAY, A and B SLVERR
+(``doc/interface.rst``, Revisions). Software that reads IRQ_PENDING must
+first make that read; a driver for A and B keeps reading STATUS and
+IRQ_ENABLE.
+
+``make views-a1`` and ``make views-b1`` write their hand-off sets into
+``build/views/revision_a1/`` and ``build/views/revision_b1/``, with the
+files of the table above, and ``make check-views-a1`` and
+``check-views-b1`` read them back. Every patched path starts and ends at
+flops inside the tile, so the ports' arcs are those of A and B. The spare
+list marks the 18 used spares ``used`` in place of a tie net.
+
 Base for the next metal-only change
 -----------------------------------
 

@@ -85,7 +85,9 @@ strip, and ``cost_last`` is 1 on beat 511 of every row.
 ``cost_ready`` is 1 only while a strip is armed or running, WEIGHTS_LOADED
 is 1, no weight load is in progress and the input rows have room. While a strip is armed and
 its first beat has not arrived, beats without ``cost_first`` are accepted
-and dropped, and FRAME_ERROR is set. The beat with ``cost_first`` starts
+and dropped, and FRAME_ERROR is set. The first dropped beat of an armed
+strip sets it; the beats dropped after it set it no more, even if software
+has cleared it in between. The beat with ``cost_first`` starts
 the strip. The tile then takes exactly H x 512 beats by count. A
 ``cost_last`` on any other beat than 511 of a row, a missing one, or a
 ``cost_first`` after the first beat sets FRAME_ERROR and changes nothing

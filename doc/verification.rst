@@ -813,6 +813,123 @@ the SRAM branch, every SRAM missed its lead (mean lead at FF from -21.7 to
 behind the root buffer in a copy, that register read -349 ps from the mean
 at SS and the port check failed.
 
+IRQ_PENDING (revisions A1 and B1)
+---------------------------------
+
+Revisions A1 and B1 add the read-only register IRQ_PENDING at 0x01C. The
+RTL and the bench of revisions A and B stay as they are. The change is two
+patches in ``eco/irq_pending/``, ``rtl.patch`` on ``rtl/cva_axi_regs.v``
+and ``tb.patch`` on ``tb/pisanite_cva_tb.sv``, which ``make irq-sources``
+applies to copies under ``build/irq_pending/`` and which must apply
+without offset or fuzz. ``eco/irq_pending/design.json`` names the patched
+files and adds the run ``irq_pending``; ``signoff/pisanite_cva_a1.toml``
+and ``pisanite_cva_b1.toml`` read it.
+
+The patched bench changes ``registers`` and adds ``irq_pending``:
+
+- ``registers`` reads IRQ_PENDING as 0 with OKAY after reset. 0x01C leaves
+  its list of unmapped addresses, and 0x020, 0x400 and 0xFFC stay SLVERR
+  for reads and writes, which change nothing.
+- ``irq_pending`` sets each of the four sticky bits with its IRQ_ENABLE
+  bit at 1 (the bit pending, ``irq`` at 1) and at 0 (STATUS shows it,
+  IRQ_PENDING and ``irq`` at 0, until the enable is written), and clears
+  it by W1C. LOAD_ERROR and START_IGNORED come from a short load and a
+  START with QUADS 0, FRAME_ERROR and DONE from two strips of four rows,
+  one enabled and one masked.
+- The read at the edge where an event sets a bit: no port marks that edge
+  but ``irq``, so the read is swept over LOAD_ERROR and START_IGNORED one
+  ``axi_clk`` cycle a round. Every read must return 0 or the bit, the
+  rounds must switch from 0 to the bit exactly once, and the switch must
+  fall where ``irq`` rises.
+- The read at the edge where a W1C write clears a bit, in the way of the
+  existing read-and-write case: the read taken at the write's edge returns
+  the bit and later reads return 0. A sweep of a W1C write, an event and a
+  read at one edge shows the event winning.
+- After ``axi_rst_n`` alone, IRQ_PENDING and IRQ_ENABLE read 0, and a
+  LOAD_ERROR raised during that reset shows in STATUS alone. After
+  ``rst_n`` alone the pending bits stay.
+- The first read after each reset: after the register reset it is taken at
+  the first edge where ``s_axi_arready`` is 1 (13 ``clk`` edges after the
+  release), after the core reset within 4 edges.
+- Writes to 0x01C and 0x01F (all ones, zeros, a strobed byte) answer OKAY
+  and change neither IRQ_ENABLE, STATUS, STRIP_CONFIG nor IRQ_PENDING.
+  0x01D, 0x01E and 0x01F read IRQ_PENDING, and bits 0 and 5 to 31 read 0
+  while BUSY, WEIGHTS_LOADED or CORE_IN_RESET are 1.
+
+One assertion runs at every ``axi_clk`` edge of every run of the patched
+bench. It reads the ports and the bench's own reset window alone, so that
+it runs on netlists. A read returns the register state of the edge where
+its response rises, and ``irq`` shows that same state up to that edge, so
+at the first edge where the response of a read of word 7 is valid, its
+bits 4 to 1 must be non-zero exactly when ``irq`` was 1 at the edge
+before. It is off from the first low edge of ``axi_rst_n`` until five edges
+after its release, because the port reset clears ``irq`` one edge before
+the sticky bits. ``irq_pending`` evaluates it 74 times and fails below 20.
+A copy of the bench that delayed ``irq`` by one ``axi_clk`` cycle failed it
+three times, and failed the sweeps.
+
+Results on the patched RTL:
+
+=========================================== ===================================================
+run                                         result
+=========================================== ===================================================
+``make sim-irq``, four-state simulator      8 runs pass; ``irq_pending`` 3.3 s of wall time,
+                                            508,000 ``clk`` edges
+sign-off ``lock,design,bench,coverage,      lock, design (14), bench (12), coverage (3) and
+mutants`` on A1's configuration             mutants (2) pass; ``row_cycles`` 61,873
+coverage and mutants                        at the sign-off bars; mutants 26 of 30 and 20 of
+                                            20, the same four survivors as release 1.1
+=========================================== ===================================================
+
+The mutant draw over the patched RTL left the same four survivors as
+release 1.1 (below), so no new survivor needed a test.
+
+Bad inputs, each with ``make check-irq-bench-faults``, which CI runs:
+
+- The patched bench on the frozen RTL fails ``registers`` ("read of 01c
+  answered 10, 00 expected"). Run in full, it also fails ``irq_pending``
+  (141 failed checks) and passes the other six runs.
+- The frozen bench on the patched RTL fails ``registers`` ("read of 01c
+  answered 00, 10 expected", and the same for the write). The other six
+  runs pass.
+
+The layout of each new revision is proved equal to the patched RTL by the
+equivalence step (``make equivalence`` with the patched RTL and netlist,
+"EQUIVALENT"), and A1's netlist against the frozen RTL was shown to fail
+it ("NOT-EQUIVALENT"). Sign-off's ``equiv`` and ``rtl`` checks compare the
+final netlists with the resynthesised patched RTL and with the patched RTL.
+
+``make check-spares-a1`` and ``check-spares-b1`` run the spare check with
+the change's gate list (``USED``): the 18 listed spares must be the only
+ones in use, with every pin connected and dont_touch cleared, dont_touch
+must be off exactly on the six tie nets that they left, every tie net keeps
+a load, and the reach counts a cluster with a used spare as incomplete.
+Both pass against their own lists and against the lists of A and B, with
+every logic cell within 35.7 um of a complete cluster and every cell of the
+dense units within 18.0 um. ``make check-spares-faults-eco`` gives the
+check an unused spare with dont_touch cleared, the list without its last
+spare and the list with an unused spare added; each must fail on its own
+line.
+
+Found while writing the test, in the frozen RTL of every revision: the
+first beat that an armed strip drops ahead of ``cost_first`` sets
+FRAME_ERROR, and the beats dropped after it do not, even when software has
+cleared it in between. The interface specification now says so. The test
+uses one such beat per strip.
+
+Weaknesses of the test:
+
+- The assertion sees ``irq`` only where a read of IRQ_PENDING returns, and
+  compares any bit, not which bit. The runs other than ``irq_pending``
+  evaluate it once (``registers``) or not at all. The exact values are
+  checked by the test's own reads.
+- The sweeps find the event's edge by the rise of ``irq``. Read data and
+  ``irq`` late by the same edge would pass them; only the single switch
+  from 0 to the bit does not rest on ``irq``.
+- DONE and FRAME_ERROR are not swept at their edge, since each costs a
+  strip.
+- The assertion is off in the reset window.
+
 Not covered
 -----------
 

@@ -7,7 +7,8 @@ quarter-resolution cost volume on one 8 x 4 INT8 MAC array, with seventeen
 enters on the west edge, the aggregated volume leaves on the east edge, and
 weights and AXI4-Lite control come in on the north edge. Revision B moves
 the aggregated-volume port to the east end of the south edge by an ECO
-script on revision A's routed database, with the same RTL.
+script on revision A's routed database, with the same RTL. Revisions A1
+and B1 add the register IRQ_PENDING to A and B in metal and vias alone.
 
 ![Routed design](runs/6_final.png)
 
@@ -15,6 +16,51 @@ The picture is the routed revision A: the weight and half-scale banks in
 the north band, the input and encoder banks in the south band, the logic
 between them, and the macro-free span at the east end of the south edge
 that revision B's pins use (`runs/6_final_revb.png`).
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds the read-only register IRQ_PENDING at 0x01C, which shows
+in one read which enabled event holds `irq` high (bits 4 to 1: STATUS AND
+IRQ_ENABLE). It is made in metal and vias alone, with the spare cells of
+release 1.1, on each revision's release 1.1 final database, and gives two
+new revisions: A1 (revision A with the change) and B1 (revision B with
+the change). A and B stay as they are: their RTL, bench and scripts do not
+change, and `make final` and `make revb` rebuild release 1.1 byte for byte.
+Software tells the revisions apart by a read of 0x01C, which answers OKAY
+in A1 and B1 and SLVERR in A and B (`doc/interface.rst`, Revisions).
+
+![Used spares of revision A1](runs/6_final_spares_a1.png)
+
+The picture is revision A1's final layout with the spare clusters ringed
+and the 18 used spares boxed in red, in clusters 27, 45 and 19 south of the
+register file (`make a1`).
+
+- `eco/irq_pending/` holds the RTL patch, the bench patch, the design file
+  of the patched sources, the gate list (`gates.tcl`) and the database
+  script (`eco.tcl`). `make` applies the patches to copies under
+  `build/irq_pending/` and writes `build/a1/` and `build/b1/`.
+- The change connects 18 spares and moves two existing inputs, and routes
+  only its 42 changed nets, on M1 to M5, in a copy of the layout where every
+  other net is held as special wiring. Layers V5 to M9 are held.
+  `doc/physical.rst` (Metal-only change) gives the patch table and the
+  reach that remains: 65 of 68 clusters complete, every logic cell still
+  within 35.7 um of a complete cluster.
+- `signoff/pisanite_cva_a1.toml` and `pisanite_cva_b1.toml` sign off A1
+  and B1 with the same limits, a `[frozen]` table that holds the base
+  layers, ports, pins, outline, clock tree and the held layers against the
+  revision's own release 1.1 database, and goals of no cell added, removed,
+  moved or resized and at most 42 nets rerouted.
+- `make signoff-eco` rebuilds A and B, checks their final databases and
+  DEF against release 1.1's digests (`runs/release-1.1.sha256`) and signs
+  off A1 and B1 side by side.
+
+Measured so far, on the build of commit `81dbfe2`: the patched bench passes
+on the patched RTL (8 runs), fails on the frozen RTL, and the frozen bench
+fails on the patched RTL; coverage and mutants on the patched RTL pass at
+the sign-off bars with the same four survivors (26 of 30, 20 of 20); both
+layouts are proved equal to the patched RTL and route with no violation;
+`make check-spares-a1` and `check-spares-b1` pass. The record runs of the
+two new configurations and the release call are still to come.
 
 ## Release 1.1
 
@@ -178,8 +224,10 @@ when the content of its inputs changes. The test command is
 which runs the reference model, the bench with coverage and mutants
 through the sign-off command, the flow through placement with its checks,
 equivalence of the placed netlist to the RTL, the scan shift, four-state
-and reset synchronizer simulations, and the early sign-off of the placed
-design. It prints `ci: N passed, N failed`.
+and reset synchronizer simulations, the early sign-off of the placed
+design, and the patched bench of revisions A1 and B1 on their patched RTL
+(in the simulator, under the sign-off command, and each bench on the other
+RTL, where it must fail). It prints `ci: N passed, N failed`.
 
 Other targets:
 
@@ -202,7 +250,14 @@ Other targets:
 | `make check-spares-faults` | the spare check on three bad copies of revision A's database, each of which it must fail |
 | `make spare-picture` | revision A's final layout with the spare clusters ringed, `build/flow/6_final_spares.png` |
 | `make record` | renews `runs/signoff.csv` in two whole sign-off runs of its own; never beside `make signoff` |
-| `make signoff` | the release run: revision A to GDS, then both revisions side by side, each with its own checks (spare checks included), its views read back and `signoff run --release` |
+| `make signoff` | the release run: revision A to GDS, then both revisions side by side, each with its own checks (spare checks included), its views read back and `signoff run --release`; then revisions A1 and B1 the same way |
+| `make irq-sources`, `make sim-irq`, `make check-irq-bench-faults` | the patched RTL and bench of A1 and B1 under `build/irq_pending/`, every bench run of `eco/irq_pending/design.json` on them, and each bench on the other RTL |
+| `make a1`, `make b1` | the metal-only change on revision A's or B's final layout into `build/a1/` or `build/b1/`, with GDS and the spare picture |
+| `make check-spares-a1`, `check-spares-b1`, `check-spares-faults-eco` | the spare check with the change's gate list, and on three bad inputs |
+| `make views-a1`, `views-b1`, `check-views-a1`, `check-views-b1` | hand-off views of A1 and B1, read back |
+| `make check-base`, `make check-base-fault` | A's and B's final databases and DEF against release 1.1's digests, and the check on A1's layout in A's place, which it must fail |
+| `make signoff-eco` | the release run of release 1.2: A and B rebuilt and checked against release 1.1, then A1 and B1 side by side with their own checks, views and `signoff run --release` |
+| `make record-eco` | renews the rows of A1 and B1 in `runs/signoff.csv` |
 
 ## Tools
 
@@ -223,7 +278,7 @@ repository outside `tools/` names the four project tools directly.
 | `tests/cases/` | test inputs and expected outputs written by the model |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts and their settings |
-| `eco/` | revision B's ECO script on revision A's routed database |
+| `eco/` | revision B's ECO script on revision A's routed database, and the metal-only change of revisions A1 and B1 (`eco/irq_pending/`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, microarchitecture, physical design, model, verification and review notes |
