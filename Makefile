@@ -37,7 +37,7 @@ GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 .PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b record record-a record-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
 all: check equivalence picture final spare-picture revb check-revb check-spares views check-views \
-    a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1
+    irq-sources irq-synth a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1
 
 # REFERENCE MODEL
 model:
@@ -194,7 +194,8 @@ check-revb: $(REVB_DIR)/6_final.def
 # REVISIONS A1 AND B1
 # IRQ_PENDING added to each revision's release 1.1 layout in metal and vias alone. The script
 # connects spare gates, the changed nets are routed in a copy where every other net is held as
-# special wiring, and their wiring is spliced into the patched DEF, which is then read back.
+# special wiring, and their wiring is spliced into the patched DEF and written into the connected
+# database, whose DEF must then equal the spliced one.
 A1_DIR := build/a1
 B1_DIR := build/b1
 A1_CONFIG := signoff/pisanite_cva_a1.toml
@@ -216,11 +217,12 @@ define metal_change
 	    $(LAYOUT) $(IRQ_ECO)/eco.tcl > $(2)/route.log 2>&1 || { tail -n 20 $(2)/route.log; exit 1; }
 	python3 scripts/eco_def.py splice $(2)/eco_connect.def --routed $(2)/eco_routed.def --lef $(TECH_LEF) \
 	    --nets $(2)/changed_nets.txt --held $$(awk '$$1 == "held" {print $$2}' $(2)/base_layers.txt) \
-	    --out $(2)/6_final.def
+	    --out $(2)/6_final.def --wiring $(2)/eco_wiring.txt
 	STEP=finish START_DIR=$(1) ECO_DIR=$(2) ECO_SDC=$(3) $(LAYOUT) $(IRQ_ECO)/eco.tcl > $(2)/finish.log 2>&1 \
 	    || { tail -n 20 $(2)/finish.log; exit 1; }
 	scripts/check_constraints_log.sh $(2)/finish.log
-	rm -f $(2)/eco_connect.def $(2)/eco_scratch.def $(2)/eco_routed.def
+	cmp $(2)/eco_check.def $(2)/6_final.def
+	rm -f $(2)/eco_connect.def $(2)/eco_connect.odb $(2)/eco_scratch.def $(2)/eco_routed.def $(2)/eco_check.def
 endef
 
 $(STAMPS)/a1.sha: $(FLOW_DIR)/6_final.def FORCE
@@ -586,6 +588,7 @@ SIGNOFF_FLAGS ?= --release
 
 signoff: final
 	$(MAKE) -j 2 signoff-a signoff-b
+	$(MAKE) irq-sources irq-synth a1 b1 $(CELL_MODELS)
 	$(MAKE) -j 2 signoff-a1 signoff-b1
 
 signoff-a: final
@@ -637,6 +640,7 @@ check-base-fault: $(A1_DIR)/6_final.def
 	fi
 
 signoff-eco: check-base
+	$(MAKE) irq-sources irq-synth a1 b1 $(CELL_MODELS)
 	$(MAKE) -j 2 signoff-a1 signoff-b1
 
 signoff-a1: final
@@ -682,7 +686,7 @@ record-a: final
 record-b: final revb
 	signoff run -j $(RECORD_JOBS) --record $(REVB_CONFIG) --out build/signoff/record_b 2>&1 | sed -u 's/^/[B] /'
 
-record-eco: a1 b1
+record-eco: a1 b1 irq-sources irq-synth
 	$(MAKE) -j 2 record-a1 record-b1
 
 record-a1: a1

@@ -697,11 +697,16 @@ rectangles and vias, so that the router can neither move nor rip it. A
 scratch session reads that DEF, routes the 42 nets on M2 to M5, with the
 antenna cure off (it may add cells), and must end with no violation.
 ``eco_def.py splice`` puts the 42 routed nets into the patched DEF and fails
-if any of them reaches a held layer. The finish step reads the spliced DEF
-into a new database and gives every cell and net back the placement
-status and dont_touch of the connect step, so the unused spares stay
-dont_touch and FIRM. It fails unless every cell has the same cell,
-place and orientation as at the start. It writes ``6_final.{odb,def,v}``,
+if any of them reaches a held layer, and writes their wiring a step a
+line. The finish step writes that wiring into the connected database,
+which keeps all else of the start database: placement status, dont_touch
+(so the unused spares stay dont_touch and FIRM), routing guides and the
+layout tool's own records. A database read from the DEF alone would lose
+the last two, and the clock report's wire estimates with them, which
+moved clock arrivals by up to 70 ps. The DEF written from the result must
+equal the spliced DEF byte for byte, and the step fails unless every cell
+has the cell, place, orientation and status of the start. It writes
+``6_final.{odb,def,v}``,
 the SPEF, the spare list with used spares marked ``used``, and
 ``6_final_spares.png``, where red boxes mark the used spares; ``make``
 adds the GDS.

@@ -5,7 +5,7 @@ layers  lists the metal and cut layers that the given nets use in a DEF.
 hold    writes a copy of a DEF in which every net but the given ones is special wiring, so that
         the router keeps it as it is.
 splice  puts the given nets of a routed copy into the DEF they came from, and fails if their new
-        wiring reaches a held layer.
+        wiring reaches a held layer. It can also write that wiring a step a line, for the database.
 """
 
 import argparse
@@ -334,6 +334,42 @@ def command_hold(arguments):
     return 0
 
 
+def wiring_steps(entry, vias):
+    """The wiring of a regular net entry as the steps that write it again: path, point, via, rect."""
+    header, parts = statements(entry)
+    if re.search(r"[+] NONDEFAULTRULE", header):
+        fail("a changed net with a non-default rule is not handled")
+    steps = []
+    for layer, words in parts:
+        if words and words[0] in ("TAPERRULE", "MASK", "STYLE"):
+            fail(f"{words[0]} in a changed net is not handled")
+        if words and words[0] == "TAPER":
+            words = words[1:]
+        steps.append(f"path {layer}")
+        point = None
+        tokens = re.findall(r"\([^)]*\)|RECT|[^\s()]+", " ".join(words))
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token.startswith("("):
+                coordinates = token.strip("()").split()
+                if len(coordinates) != 2:
+                    fail(f"a point with an extension is not handled: {token}")
+                x = point[0] if coordinates[0] == "*" else int(coordinates[0])
+                y = point[1] if coordinates[1] == "*" else int(coordinates[1])
+                point = (x, y)
+                steps.append(f"point {x} {y}")
+            elif token == "RECT":
+                steps.append("rect " + " ".join(tokens[index + 1].strip("()").split()))
+                index += 1
+            else:
+                if token not in vias:
+                    fail(f"unknown via {token}")
+                steps.append(f"via {token}")
+            index += 1
+    return steps
+
+
 def command_splice(arguments):
     lines, sections = load(arguments.def_file)
     routed_lines, routed_sections = load(arguments.routed)
@@ -345,6 +381,7 @@ def command_splice(arguments):
     if missing:
         fail(f"nets not in the routed DEF: {missing[:10]}")
     output = lines[:sections["NETS"][0] + 1]
+    wiring = []
     replaced = 0
     layers = set()
     for name, entry in entries(lines, *sections["NETS"]):
@@ -357,12 +394,17 @@ def command_splice(arguments):
                 fail(f"net {name} has no wiring")
             layers |= used
             replaced += 1
+            wiring.append(f"net {name}")
+            wiring.extend(wiring_steps(entry, vias))
         output.extend(entry)
     output.extend(lines[sections["NETS"][1]:])
     if replaced != len(changed):
         fail(f"{replaced} nets replaced, {len(changed)} expected")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(output))
+    if arguments.wiring:
+        with open(arguments.wiring, "w") as handle:
+            handle.write("\n".join(wiring) + "\n")
     print(f"eco_def: {replaced} nets spliced, on {' '.join(sorted(layers))}")
     return 0
 
@@ -376,6 +418,7 @@ def main():
     parser.add_argument("--routed", help="splice: the routed copy")
     parser.add_argument("--held", default="", help="splice: comma-separated layers that must not change")
     parser.add_argument("--out", help="hold and splice: the DEF to write")
+    parser.add_argument("--wiring", help="splice: where to write the spliced nets' wiring, a step a line")
     arguments = parser.parse_args()
     return {"layers": command_layers, "hold": command_hold, "splice": command_splice}[arguments.command](arguments)
 

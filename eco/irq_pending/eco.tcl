@@ -1,8 +1,9 @@
 # Adds IRQ_PENDING to a release 1.1 layout in metal and vias alone: connects spare gates as
 # eco/irq_pending/gates.tcl lists them, and routes only the changed nets. Run in three steps, each
 # in a session of its own (STEP = connect, route or finish), with START_DIR the release 1.1 layout
-# and ECO_DIR the new one. scripts/eco_def.py holds every other net between the steps. No
-# placement, sizing, buffering or repair command runs.
+# and ECO_DIR the new one. Between the steps scripts/eco_def.py holds every other net for the
+# route and splices the routed nets into the connected DEF. No placement, sizing, buffering or
+# repair command runs.
 
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_dir [file join [file dirname [file dirname $eco_dir]] flow]
@@ -212,10 +213,16 @@ switch $step {
                 odb::dbWire_destroy [$net getWire]
             }
         }
+        # Guides of the changed nets are stale, and the route makes new ones.
+        foreach name [dict keys $changed] {
+            foreach guide [[$block findNet $name] getGuides] {
+                odb::dbGuide_destroy $guide
+            }
+        }
         write_lines $out_dir/changed_nets.txt [lsort [dict keys $changed]]
         write_lines $out_dir/used_spares.txt [lsort $used]
-        write_states $out_dir/eco_states.txt
         write_def $out_dir/eco_connect.def
+        write_db $out_dir/eco_connect.odb
         puts "eco: [llength $used] spares used, [dict size $changed] nets changed"
     }
 
@@ -240,41 +247,80 @@ switch $step {
     }
 
     finish {
-        # READ BACK
-        # The spliced DEF is read into a new database, which gets back the placement status and
-        # dont_touch of every cell and net from the connect step.
+        # WIRING BACK INTO THE DATABASE
+        # The connected database takes the spliced wiring of the changed nets, a step at a time as
+        # the DEF gives it, so that it keeps all else of the start database: placement status,
+        # dont_touch, guides and the layout tool's own records. Its DEF must then equal the
+        # spliced one, which the make recipe compares.
         read_corner_libraries
-        read_def $out_dir/6_final.def
+        read_db $out_dir/eco_connect.odb
         set block [ord::get_db_block]
+        set tech [[ord::get_db] getTech]
+        set encoder [odb::dbWireEncoder]
+        set net NULL
+        set nets 0
+        foreach line [read_lines $out_dir/eco_wiring.txt] {
+            set words [split $line]
+            switch [lindex $words 0] {
+                net {
+                    if {$net ne "NULL"} {
+                        $encoder end
+                    }
+                    set net [$block findNet [lindex $words 1]]
+                    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+                        fail "net [lindex $words 1] is missing or has a wire already"
+                    }
+                    $encoder begin [odb::dbWire_create $net]
+                    incr nets
+                }
+                path {
+                    $encoder newPath [$tech findLayer [lindex $words 1]] ROUTED
+                }
+                point {
+                    $encoder addPoint [lindex $words 1] [lindex $words 2]
+                }
+                via {
+                    set via [$tech findVia [lindex $words 1]]
+                    if {$via ne "NULL"} {
+                        $encoder addTechVia $via
+                    } else {
+                        set via [$block findVia [lindex $words 1]]
+                        if {$via eq "NULL"} {
+                            fail "no via [lindex $words 1]"
+                        }
+                        $encoder addVia $via
+                    }
+                }
+                rect {
+                    $encoder addRect {*}[lrange $words 1 4]
+                }
+                default {
+                    fail "cannot read the wiring line '$line'"
+                }
+            }
+        }
+        if {$net ne "NULL"} {
+            $encoder end
+        }
+        puts "eco: wiring of $nets nets written into the connected database"
+
+        # Every cell as at the start
         set start [dict create]
         foreach line [read_lines $out_dir/start_states.txt] {
             if {[lindex $line 0] eq "inst"} {
-                dict set start [lindex $line 1] [lrange $line 2 5]
+                dict set start [lindex $line 1] [lrange $line 2 end]
             }
         }
         set differences {}
-        foreach line [read_lines $out_dir/eco_states.txt] {
-            set kind [lindex $line 0]
-            set name [lindex $line 1]
-            if {$kind eq "net"} {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} {
-                    fail "net $name is missing after the read-back"
-                }
-                $net setDoNotTouch 1
-                continue
-            }
-            lassign [lrange $line 2 end] master x y orient status touch
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                lappend differences "$name missing"
-                continue
-            }
-            if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start $name]} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            lassign [$inst getLocation] x y
+            if {![dict exists $start $name]} {
+                lappend differences "$name added"
+            } elseif {[lrange [dict get $start $name] 0 4] ne [list [[$inst getMaster] getName] $x $y [$inst getOrient] \
+                    [$inst getPlacementStatus]]} {
                 lappend differences "$name changed"
             }
-            $inst setPlacementStatus $status
-            $inst setDoNotTouch $touch
         }
         if {[llength [$block getInsts]] != [dict size $start]} {
             lappend differences "[llength [$block getInsts]] cells, [dict size $start] at the start"
@@ -282,7 +328,8 @@ switch $step {
         if {[llength $differences]} {
             fail "cells differ from the start: [lrange $differences 0 9]"
         }
-        puts "eco: [dict size $start] cells as at the start, states restored"
+        puts "eco: [dict size $start] cells with the cell, place, orientation and status of the start"
+        write_def $out_dir/eco_check.def
 
         # RESULTS
         write_db $out_dir/6_final.odb

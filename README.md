@@ -54,13 +54,15 @@ register file (`make a1`).
   DEF against release 1.1's digests (`runs/release-1.1.sha256`) and signs
   off A1 and B1 side by side.
 
-Measured so far, on the build of commit `81dbfe2`: the patched bench passes
-on the patched RTL (8 runs), fails on the frozen RTL, and the frozen bench
-fails on the patched RTL; coverage and mutants on the patched RTL pass at
-the sign-off bars with the same four survivors (26 of 30, 20 of 20); both
-layouts are proved equal to the patched RTL and route with no violation;
-`make check-spares-a1` and `check-spares-b1` pass. The record runs of the
-two new configurations and the release call are still to come.
+The record runs of the two new configurations (`make record-eco` on the
+build of commit `81dbfe2`, 08:46 to 11:00 UTC, `runs/signoff.csv`) both
+ended in SIGNOFF PASS, 29 checks passed each, with no cell added, removed,
+moved or resized, 42 nets rerouted, setup +15.5 ps (A1) and +16.7 ps (B1)
+at SS, hold +13.8 and +13.7 ps at FF, IR drop 1.59%, and 184.71 and
+184.72 mW. The patched bench passes on the patched RTL and each bench fails
+on the other RTL; coverage and mutants on the patched RTL keep the same
+four survivors (26 of 30, 20 of 20); both layouts are proved equal to the
+patched RTL (`runs/eco-1.rst`). The release call is still to come.
 
 ## Release 1.1
 
