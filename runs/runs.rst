@@ -37,6 +37,8 @@ spares, record 1.1, A     ``0768754``  sign-off        +12.8    0         +13.7 
 spares, record 1.1, B     ``0768754``  sign-off        +13.8    0         +13.7    n/a        0     8,814
 release 1.1, revision A   ``a5a2a4b``  release         +12.8    0         +13.7    42         0     8,801
 release 1.1, revision B   ``a5a2a4b``  release         +13.8    0         +13.7    n/a        0     8,814
+IRQ_PENDING, record, A1   ``81dbfe2``  sign-off        +15.5    0         +13.8    n/a        0     8,801
+IRQ_PENDING, record, B1   ``81dbfe2``  sign-off        +16.7    0         +13.7    n/a        0     8,814
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -58,3 +60,8 @@ Records:
   that renewed ``runs/signoff.csv``, a first call that was stopped, and the
   release run of both revisions with the base of the next metal-only
   change.
+- ``eco-1.rst``: revisions A1 and B1, IRQ_PENDING in metal and vias: the
+  choice of clusters, the build's figures and bad inputs, and the database
+  that the DEF alone could not give back.
+- ``release-1.2.rst``: release 1.2: the record runs of A1 and B1 and the
+  release call.
