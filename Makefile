@@ -303,8 +303,8 @@ views-a: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_a/pisanite_cva_$(
 views-b: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_b/pisanite_cva_$(corner).lib) $(REVB_DIR)/6_final.gds
 	$(call hand_off,$(VIEW_DIR)/revision_b,$(REVB_DIR))
 
-views: views-a views-b
-	ls -l $(VIEW_DIR)/revision_a $(VIEW_DIR)/revision_b
+views: views-a views-b views-a1 views-b1
+	ls -l $(VIEW_DIR)/revision_a $(VIEW_DIR)/revision_b $(VIEW_DIR)/revision_a1 $(VIEW_DIR)/revision_b1
 
 views-a1: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/revision_a1/pisanite_cva_$(corner).lib) $(A1_DIR)/6_final.gds
 	$(call hand_off,$(VIEW_DIR)/revision_a1,$(A1_DIR))
@@ -329,7 +329,7 @@ check-views-b:
 	python3 scripts/check_views.py --layout "$(LAYOUT)" --work-dir $(VIEWS_CHECK_DIR)/revision_b \
 	    --revision b $(VIEW_DIR)/revision_b $(REVB_DIR) | tee $(VIEWS_CHECK_DIR)/revision_b/check.log
 
-check-views: check-views-a check-views-b
+check-views: check-views-a check-views-b check-views-a1 check-views-b1
 
 check-views-a1:
 	mkdir -p $(VIEWS_CHECK_DIR)/revision_a1

@@ -630,28 +630,28 @@ taken in place of 46. Timing allows the distance:
 the patched data inputs had 388 to 533 ps of setup slack at SS before the
 change.
 
-==================== ======================================== ========= ========
-spare                function                                 pins      distance
-==================== ======================================== ========= ========
-``spare_c027_nor2``  index below 8                            A, B      24.6 um
-``spare_c027_inv1``  index 8 or above                         A         24.4 um
-``spare_c027_nand2`` not (``read_go`` and index 7 or above)   A, B      25.6 um
-``spare_c027_aoi22`` ``read_go`` and index 7                  A1, B1    25.8 um
-``spare_c045_nor2``  STATUS 1 and IRQ_ENABLE 1                A, B      37.5 um
-``spare_c045_nand2`` bit 1 not returned                       A, B      36.2 um
-``spare_c045_xnor2`` next ``s_axi_rdata[1]``                  A, B      35.8 um
-``spare_c045_aoi22`` STATUS 2 and IRQ_ENABLE 2                A1, B1    36.0 um
-``spare_c045_oai22`` bit 2 not returned                       A1, B1    37.3 um
-``spare_c045_inv1``  bit 2 returned                           A         37.8 um
-``spare_c045_xor2``  next ``s_axi_rdata[2]``                  A, B      37.1 um
-``spare_c019_nor2``  STATUS 3 and IRQ_ENABLE 3                A, B      53.9 um
-``spare_c019_nand2`` bit 3 not returned                       A, B      54.2 um
-``spare_c019_xnor2`` next ``s_axi_rdata[3]``                  A, B      54.3 um
-``spare_c019_aoi22`` STATUS 4 and IRQ_ENABLE 4                A1, B1    54.2 um
-``spare_c019_oai22`` bit 4 not returned                       A1, B1    53.9 um
-``spare_c019_inv1``  bit 4 returned                           A         53.8 um
-``spare_c019_xor2``  next ``s_axi_rdata[4]``                  A, B      54.0 um
-==================== ======================================== ========= ========
+==================== ======= ======================================== ========= ========
+spare                cluster function                                 pins      distance
+==================== ======= ======================================== ========= ========
+``spare_c027_nor2``  27      index below 8                            A, B      24.6 um
+``spare_c027_inv1``  27      index 8 or above                         A         24.4 um
+``spare_c027_nand2`` 27      not (``read_go`` and index 7 or above)   A, B      25.6 um
+``spare_c027_aoi22`` 27      ``read_go`` and index 7                  A1, B1    25.8 um
+``spare_c045_nor2``  45      STATUS 1 and IRQ_ENABLE 1                A, B      37.5 um
+``spare_c045_nand2`` 45      bit 1 not returned                       A, B      36.2 um
+``spare_c045_xnor2`` 45      next ``s_axi_rdata[1]``                  A, B      35.8 um
+``spare_c045_aoi22`` 45      STATUS 2 and IRQ_ENABLE 2                A1, B1    36.0 um
+``spare_c045_oai22`` 45      bit 2 not returned                       A1, B1    37.3 um
+``spare_c045_inv1``  45      bit 2 returned                           A         37.8 um
+``spare_c045_xor2``  45      next ``s_axi_rdata[2]``                  A, B      37.1 um
+``spare_c019_nor2``  19      STATUS 3 and IRQ_ENABLE 3                A, B      53.9 um
+``spare_c019_nand2`` 19      bit 3 not returned                       A, B      54.2 um
+``spare_c019_xnor2`` 19      next ``s_axi_rdata[3]``                  A, B      54.3 um
+``spare_c019_aoi22`` 19      STATUS 4 and IRQ_ENABLE 4                A1, B1    54.2 um
+``spare_c019_oai22`` 19      bit 4 not returned                       A1, B1    53.9 um
+``spare_c019_inv1``  19      bit 4 returned                           A         53.8 um
+``spare_c019_xor2``  19      next ``s_axi_rdata[4]``                  A, B      54.0 um
+==================== ======= ======================================== ========= ========
 
 The pins column lists the inputs that leave their tie net; A2 and B2 of
 each AOI22 and OAI22 keep theirs. The distance is from the cell's lower

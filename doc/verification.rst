@@ -875,10 +875,12 @@ run                                         result
 =========================================== ===================================================
 ``make sim-irq``, four-state simulator      8 runs pass; ``irq_pending`` 3.3 s of wall time,
                                             508,000 ``clk`` edges
-sign-off ``lock,design,bench,coverage,      lock, design (14), bench (12), coverage (3) and
-mutants`` on A1's configuration             mutants (2) pass; ``row_cycles`` 61,873
+sign-off of the function checks on A1's     lock, design (14), bench (12), coverage (3) and
+configuration (``--only``)                  mutants (2) pass; ``row_cycles`` 61,873
 coverage and mutants                        at the sign-off bars; mutants 26 of 30 and 20 of
                                             20, the same four survivors as release 1.1
+whole sign-off runs of A1 and B1            bench, gatesim (16), coverage, mutants, equiv and
+(record)                                    rtl pass in both
 =========================================== ===================================================
 
 The mutant draw over the patched RTL left the same four survivors as
@@ -908,8 +910,11 @@ Both pass against their own lists and against the lists of A and B, with
 every logic cell within 35.7 um of a complete cluster and every cell of the
 dense units within 18.0 um. ``make check-spares-faults-eco`` gives the
 check an unused spare with dont_touch cleared, the list without its last
-spare and the list with an unused spare added; each must fail on its own
-line.
+spare and the list with an unused spare added. On the build of commit
+``81dbfe2`` each failed on its own line, as it must: "every unused spare
+gate and tie cell is dont_touch" (``spare_c001_nand2``), "the spares in use
+are exactly the 17 that the change lists" (``spare_c019_xor2``) and "every
+pin of a used spare is connected" (``spare_c001_nand2/Y``).
 
 Found while writing the test, in the frozen RTL of every revision: the
 first beat that an armed strip drops ahead of ``cost_first`` sets
