@@ -233,3 +233,13 @@ row is a case that the plan as first drafted would have failed.
      - ``make check-spares-a1`` and ``check-spares-b1``, and
        ``make check-spares-faults-eco`` (an unused spare released, a used
        spare left off the list, an unused one put on it).
+
+Each row's check passed in release 1.2's release run (one call of
+``make signoff-eco`` at commit ``6c45f56``, ``runs/release-1.2.rst``): the
+frozen check of A1 and B1 with the held set V5 to M9, 13 of 13 items each
+(E1, E3); the record check, 17 of 17 items each, against the rows that
+the record runs at commit ``81dbfe2`` wrote (E2); ``nets_rerouted`` 42 of
+at most 42 in both (E3); ``make check-spares-a1`` and ``check-spares-b1``
+against their own and the base's lists, with the reach counted on
+complete clusters (E4, E5); and ``make check-spares-faults-eco``, whose
+three bad inputs each failed (E5).

@@ -217,25 +217,37 @@ list marks the 18 used spares ``used`` in place of a tie net.
 Base for the next metal-only change
 -----------------------------------
 
-The two revisions both ship and their base layers differ, since revision
-B's ECO added, moved and resized cells. Each revision's final database of
-release 1.1 is therefore the base of its own next change. The base is
-commit ``a5a2a4b``, the commit of release 1.1's release run:
+Four revisions ship: A and B of release 1.1, and A1 and B1 of release
+1.2, which carry IRQ_PENDING. Their base layers differ, since revision B's
+ECO added, moved and resized cells, and A1 and B1 connect spares. Each
+revision's final database is therefore the base of its own next change.
 
-- revision A: ``build/flow/6_final.odb``, with its ``6_final.def`` and
+The bases of the next metal-only change are A1's and B1's final databases
+of release 1.2, at commit ``6c45f56``, the commit of release 1.2's release
+run:
+
+- revision A1: ``build/a1/6_final.odb``, with its ``6_final.def`` and
   ``6_final.gds``;
-- revision B: ``build/revb/6_final.odb``, with its ``6_final.def`` and
+- revision B1: ``build/b1/6_final.odb``, with its ``6_final.def`` and
   ``6_final.gds``;
 
-as ``make signoff``, or ``make final`` and ``make revb``, build them from
+as ``make signoff-eco``, or ``make a1`` and ``make b1``, build them from
 that commit. The release run's digests of these files are in the run
-record of release 1.1 (Base for the next metal-only change); a rebuild
-gives the same database and DEF, and a GDS whose layout records are the
-same but whose dates are new.
+record of release 1.2 (Base for the next metal-only change). A change of
+A or B without IRQ_PENDING would start from release 1.1's databases
+instead: commit ``a5a2a4b``, ``build/flow/6_final.odb`` and
+``build/revb/6_final.odb``, whose digests are in the run record of release
+1.1 and in ``runs/release-1.1.sha256``; ``make check-base`` shows that a
+rebuild gives the same database and DEF.
+
 A metal-only change of a revision is held by sign-off's ``frozen`` check,
 with ``keep`` holding ``base_layers`` (the same cells in the same places,
-fill too) and ``start`` naming that revision's final database of release
-1.1, never the other's.
+fill too) and ``start`` naming that revision's own final database, never
+another's, as ``signoff/pisanite_cva_a1.toml`` and
+``signoff/pisanite_cva_b1.toml`` do for release 1.2. The spares used by
+release 1.2 (``build/a1/used_spares.txt``) count as used: the spare list of
+A1 and B1 marks them, and the reach that remains is in the physical notes
+(Metal-only change).
 
 Revision B by ECO
 -----------------

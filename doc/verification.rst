@@ -609,7 +609,9 @@ where an earlier one took 476 s, and in revision B's record run at
 ``43b7043``, which ran beside revision A's routing and DRC checks. The check then counted the mutant as a survivor,
 25 of 30, and failed. It finished in both record runs of release 1.1
 (commit ``0768754``) and in both runs of its release call (commit
-``a5a2a4b``), each at seven parallel checks on an otherwise idle host.
+``a5a2a4b``), and on the patched RTL in the record runs of A1 and B1
+(commit ``81dbfe2``) and both runs of release 1.2's release call (commit
+``6c45f56``), each at seven parallel checks on an otherwise idle host.
 The design is not changed for a mutant, so this
 check's verdict depends on the load of the host while that proof runs.
 ``make ci`` runs the bench alone, after the flow steps, and the landings'
@@ -881,6 +883,8 @@ coverage and mutants                        at the sign-off bars; mutants 26 of 
                                             20, the same four survivors as release 1.1
 whole sign-off runs of A1 and B1            bench, gatesim (16), coverage, mutants, equiv and
 (record)                                    rtl pass in both
+whole sign-off runs of A1 and B1            the same pass in both, at the release bars; mutants
+(release call, commit ``6c45f56``)          26 of 30 and 20 of 20 (``runs/release-1.2.rst``)
 =========================================== ===================================================
 
 The mutant draw over the patched RTL left the same four survivors as

@@ -39,6 +39,8 @@ release 1.1, revision A   ``a5a2a4b``  release         +12.8    0         +13.7 
 release 1.1, revision B   ``a5a2a4b``  release         +13.8    0         +13.7    n/a        0     8,814
 IRQ_PENDING, record, A1   ``81dbfe2``  sign-off        +15.5    0         +13.8    n/a        0     8,801
 IRQ_PENDING, record, B1   ``81dbfe2``  sign-off        +16.7    0         +13.7    n/a        0     8,814
+release 1.2, revision A1  ``6c45f56``  release         +15.5    0         +13.8    n/a        0     8,801
+release 1.2, revision B1  ``6c45f56``  release         +16.7    0         +13.7    n/a        0     8,814
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -63,5 +65,6 @@ Records:
 - ``eco-1.rst``: revisions A1 and B1, IRQ_PENDING in metal and vias: the
   choice of clusters, the build's figures and bad inputs, and the database
   that the DEF alone could not give back.
-- ``release-1.2.rst``: release 1.2: the record runs of A1 and B1 and the
-  release call.
+- ``release-1.2.rst``: release 1.2: the record runs of A1 and B1, and the
+  release run that rebuilt A and B unchanged and signed off A1 and B1,
+  with the bases of the next metal-only change.

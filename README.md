@@ -17,7 +17,7 @@ the north band, the input and encoder banks in the south band, the logic
 between them, and the macro-free span at the east end of the south edge
 that revision B's pins use (`runs/6_final_revb.png`).
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds the read-only register IRQ_PENDING at 0x01C, which shows
 in one read which enabled event holds `irq` high (bits 4 to 1: STATUS AND
@@ -40,11 +40,11 @@ register file (`make a1`).
   script (`eco.tcl`). `make` applies the patches to copies under
   `build/irq_pending/` and writes `build/a1/` and `build/b1/`.
 - The change connects 18 spares and moves two existing inputs, and routes
-  only its 42 changed nets, on M1 to M5, in a copy of the layout where every
-  other net is held as special wiring. Layers V5 to M9 are held.
-  `doc/physical.rst` (Metal-only change) gives the patch table and the
-  reach that remains: 65 of 68 clusters complete, every logic cell still
-  within 35.7 um of a complete cluster.
+  only its 42 changed nets, on M2 to M5, in a copy of the layout where
+  every other net is held as special wiring. It changes M1 to M5 and V1 to
+  V4; layers V5 to M9 are held. `doc/physical.rst` (Metal-only change)
+  gives the patch table and the reach that remains: 65 of 68 clusters
+  complete, every logic cell still within 35.7 um of a complete cluster.
 - `signoff/pisanite_cva_a1.toml` and `pisanite_cva_b1.toml` sign off A1
   and B1 with the same limits, a `[frozen]` table that holds the base
   layers, ports, pins, outline, clock tree and the held layers against the
@@ -52,17 +52,76 @@ register file (`make a1`).
   moved or resized and at most 42 nets rerouted.
 - `make signoff-eco` rebuilds A and B, checks their final databases and
   DEF against release 1.1's digests (`runs/release-1.1.sha256`) and signs
-  off A1 and B1 side by side.
+  off A1 and B1 side by side. `make signoff` signs off all four.
 
-The record runs of the two new configurations (`make record-eco` on the
-build of commit `81dbfe2`, 08:46 to 11:00 UTC, `runs/signoff.csv`) both
-ended in SIGNOFF PASS, 29 checks passed each, with no cell added, removed,
-moved or resized, 42 nets rerouted, setup +15.5 ps (A1) and +16.7 ps (B1)
-at SS, hold +13.8 and +13.7 ps at FF, IR drop 1.59%, and 184.71 and
-184.72 mW. The patched bench passes on the patched RTL and each bench fails
-on the other RTL; coverage and mutants on the patched RTL keep the same
-four survivors (26 of 30, 20 of 20); both layouts are proved equal to the
-patched RTL (`runs/eco-1.rst`). The release call is still to come.
+Release 1.2 is signed off at commit `6c45f56`. First, `make record-eco`
+at commit `81dbfe2` renewed the figure record with the rows of A1 and B1
+(`runs/signoff.csv`). Then, on a fresh clone of `6c45f56` with an empty
+build folder, one call of `make signoff-eco` rebuilt A and B, found their
+final `.odb` and `.def` equal to release 1.1's digests, made A1 and B1,
+ran their own checks and views, and ran `signoff run --release` on each,
+in 2 h 27 min (8,792 s, 12:07 to 14:34 UTC, `runs/release-1.2.rst`).
+Both new revisions passed at the release bars:
+
+    [A1] SIGNOFF PASS pisanite_cva_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    [A1] revision A1 own checks and sign-off: exit 0
+    [B1] SIGNOFF PASS pisanite_cva_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    [B1] revision B1 own checks and sign-off: exit 0
+
+Each run's figures came out equal to the record. The figures below are
+those of the release run; A and B are release 1.1's, whose layouts the
+same call rebuilt unchanged.
+
+| target | goal | revision A1 | revision B1 | from |
+|---|---|---|---|---|
+| setup | 0.909 ns at SS, 5% OCV, 30 ps uncertainty | +15.5 ps (A: +12.8) | +16.7 ps (B: +13.8) | sign-off slack |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +13.8 ps (FF) | +13.7 ps (FF) | sign-off slack |
+| metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off goals |
+| rerouted nets | at most the 42 changed nets | 42 | 42 | sign-off goals |
+| frozen | base layers, ports, pins, outline, clock tree, V5 to M9 held against the revision's own 1.1 database | 13 of 13, 0 changes | 13 of 13, 0 changes | sign-off frozen |
+| port budgets | `agg_*`, `wload_*` 364 ps (A1), 455 ps (B1); others as specified | met | met; `agg_data[53]` +50.7 ps | sign-off slack |
+| clocks | port registers within 30 ps of the mean | 20.1 ps; skew 39.9 ps; slew 26.6 ps | the same | sign-off clocks, `make clock-report` |
+| throughput | at most 92,000 cycles per slab row | 61,873 | 61,873 | bench workload run |
+| outline | die area at most 110,300 um2 | 110,298 um2 | the same | sign-off goals |
+| cells | about 50,000 (limit 100,000) | 44,949 synthesized (patched RTL), 57,119 placed | 57,156 placed | sign-off size and placement |
+| SLVT share | at most 35% of cells | 2.7% final | 2.8% final | `make cell-mix-final` in the call |
+| routing | no violation, signals on M1 to M7 | 0 router markers; routing passes | same | sign-off routing |
+| function | bench, gate-level runs, equivalence | bench, gatesim, equiv, rtl, crossings pass on the patched RTL and layout | same | sign-off |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.5% branches; 26 of 30 and 20 of 20 | same | sign-off coverage and mutants |
+| IR drop | at most 3% per rail | VDD 1.59%, VSS 1.39% | VDD 1.59%, VSS 1.39% | sign-off ir |
+| power | workload at TT | 184.71 mW | 184.72 mW | sign-off power |
+| LVS, DRC | every pin on its net; no error beyond a stock block's | pass | pass | sign-off lvs and drc |
+| spare cells | used spares exactly the change's 18; others held; reach | SPARES PASS, 35.7 um | SPARES PASS, 35.7 um | `make check-spares-a1`, `-b1` |
+| hand-off views | read back equal to the routed design | 686 items, VIEWS PASS | 686 items, VIEWS PASS | `make check-views-a1`, `-b1` |
+| A and B unchanged | final `.odb` and `.def` equal to release 1.1's | 4 of 4 digests OK | | `make check-base` |
+
+Base for the next metal-only change: commit `6c45f56`, with A1's
+`build/a1/6_final.odb` and `6_final.gds` and B1's `build/b1/6_final.odb`
+and `6_final.gds` as `make signoff-eco` (or `make a1` and `make b1`)
+builds them. Each is the base of its own revision's next change;
+`runs/release-1.2.rst` gives their digests in the release run and
+`doc/integration.rst` (Base for the next metal-only change) how the
+`frozen` check holds the change.
+
+Estimates. SRAM timing, power and IR drop rest on the typical-only macro
+views and the specification's macro power, as `doc/integration.rst` lists.
+
+Open:
+
+- The four surviving mutants of release 1.1 survive on the patched RTL
+  too, and the mutant proof's verdict depends on the host's load (Release
+  1.1, Open). It finished in both record runs and both runs of the release
+  call.
+- The patched bench's IRQ_PENDING assertion compares `irq` with the
+  register only at the bench's reads of it, the event sweeps rely on the
+  rise of `irq`, DONE and FRAME_ERROR are not swept at their edge, and the
+  check is off in the reset window (`doc/verification.rst`, IRQ_PENDING).
+- A1 and B1 read 2.7 and 2.9 ps more setup slack than A and B on
+  `cost_data[19]`, a path the change does not touch; the cause is not
+  found.
+- The strip of rows 10 um wide at the east edge, out of reach of any
+  cluster, stays as in release 1.1.
+- `signoff/pending` is empty.
 
 ## Release 1.1
 
