@@ -84,7 +84,7 @@ same call rebuilt unchanged.
 | throughput | at most 92,000 cycles per slab row | 61,873 | 61,873 | bench workload run |
 | outline | die area at most 110,300 um2 | 110,298 um2 | the same | sign-off goals |
 | cells | about 50,000 (limit 100,000) | 44,949 synthesized (patched RTL), 57,119 placed | 57,156 placed | sign-off size and placement |
-| SLVT share | at most 35% of cells | 2.7% final | 2.8% final | `make cell-mix-final` in the call |
+| SLVT share | at most 35% of cells | 2.7% final | 2.8% final | the cell-mix check on the final DEF, in the call |
 | routing | no violation, signals on M1 to M7 | 0 router markers; routing passes | same | sign-off routing |
 | function | bench, gate-level runs, equivalence | bench, gatesim, equiv, rtl, crossings pass on the patched RTL and layout | same | sign-off |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.5% branches; 26 of 30 and 20 of 20 | same | sign-off coverage and mutants |
