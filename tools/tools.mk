@@ -1,22 +1,36 @@
 # SYNTHESIS
+# The constraints and the stamp folder of the layout being built; the Makefile sets both for each
+# revision and grade.
+FUNC_SDC ?= constraints/func.sdc
+STAMPS ?= build/stamps
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/pisanite_cva.v
 SYNTH_SDC := $(SYNTH_DIR)/pisanite_cva.sdc
 SYNTH_VT ?= RVT LVT
 RTL_FILES := $(sort $(wildcard rtl/*.v))
-SYNTHESIZE = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES)
+SYNTHESIZE = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES)
 # $(call synthesize_files,FOLDER,SOURCES) synthesizes other sources the same way.
 synthesize_files = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(1) constraints/func.sdc $(2)
 
-SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+# The Vt choice is written to a file of the synthesis folder, rewritten only when it changes, so that
+# the stamp of the synthesis inputs follows it.
+SYNTH_OPTIONS = $(SYNTH_DIR)/options.txt
+SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_OPTIONS)
+
+$(SYNTH_OPTIONS): FORCE
+	@mkdir -p $(@D)
+	@echo "SYNTH_VT=$(SYNTH_VT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sha: $(SYNTH_OPTIONS)
 
 # The netlist follows the digest of its inputs (see the Makefile), and is
 # removed first so that a failed run leaves none behind.
-$(SYNTH_NETLIST): build/stamps/synth.sha
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_NETLIST) $(SYNTH_SDC)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-	cp constraints/func.sdc $(SYNTH_SDC)
+	cp $(FUNC_SDC) $(SYNTH_SDC)
 
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link and inputs in its working
