@@ -7,20 +7,26 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 
-include tools/tools.mk
-
 STAMP := scripts/content_stamp.sh
 STAMPS := build/stamps
+# The functional constraints of the layout being built, and the speed grade whose settings file
+# flow/settings.tcl reads after its own (none for revision A). Section 1.2 GHZ GRADE sets both.
+FUNC_SDC := constraints/func.sdc
+FLOW_GRADE :=
+export FLOW_GRADE
+
+include tools/tools.mk
+
 FLOW_DIR := build/flow
 SIGNOFF_CONFIG := signoff/pisanite_cva.toml
 
 FLOW_SETTINGS := flow/settings.tcl
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc $(FLOW_SETTINGS) \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETTINGS) \
     flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc $(FLOW_SETTINGS) \
+PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_SETTINGS) \
     flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_list.tcl
 # From the clock tree on, the stages time the functional and the scan shift modes together.
-FLOW_CONSTRAINTS := constraints/func.sdc constraints/scan_shift.sdc
+FLOW_CONSTRAINTS := $(FUNC_SDC) constraints/scan_shift.sdc
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/cts.tcl flow/clock_measure.tcl
 GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
@@ -33,11 +39,12 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
 .PHONY: irq-sources sim-irq irq-synth check-irq-bench-faults a1 b1 check-base check-base-fault signoff-eco signoff-a1 signoff-b1 record-eco record-a1 record-b1 views-a1 views-b1 check-views-a1 check-views-b1 check-spares-a1 check-spares-b1 check-spares-faults-eco
-.PHONY: spare-picture check-spares check-spares-a check-spares-b check-spares-faults
+.PHONY: congestion-picture path-classes spare-picture check-spares check-spares-a check-spares-b check-spares-faults
 .PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b record record-a record-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
 all: check equivalence picture final spare-picture revb check-revb check-spares views check-views \
-    irq-sources irq-synth a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1
+    irq-sources irq-synth a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1 \
+    g1200-final g1200-picture own-checks-g1200
 
 # REFERENCE MODEL
 model:
@@ -59,13 +66,13 @@ $(STAMPS)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 
 $(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(FLOW_DIR)
-	NETLIST=$(SYNTH_NETLIST) SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/floorplan.log; exit 1; }
 	scripts/check_constraints_log.sh $(FLOW_DIR)/floorplan.log
 
 $(FLOW_DIR)/3_place.def: $(STAMPS)/place.sha
-	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/place.log; exit 1; }
 	scripts/check_constraints_log.sh $(FLOW_DIR)/place.log
@@ -78,7 +85,7 @@ $(STAMPS)/cts.sha: $(FLOW_DIR)/3_place.def FORCE
 	@$(STAMP) $@ $(CTS_INPUTS)
 
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.sha
-	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/cts.log; exit 1; }
 	scripts/check_constraints_log.sh $(FLOW_DIR)/cts.log
@@ -87,7 +94,7 @@ $(STAMPS)/global_route.sha: $(FLOW_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $(GLOBAL_ROUTE_INPUTS)
 
 $(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha
-	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/global_route.log; exit 1; }
 	scripts/check_constraints_log.sh $(FLOW_DIR)/global_route.log
@@ -96,7 +103,7 @@ $(STAMPS)/route.sha: $(FLOW_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_INPUTS)
 
 $(FLOW_DIR)/5_route.odb: $(STAMPS)/route.sha
-	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/route.log; exit 1; }
 	scripts/check_constraints_log.sh $(FLOW_DIR)/route.log
@@ -106,7 +113,7 @@ $(STAMPS)/eco.sha: $(FLOW_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $(ECO_INPUTS)
 
 $(FLOW_DIR)/5_2_eco.odb: $(STAMPS)/eco.sha
-	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/eco.log; exit 1; }
 	scripts/check_constraints_log.sh $(FLOW_DIR)/eco.log
@@ -115,7 +122,7 @@ $(STAMPS)/finish.sha: $(FLOW_DIR)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $(FINISH_INPUTS)
 
 $(FLOW_DIR)/6_final.def: $(STAMPS)/finish.sha
-	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
 	    $(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/finish.log; exit 1; }
 	scripts/check_constraints_log.sh $(FLOW_DIR)/finish.log
@@ -150,6 +157,35 @@ $(FLOW_DIR)/6_final_spares.png: $(FLOW_DIR)/6_final.def flow/picture.tcl scripts
 	$(call spare_picture,$(FLOW_DIR))
 
 spare-picture: $(FLOW_DIR)/6_final_spares.png
+
+# The global router's congested gcells drawn over the die after the clock tree. The map is the
+# congestion report of the first global route, before repair on global routes.
+$(FLOW_DIR)/5_1_congestion.png: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/4_cts.def flow/picture.tcl scripts/congestion_map.py
+	DEF=$(FLOW_DIR)/4_cts.def IMAGE=$(FLOW_DIR)/4_cts_die.png DIE_AREA=1 RESOLUTION=$(SPARE_PICTURE_RESOLUTION) \
+	    $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/congestion_picture.log; exit 1; }
+	python3 scripts/congestion_map.py $(FLOW_DIR)/5_1_congestion.rpt --resolution $(SPARE_PICTURE_RESOLUTION) \
+	    --die-height $$(awk '/^DIEAREA/ {print $$8 / 1000; exit}' $(FLOW_DIR)/4_cts.def) > $(FLOW_DIR)/congestion_marks.txt
+	convert $(FLOW_DIR)/4_cts_die.png -draw "$$(cat $(FLOW_DIR)/congestion_marks.txt)" -resize 1000x $(FLOW_DIR)/congestion_tmp.png
+	mv $(FLOW_DIR)/congestion_tmp.png $@
+
+congestion-picture: $(FLOW_DIR)/5_1_congestion.png
+
+# Timing by path class (scripts/path_classes.tcl) after the clock tree, on global routes, after
+# detailed routing and on the final database.
+CLASS_DIR = $(FLOW_DIR)/classes
+# $(call path_classes,DATABASE,PARASITICS,NAME)
+define path_classes
+	mkdir -p $(CLASS_DIR)
+	ODB=$(FLOW_DIR)/$(1) SDC=$(FUNC_SDC) PARASITICS=$(2) SPEF_FAST=$(2) REPORT=$(CLASS_DIR)/$(3).txt \
+	    $(LAYOUT) scripts/path_classes.tcl > $(CLASS_DIR)/$(3).log 2>&1 || { tail -n 20 $(CLASS_DIR)/$(3).log; exit 1; }
+endef
+
+path-classes: $(FLOW_DIR)/6_final.def scripts/path_classes.tcl
+	$(call path_classes,4_cts.odb,placement,cts)
+	$(call path_classes,5_1_grt.odb,global_route,grt)
+	$(call path_classes,5_route.odb,$(FLOW_DIR)/5_route.spef,route)
+	$(call path_classes,6_final.odb,$(FLOW_DIR)/6_final.spef,final)
+	@for name in cts grt route final; do echo "== $$name"; sed -n '1,/^no endpoint/p' $(CLASS_DIR)/$$name.txt; done
 
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
@@ -247,6 +283,85 @@ $(A1_DIR)/6_final_spares.png $(B1_DIR)/6_final_spares.png: %/6_final_spares.png:
 
 a1: $(A1_DIR)/6_final.gds $(A1_DIR)/6_final_spares.png
 b1: $(B1_DIR)/6_final.gds $(B1_DIR)/6_final_spares.png
+
+# 1.2 GHZ GRADE
+# Revision A's RTL, pins and outline implemented again for a 1.2 GHz core clock: the stages above
+# with the grade's constraints, folders and settings file. g1200-STAGE makes STAGE of the grade.
+G1200_DIR := build/g1200
+G1200_CONFIG := signoff/pisanite_cva_1200.toml
+G1200_SDC := constraints/func_1200.sdc
+G1200_SYNTH_VT := RVT LVT
+G1200_VARS = FLOW_DIR=$(G1200_DIR) SYNTH_DIR=$(G1200_DIR)/synth STAMPS=$(STAMPS)/g1200 FUNC_SDC=$(G1200_SDC) \
+    FLOW_SETTINGS="flow/settings.tcl flow/grade_1200.tcl" FLOW_GRADE=1200 SYNTH_VT="$(G1200_SYNTH_VT)"
+G1200_STAGES := synth floorplan place cts global-route route eco final picture check cell-mix-final spare-picture \
+    congestion-picture path-classes
+
+$(addprefix g1200-,$(G1200_STAGES)):
+	$(MAKE) $(patsubst g1200-%,%,$@) $(G1200_VARS)
+
+g1200: g1200-final
+
+.PHONY: g1200 $(addprefix g1200-,$(G1200_STAGES)) views-g1200 check-views-g1200 check-spares-g1200 \
+    own-checks-g1200 signoff-g1200 signoff-1200 record-1200
+
+# Views of the grade, as revision A's, from its own constraints.
+$(VIEW_DIR)/grade_1200/views.sdc: $(G1200_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/grade_1200/pisanite_cva_%.lib: $(VIEW_DIR)/grade_1200/views.sdc flow/views.tcl flow/settings.tcl \
+        flow/grade_1200.tcl $(G1200_DIR)/6_final.def
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(G1200_DIR) FLOW_GRADE=1200 \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+views-g1200: g1200-final
+	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/grade_1200/pisanite_cva_$(corner).lib)
+	$(call hand_off,$(VIEW_DIR)/grade_1200,$(G1200_DIR))
+
+check-views-g1200:
+	mkdir -p $(VIEWS_CHECK_DIR)/grade_1200
+	python3 scripts/check_views.py --layout "$(LAYOUT)" --work-dir $(VIEWS_CHECK_DIR)/grade_1200 \
+	    --revision g1200 $(VIEW_DIR)/grade_1200 $(G1200_DIR) | tee $(VIEWS_CHECK_DIR)/grade_1200/check.log
+
+# The grade's spares against the plan that its own placement wrote.
+check-spares-g1200: SPARE_PLAN = $(G1200_DIR)/spare_plan.txt
+check-spares-g1200: g1200-final
+	$(call check_spares,grade_1200,$(G1200_DIR)/6_final.odb,$(G1200_DIR)/6_final_spares.txt)
+
+# The grade's own checks: floorplan and cell mix at placement, cell mix on the final DEF, scan shift
+# through every chain of the final netlist, the four-state run, the clock report, the spare check,
+# the pictures, the views and their read-back. Every step runs even when one before it fails.
+own-checks-g1200: g1200-final
+	status=0; \
+	$(MAKE) g1200-check || status=1; \
+	$(MAKE) g1200-cell-mix-final || status=1; \
+	$(MAKE) $(CELL_MODELS) || status=1; \
+	$(MAKE) scan-sim $(G1200_VARS) SCAN_NETLIST=$(G1200_DIR)/6_final.v SCAN_DIR=build/scan_sim_g1200 || status=1; \
+	$(MAKE) xstate XSTATE_DIR=build/xstate_g1200 || status=1; \
+	$(MAKE) clock-report $(G1200_VARS) CLOCK_DB=$(G1200_DIR)/6_final.odb CLOCK_REPORT_DIR=build/clock_report_g1200 || status=1; \
+	$(MAKE) check-spares-g1200 || status=1; \
+	$(MAKE) g1200-spare-picture g1200-congestion-picture g1200-path-classes || status=1; \
+	$(MAKE) views-g1200 || status=1; \
+	$(MAKE) check-views-g1200 || status=1; \
+	exit $$status
+
+# The grade signed off alone on the machine, so that its checks get every core.
+SIGNOFF_1200_JOBS := 10
+
+signoff-g1200: g1200-final
+	{ status=0; \
+	$(MAKE) own-checks-g1200 || status=1; \
+	signoff run -j $(SIGNOFF_1200_JOBS) $(SIGNOFF_FLAGS) $(G1200_CONFIG) || status=1; \
+	echo "1.2 GHz grade own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[G] /'
+
+# The grade's release call: A, B, A1 and B1 rebuilt and equal to their releases, the digest check
+# on its bad inputs, then the grade built, checked and signed off.
+signoff-1200: check-base
+	{ $(MAKE) check-base-fault; } 2>&1 | sed -u 's/^/[G] /'
+	$(MAKE) signoff-g1200
+
+record-1200: g1200-final
+	signoff run -j $(SIGNOFF_1200_JOBS) --record $(G1200_CONFIG) --out build/signoff/record_g1200 2>&1 | sed -u 's/^/[G] /'
 
 # HAND-OFF VIEWS
 # Liberty at each corner in a session of its own, the abstract LEF, the
@@ -495,7 +610,7 @@ CLOCK_REPORT_DIR ?= build/clock_report
 
 clock-report: $(CLOCK_DB)
 	mkdir -p $(CLOCK_REPORT_DIR)
-	ODB=$< $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report.log 2>&1; \
+	ODB=$< SDC=$(FUNC_SDC) $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report.log 2>&1; \
 	    status=$$?; grep -v '^read \|^\[INFO\|^\[WARNING STA-11[24]' $(CLOCK_REPORT_DIR)/clock_report.log; \
 	    [ $$status -eq 0 ] && grep -q '^CLOCK REPORT PASS' $(CLOCK_REPORT_DIR)/clock_report.log
 
@@ -580,9 +695,11 @@ ci:
 # WHOLE SIGN-OFF
 # Revision A goes to GDS first. Then the two revisions run side by side,
 # each with its own checks, its views and the sign-off command at the
-# release bars, each pinned to SIGNOFF_JOBS parallel checks. Every step
-# runs even when one before it fails, and each line of output is marked
-# with its revision.
+# release bars, each pinned to SIGNOFF_JOBS parallel checks; then A1 and B1
+# side by side, and the 1.2 GHz grade alone (section 1.2 GHZ GRADE). Every
+# step runs even when one before it fails, and each line of output is
+# marked with its revision. The five take about 7.5 hours; signoff-eco and
+# signoff-1200 are the release calls of A1 and B1 and of the grade.
 SIGNOFF_JOBS := 7
 SIGNOFF_FLAGS ?= --release
 
@@ -590,6 +707,7 @@ signoff: final
 	$(MAKE) -j 2 signoff-a signoff-b
 	$(MAKE) irq-sources irq-synth a1 b1 $(CELL_MODELS)
 	$(MAKE) -j 2 signoff-a1 signoff-b1
+	$(MAKE) signoff-g1200
 
 signoff-a: final
 	{ status=0; \
@@ -618,27 +736,42 @@ signoff-b: final
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
 	echo "revision B own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[B] /'
 
-# METAL-ONLY CHANGE SIGN-OFF
-# A and B are rebuilt and must equal release 1.1, whose final databases are the change's start.
-# Then A1 and B1 run side by side, each with its own checks, its views and the sign-off command.
+# RELEASED LAYOUTS
+# A and B are rebuilt and must equal release 1.1, and A1 and B1 release 1.2: the final database and
+# DEF of each. A's and B's are also the metal-only change's start.
 BASE_DIGESTS := runs/release-1.1.sha256
+ECO_DIGESTS := runs/release-1.2.sha256
 
 check-base: final revb
 	sha256sum --check --strict $(BASE_DIGESTS)
+	$(MAKE) a1 b1
+	sha256sum --check --strict $(ECO_DIGESTS)
 
-# The digest check on a bad input: A1's layout in place of A's must fail it.
-check-base-fault: $(A1_DIR)/6_final.def
-	mkdir -p build/base_fault/build/flow build/base_fault/build/revb
-	sed -n 's| build/flow/| build/base_fault/build/flow/|p; s| build/revb/| build/base_fault/build/revb/|p' $(BASE_DIGESTS) \
-	    > build/base_fault/digests.sha256
-	cp $(A1_DIR)/6_final.odb $(A1_DIR)/6_final.def build/base_fault/build/flow/
-	cp $(REVB_DIR)/6_final.odb $(REVB_DIR)/6_final.def build/base_fault/build/revb/
-	@if sha256sum --check --strict build/base_fault/digests.sha256 > build/base_fault/check.log 2>&1; then \
-	    echo "the digest check passed A1's layout as A's"; exit 1; \
+# The digest check on bad inputs: A1's layout in place of A's, and A1's DEF with one line added. Both
+# digest lists must fail on exactly those three files and pass the other five.
+BASE_FAULT_DIR := build/base_fault
+check-base-fault: $(A1_DIR)/6_final.def $(B1_DIR)/6_final.def $(REVB_DIR)/6_final.def
+	rm -rf $(BASE_FAULT_DIR)
+	mkdir -p $(foreach folder,flow revb a1 b1,$(BASE_FAULT_DIR)/build/$(folder))
+	sed 's| build/| $(BASE_FAULT_DIR)/build/|' $(BASE_DIGESTS) $(ECO_DIGESTS) > $(BASE_FAULT_DIR)/digests.sha256
+	cp $(A1_DIR)/6_final.odb $(A1_DIR)/6_final.def $(BASE_FAULT_DIR)/build/flow/
+	cp $(REVB_DIR)/6_final.odb $(REVB_DIR)/6_final.def $(BASE_FAULT_DIR)/build/revb/
+	cp $(A1_DIR)/6_final.odb $(A1_DIR)/6_final.def $(BASE_FAULT_DIR)/build/a1/
+	echo "# changed" >> $(BASE_FAULT_DIR)/build/a1/6_final.def
+	cp $(B1_DIR)/6_final.odb $(B1_DIR)/6_final.def $(BASE_FAULT_DIR)/build/b1/
+	@sha256sum --check --strict $(BASE_FAULT_DIR)/digests.sha256 > $(BASE_FAULT_DIR)/check.log 2>&1; code=$$?; 	failed=$$(grep -c ': FAILED$$' $(BASE_FAULT_DIR)/check.log); passed=$$(grep -c ': OK$$' $(BASE_FAULT_DIR)/check.log); 	if [ $$code -ne 0 ] && [ $$failed -eq 3 ] && [ $$passed -eq 5 ] \
+	        && grep -q 'build/flow/6_final.odb: FAILED' $(BASE_FAULT_DIR)/check.log \
+	        && grep -q 'build/flow/6_final.def: FAILED' $(BASE_FAULT_DIR)/check.log \
+	        && grep -q 'build/a1/6_final.def: FAILED' $(BASE_FAULT_DIR)/check.log; then \
+	    echo "the digest check failed on A1's layout in A's place and on a changed A1 DEF, as it should:"; \
+	    grep FAILED $(BASE_FAULT_DIR)/check.log; \
 	else \
-	    echo "the digest check failed on A1's layout in place of A's, as it should:"; grep FAILED build/base_fault/check.log; \
+	    echo "the digest check did not fail as it should (exit $$code, $$failed failed, $$passed passed)"; \
+	    cat $(BASE_FAULT_DIR)/check.log; exit 1; \
 	fi
 
+# METAL-ONLY CHANGE SIGN-OFF
+# Then A1 and B1 run side by side, each with its own checks, its views and the sign-off command.
 signoff-eco: check-base
 	$(MAKE) irq-sources irq-synth a1 b1 $(CELL_MODELS)
 	$(MAKE) -j 2 signoff-a1 signoff-b1

@@ -210,3 +210,10 @@ set eco_hold_margin 5                   ;# ps, on extracted wires
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}    ;# every Vt, to match the implant of the neighbours
+
+# SPEED GRADES
+# A speed grade of revision A runs these scripts with a settings file of its own, read last, which
+# states every setting that differs from revision A's (FLOW_GRADE=1200 reads flow/grade_1200.tcl).
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] grade_$::env(FLOW_GRADE).tcl]
+}

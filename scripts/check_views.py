@@ -40,6 +40,8 @@ AGG_PLACES = {
 # Revisions A1 and B1 are A and B with a metal-only change, and keep their pins.
 AGG_PLACES["a1"] = AGG_PLACES["a"]
 AGG_PLACES["b1"] = AGG_PLACES["b"]
+# The 1.2 GHz grade is revision A implemented again, with revision A's pins.
+AGG_PLACES["g1200"] = AGG_PLACES["a"]
 PLACE_ROUNDING = 0.05                   # um, the notes give the span to 0.1 um
 
 
@@ -902,7 +904,7 @@ def main():
     parser = argparse.ArgumentParser(description="Reads the hand-off views back and compares them with the "
                                                  "routed design of each revision.")
     parser.add_argument("--revision", action="append", nargs=3, metavar=("NAME", "VIEWS", "LAYOUT"), required=True,
-                        help="revision name (a or b), its views folder and its layout folder")
+                        help="revision name (a, b, a1, b1 or g1200), its views folder and its layout folder")
     parser.add_argument("--layout", required=True, help="command that runs a Tcl script in the layout tool")
     parser.add_argument("--timing-script", default=os.path.join(os.path.dirname(__file__), "views_timing.tcl"))
     parser.add_argument("--work-dir", required=True)
