@@ -33,7 +33,7 @@ GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS
     flow/global_route.tcl flow/clock_measure.tcl
 ROUTE_INPUTS := $(FLOW_DIR)/5_1_grt.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) flow/route.tcl
 ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
-    flow/eco.tcl flow/clock_measure.tcl
+    flow/eco.tcl flow/hold_trim.tcl flow/clock_measure.tcl
 FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl flow/spare_list.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py

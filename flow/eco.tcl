@@ -25,6 +25,14 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# HOLD BUFFERS ON SETUP-CRITICAL PATHS
+# Where the settings give a setup target for it (eco_trim_setup_target), hold buffers that extracted
+# timing shows to be more than a path needs come out first (flow/hold_trim.tcl).
+set trimmed_nets [dict create]
+if {[info exists eco_trim_setup_target]} {
+    source $flow_dir/hold_trim.tcl
+}
+
 # CELLS BEFORE THE REPAIR
 proc cell_states {} {
     set states [dict create]
@@ -70,6 +78,13 @@ foreach inst $changed {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+# The hold trim joined nets: the one that is left takes the other's pins.
+foreach name [dict keys $trimmed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 foreach net [dict values $touched] {
