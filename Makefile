@@ -284,85 +284,6 @@ $(A1_DIR)/6_final_spares.png $(B1_DIR)/6_final_spares.png: %/6_final_spares.png:
 a1: $(A1_DIR)/6_final.gds $(A1_DIR)/6_final_spares.png
 b1: $(B1_DIR)/6_final.gds $(B1_DIR)/6_final_spares.png
 
-# 1.2 GHZ GRADE
-# Revision A's RTL, pins and outline implemented again for a 1.2 GHz core clock: the stages above
-# with the grade's constraints, folders and settings file. g1200-STAGE makes STAGE of the grade.
-G1200_DIR := build/g1200
-G1200_CONFIG := signoff/pisanite_cva_1200.toml
-G1200_SDC := constraints/func_1200.sdc
-G1200_SYNTH_VT := RVT LVT
-G1200_VARS = FLOW_DIR=$(G1200_DIR) SYNTH_DIR=$(G1200_DIR)/synth STAMPS=$(STAMPS)/g1200 FUNC_SDC=$(G1200_SDC) \
-    FLOW_SETTINGS="flow/settings.tcl flow/grade_1200.tcl" FLOW_GRADE=1200 SYNTH_VT="$(G1200_SYNTH_VT)"
-G1200_STAGES := synth floorplan place cts global-route route eco final picture check cell-mix-final spare-picture \
-    congestion-picture path-classes
-
-$(addprefix g1200-,$(G1200_STAGES)):
-	$(MAKE) $(patsubst g1200-%,%,$@) $(G1200_VARS)
-
-g1200: g1200-final
-
-.PHONY: g1200 $(addprefix g1200-,$(G1200_STAGES)) views-g1200 check-views-g1200 check-spares-g1200 \
-    own-checks-g1200 signoff-g1200 signoff-1200 record-1200
-
-# Views of the grade, as revision A's, from its own constraints.
-$(VIEW_DIR)/grade_1200/views.sdc: $(G1200_SDC)
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEW_DIR)/grade_1200/pisanite_cva_%.lib: $(VIEW_DIR)/grade_1200/views.sdc flow/views.tcl flow/settings.tcl \
-        flow/grade_1200.tcl $(G1200_DIR)/6_final.def
-	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(G1200_DIR) FLOW_GRADE=1200 \
-	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
-
-views-g1200: g1200-final
-	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/grade_1200/pisanite_cva_$(corner).lib)
-	$(call hand_off,$(VIEW_DIR)/grade_1200,$(G1200_DIR))
-
-check-views-g1200:
-	mkdir -p $(VIEWS_CHECK_DIR)/grade_1200
-	python3 scripts/check_views.py --layout "$(LAYOUT)" --work-dir $(VIEWS_CHECK_DIR)/grade_1200 \
-	    --revision g1200 $(VIEW_DIR)/grade_1200 $(G1200_DIR) | tee $(VIEWS_CHECK_DIR)/grade_1200/check.log
-
-# The grade's spares against the plan that its own placement wrote.
-check-spares-g1200: SPARE_PLAN = $(G1200_DIR)/spare_plan.txt
-check-spares-g1200: g1200-final
-	$(call check_spares,grade_1200,$(G1200_DIR)/6_final.odb,$(G1200_DIR)/6_final_spares.txt)
-
-# The grade's own checks: floorplan and cell mix at placement, cell mix on the final DEF, scan shift
-# through every chain of the final netlist, the four-state run, the clock report, the spare check,
-# the pictures, the views and their read-back. Every step runs even when one before it fails.
-own-checks-g1200: g1200-final
-	status=0; \
-	$(MAKE) g1200-check || status=1; \
-	$(MAKE) g1200-cell-mix-final || status=1; \
-	$(MAKE) $(CELL_MODELS) || status=1; \
-	$(MAKE) scan-sim $(G1200_VARS) SCAN_NETLIST=$(G1200_DIR)/6_final.v SCAN_DIR=build/scan_sim_g1200 || status=1; \
-	$(MAKE) xstate XSTATE_DIR=build/xstate_g1200 || status=1; \
-	$(MAKE) clock-report $(G1200_VARS) CLOCK_DB=$(G1200_DIR)/6_final.odb CLOCK_REPORT_DIR=build/clock_report_g1200 || status=1; \
-	$(MAKE) check-spares-g1200 || status=1; \
-	$(MAKE) g1200-spare-picture g1200-congestion-picture g1200-path-classes || status=1; \
-	$(MAKE) views-g1200 || status=1; \
-	$(MAKE) check-views-g1200 || status=1; \
-	exit $$status
-
-# The grade signed off alone on the machine, so that its checks get every core.
-SIGNOFF_1200_JOBS := 10
-
-signoff-g1200: g1200-final
-	{ status=0; \
-	$(MAKE) own-checks-g1200 || status=1; \
-	signoff run -j $(SIGNOFF_1200_JOBS) $(SIGNOFF_FLAGS) $(G1200_CONFIG) || status=1; \
-	echo "1.2 GHz grade own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[G] /'
-
-# The grade's release call: A, B, A1 and B1 rebuilt and equal to their releases, the digest check
-# on its bad inputs, then the grade built, checked and signed off.
-signoff-1200: check-base
-	{ $(MAKE) check-base-fault; } 2>&1 | sed -u 's/^/[G] /'
-	$(MAKE) signoff-g1200
-
-record-1200: g1200-final
-	signoff run -j $(SIGNOFF_1200_JOBS) --record $(G1200_CONFIG) --out build/signoff/record_g1200 2>&1 | sed -u 's/^/[G] /'
-
 # HAND-OFF VIEWS
 # Liberty at each corner in a session of its own, the abstract LEF, the
 # routed netlist, SPEF, SDC and GDS, for each revision. The views' SDC
@@ -681,6 +602,85 @@ check-irq-bench-faults: $(IRQ_RTL) $(IRQ_TB)
 	        echo "$$name on the other RTL did not fail (exit $$code)"; status=1; \
 	    fi; \
 	done; exit $$status
+
+# 1.2 GHZ GRADE
+# Revision A's RTL, pins and outline implemented again for a 1.2 GHz core clock: the stages above
+# with the grade's constraints, folders and settings file. g1200-STAGE makes STAGE of the grade.
+G1200_DIR := build/g1200
+G1200_CONFIG := signoff/pisanite_cva_1200.toml
+G1200_SDC := constraints/func_1200.sdc
+G1200_SYNTH_VT := RVT LVT
+G1200_VARS = FLOW_DIR=$(G1200_DIR) SYNTH_DIR=$(G1200_DIR)/synth STAMPS=$(STAMPS)/g1200 FUNC_SDC=$(G1200_SDC) \
+    FLOW_SETTINGS="flow/settings.tcl flow/grade_1200.tcl" FLOW_GRADE=1200 SYNTH_VT="$(G1200_SYNTH_VT)"
+G1200_STAGES := synth floorplan place cts global-route route eco final picture check cell-mix-final spare-picture \
+    congestion-picture path-classes
+
+$(addprefix g1200-,$(G1200_STAGES)):
+	$(MAKE) $(patsubst g1200-%,%,$@) $(G1200_VARS)
+
+g1200: g1200-final
+
+.PHONY: g1200 $(addprefix g1200-,$(G1200_STAGES)) views-g1200 check-views-g1200 check-spares-g1200 \
+    own-checks-g1200 signoff-g1200 signoff-1200 record-1200
+
+# Views of the grade, as revision A's, from its own constraints.
+$(VIEW_DIR)/grade_1200/views.sdc: $(G1200_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/grade_1200/pisanite_cva_%.lib: $(VIEW_DIR)/grade_1200/views.sdc flow/views.tcl flow/settings.tcl \
+        flow/grade_1200.tcl $(G1200_DIR)/6_final.def
+	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/views.sdc FLOW_DIR=$(G1200_DIR) FLOW_GRADE=1200 \
+	    $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+views-g1200: g1200-final
+	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/grade_1200/pisanite_cva_$(corner).lib)
+	$(call hand_off,$(VIEW_DIR)/grade_1200,$(G1200_DIR))
+
+check-views-g1200:
+	mkdir -p $(VIEWS_CHECK_DIR)/grade_1200
+	python3 scripts/check_views.py --layout "$(LAYOUT)" --work-dir $(VIEWS_CHECK_DIR)/grade_1200 \
+	    --revision g1200 $(VIEW_DIR)/grade_1200 $(G1200_DIR) | tee $(VIEWS_CHECK_DIR)/grade_1200/check.log
+
+# The grade's spares against the plan that its own placement wrote.
+check-spares-g1200: SPARE_PLAN = $(G1200_DIR)/spare_plan.txt
+check-spares-g1200: g1200-final
+	$(call check_spares,grade_1200,$(G1200_DIR)/6_final.odb,$(G1200_DIR)/6_final_spares.txt)
+
+# The grade's own checks: floorplan and cell mix at placement, cell mix on the final DEF, scan shift
+# through every chain of the final netlist, the four-state run, the clock report, the spare check,
+# the pictures, the views and their read-back. Every step runs even when one before it fails.
+own-checks-g1200: g1200-final
+	status=0; \
+	$(MAKE) g1200-check || status=1; \
+	$(MAKE) g1200-cell-mix-final || status=1; \
+	$(MAKE) $(CELL_MODELS) || status=1; \
+	$(MAKE) scan-sim $(G1200_VARS) SCAN_NETLIST=$(G1200_DIR)/6_final.v SCAN_DIR=build/scan_sim_g1200 || status=1; \
+	$(MAKE) xstate XSTATE_DIR=build/xstate_g1200 || status=1; \
+	$(MAKE) clock-report $(G1200_VARS) CLOCK_DB=$(G1200_DIR)/6_final.odb CLOCK_REPORT_DIR=build/clock_report_g1200 || status=1; \
+	$(MAKE) check-spares-g1200 || status=1; \
+	$(MAKE) g1200-spare-picture g1200-congestion-picture g1200-path-classes || status=1; \
+	$(MAKE) views-g1200 || status=1; \
+	$(MAKE) check-views-g1200 || status=1; \
+	exit $$status
+
+# The grade signed off alone on the machine, so that its checks get every core.
+SIGNOFF_1200_JOBS := 10
+
+signoff-g1200: g1200-final
+	{ status=0; \
+	$(MAKE) own-checks-g1200 || status=1; \
+	signoff run -j $(SIGNOFF_1200_JOBS) $(SIGNOFF_FLAGS) $(G1200_CONFIG) || status=1; \
+	echo "1.2 GHz grade own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[G] /'
+
+# The grade's release call: A, B, A1 and B1 rebuilt and equal to their releases, the digest check
+# on its bad inputs, then the grade built, checked and signed off.
+signoff-1200: check-base
+	{ $(MAKE) check-base-fault; } 2>&1 | sed -u 's/^/[G] /'
+	$(MAKE) signoff-g1200
+
+record-1200: g1200-final
+	signoff run -j $(SIGNOFF_1200_JOBS) --record $(G1200_CONFIG) --out build/signoff/record_g1200 2>&1 | sed -u 's/^/[G] /'
 
 # SIGN-OFF
 early: $(FLOW_DIR)/3_place.def

@@ -243,3 +243,83 @@ at most 42 in both (E3); ``make check-spares-a1`` and ``check-spares-b1``
 against their own and the base's lists, with the reach counted on
 complete clusters (E4, E5); and ``make check-spares-faults-eco``, whose
 three bad inputs each failed (E5).
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan for a second speed grade of revision A at 1.2 GHz (release 1.3)
+was read against the requirements, the locked limits of both grades,
+revision A's released layouts and run records, and the sign-off command's
+rules. Every period, budget, rounding and macro power figure was
+recomputed and held: periods are rounded down and budgets up, and 6.6 and
+4.4 mW lie above 6 and 4 mW scaled by 1200/1100. Each row is a case that
+the plan as first drafted would have failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1. The plan named only the builder and the regression unit as
+       faster. A 1.2 GHz source cannot give 550 MHz by an integer divider,
+       so an AXI clock left at 550 MHz would have edges within 75.8 ps of
+       the core's, and the register file, which has no synchronizers,
+       would fail as timed synchronous. A builder whose output stage kept
+       its 1.1 GHz delay would leave the west port 63 ps short while the
+       542 ps limit showed only 14 ps.
+     - high
+     - The grade is a whole tile on a 1.2 GHz source: ``axi_clk`` at
+       600 MHz, divided by two and synchronous as in A, every neighbour at
+       1.2 GHz, and the port budgets the requirements' fractions (65%,
+       45% of the AXI period, 40%). The interface specification states
+       both as requirements on the SoC.
+     - ``constraints/func_1200.sdc`` and the grade's sign-off at 0.833
+       and 1.666 ns; the interface specification, section 1.2 GHz grade.
+   * - G2. A trial judged at placement misreads the worst paths: with
+       ideal clocks the port paths read better and the SRAM read paths
+       about 95 ps worse than they are once the tree and the SRAM lead
+       are built.
+     - high
+     - The trial runs through the clock tree and global route with
+       propagated clocks, and is read by path class there and after
+       routing.
+     - ``runs/g1200-trial.rst``: the classes after the clock tree, on
+       global routes and after routing. The SRAM read classes had over
+       150 ps at every stage; the class that bound was the west port
+       registers, by their hold buffers.
+   * - G3. Sign-off runs the locked bench at the grade's period, and the
+       bench places its core reset at fixed offsets after a clock edge. At
+       0.833 ns the third reset-cut trial (0.88 ns) drops ``rst_n`` 47 ps
+       after the next edge instead of 29 ps before it, and the short reset
+       pulse (0.55 to 0.85 ns) spans an edge. The bench still passes, but
+       those alignments go untested at the grade's period.
+     - medium
+     - The lock stands and the grade runs the bench unchanged. The grade
+       keeps revision A's RTL, whose runs at 0.909 ns keep those
+       alignments; the verification notes list the moved alignments; a
+       catch or case lost at 0.833 ns is listed as a miss.
+     - The grade's bench, coverage and mutant checks at 0.833 ns beside
+       A's (``doc/verification.rst``, The 1.2 GHz grade).
+   * - G4. An added pipeline stage cannot reach the likeliest failing
+       paths (stream inputs land in flops with no logic ahead of them, the
+       weight bus already uses its six cycles, a tap's accumulate is one
+       cycle) and would change the sequencer's credits without the
+       specification, the model and a review.
+     - high
+     - The grade keeps revision A's RTL exactly; port, SRAM and weight bus
+       paths are closed physically. An RTL change would be a release of
+       its own.
+     - The equivalence of the grade's layout netlist with A's RTL, and the
+       grade's run records by path class.
+   * - G5. ``make signoff`` over five configurations takes 7.1 to 7.6
+       hours, and a session ends at 8.
+     - medium
+     - The grade's release call is ``make signoff-1200``: it rebuilds A,
+       B, A1 and B1, compares them with their released digests, and builds
+       and signs off the grade alone. ``make signoff`` stays the call for
+       every configuration.
+     - The release run of the grade and the digest check inside it; the
+       README says which run signed off which configuration.

@@ -13,8 +13,8 @@ All ports are scalars or packed vectors of the top module ``pisanite_cva``.
 =================== ====== ====== ========= ======================================
 port                dir    width  clock     meaning
 =================== ====== ====== ========= ======================================
-``clk``             in     1                core clock, 0.909 ns
-``axi_clk``         in     1                register clock, 1.818 ns
+``clk``             in     1                core clock, 0.909 ns (grade: 0.833)
+``axi_clk``         in     1                register clock, 1.818 ns (1.666)
 ``rst_n``           in     1                core reset, asynchronous, active low
 ``axi_rst_n``       in     1                register reset, asynchronous, active low
 ``cost_valid``      in     1      clk       cost volume beat valid
@@ -307,3 +307,42 @@ domain's ready and valid outputs are forced to 0 one edge before that
 domain's logic enters reset, and are released one edge after it leaves
 reset. The first transfer after a reset completes at the first edge where
 its ready is 1, which the bench tests in the first cycle after release.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is revision A built for a faster clock source: the same
+ports, pins, registers and behaviour, with every interface of the SoC
+around it running from a 1.2 GHz source. It asks of the SoC:
+
+- ``clk`` at 1.2 GHz, period 0.833 ns, from the same source as the cost
+  volume builder and the regression unit, which both run at 1.2 GHz.
+- ``axi_clk`` at 600 MHz, period 1.666 ns, divided by two from that
+  source, with its rising edges on every second rising edge of ``clk``.
+  The register file has no synchronizers, so an AXI clock that is not
+  divided from the core's source (550 MHz, for instance, which a
+  1.2 GHz source cannot give by an integer divider) is not allowed.
+- Each port's outside delay within the same share of the period as in
+  revision A, counted from the mean clock arrival at the tile's
+  registers, with the outside at least 0 ps for hold:
+
+  ======================= ========== ============================ ================
+  ports                   clock      outside the tile, at most    share
+  ======================= ========== ============================ ================
+  ``cost_*``              clk        542 ps                       65% of 0.833 ns
+  ``agg_*``, ``wload_*``  clk        334 ps                       40% of 0.833 ns
+  ``s_axi_*``, ``irq``    axi_clk    750 ps                       45% of 1.666 ns
+  ``scan_out[0:6]``       clk        417 ps (functional mode)     50% of 0.833 ns
+  ``scan_out[7]``         axi_clk    833 ps (functional mode)     50% of 1.666 ns
+  ======================= ========== ============================ ================
+
+  The budgets are rounded up from the shares, and the periods down from
+  1/1.2 GHz and 1/600 MHz. Each port is driven by a BUFx2 or stronger
+  and loaded with 10 fF. Scan shift runs every clock at 100 MHz and gives
+  the tester half of its period, as in revision A.
+- The resets as above, counted in edges of the faster clocks: a core
+  reset pin held low for at least three ``clk`` edges, that is 2.5 ns.
+
+The grade's registers, timing of STRIP_CYCLES in ``clk`` cycles, and
+cycles per slab row are those of revision A; only the time per cycle
+is shorter.

@@ -5,7 +5,9 @@ pisanite-cva is the cost-volume aggregation tile of the stereo depth SoC.
 It runs a two-level 3D convolutional hourglass of seven layers over strips
 of the quarter-resolution cost volume, on one INT8 MAC array of 8 input
 channels by 4 output-channel columns, with eighteen SRAM macros. The target
-is ASAP7 at 1.1 GHz (0.909 ns) at the SS corner, 0.63 V and 100 C.
+is ASAP7 at 1.1 GHz (0.909 ns) at the SS corner, 0.63 V and 100 C. A
+second speed grade of revision A, with the same RTL, runs at 1.2 GHz
+(0.833 ns) for SoCs whose clock source runs faster.
 
 The ports, registers and reset behaviour that a user of the tile sees are
 given in the interface specification. The internal units, their pipelines
@@ -275,13 +277,14 @@ At 5 columns the groups are the same as at 4 (ceil(8/5) = 2, ceil(16/5) =
 Clocks and resets
 -----------------
 
-``clk`` runs at 0.909 ns and clocks everything but the register file.
-``axi_clk`` runs at 1.818 ns, is divided from the same source outside the
+``clk`` runs at 0.909 ns (0.833 ns in the 1.2 GHz grade) and clocks
+everything but the register file. ``axi_clk`` runs at 1.818 ns (1.666 ns
+in the grade), is divided from the same source outside the
 tile, and has a rising edge at every second ``clk`` edge. The two are
 timed as synchronous and need no synchronizers. Each has its own
 asynchronous active-low reset, ``rst_n`` and ``axi_rst_n``. The interface
 specification gives what each reset does.
 
 Scan shift runs every clock at 100 MHz. Modes are ``func`` and
-``scan_shift`` in revision A, ``func_revb`` and ``scan_shift`` in revision
-B.
+``scan_shift`` in revision A and in the 1.2 GHz grade, ``func_revb`` and
+``scan_shift`` in revision B.

@@ -47,7 +47,7 @@ step irq_bench_faults make check-irq-bench-faults
 # The mutant check proves some mutants equivalent within a CPU-time limit,
 # so the benches run alone, after the flow, to keep the flow's jobs from
 # slowing the proofs. The second is the patched bench of revisions A1 and B1
-# on their patched RTL.
+# on their patched RTL, and the third the grade's.
 signoff_step() {
     local name=$1 config=$2 checks=$3
     local start=$SECONDS
@@ -65,6 +65,8 @@ signoff_step() {
 
 signoff_step bench signoff/pisanite_cva.toml lock,design,bench,coverage,mutants
 signoff_step bench_a1 signoff/pisanite_cva_a1.toml lock,design,bench
+# The locked bench on revision A's RTL at the 1.2 GHz grade's period (0.833 ns).
+signoff_step bench_1200 signoff/pisanite_cva_1200.toml lock,design,bench
 
 if [ $failed -gt 0 ]; then
     echo "ci: failed: ${failures[*]}"
