@@ -44,7 +44,8 @@ GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
 all: check equivalence picture final spare-picture revb check-revb check-spares views check-views \
     irq-sources irq-synth a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1 \
-    g1200-final g1200-picture own-checks-g1200
+    g1200-final g1200-picture g1200-spare-picture g1200-congestion-picture g1200-path-classes views-g1200 \
+    check-spares-g1200
 
 # REFERENCE MODEL
 model:

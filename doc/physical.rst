@@ -717,3 +717,58 @@ to M5 and V1 to V4. The change's own timing report
 (``build/a1/finish.log``) gave the patched data inputs at least 183.7 ps of
 setup slack at SS (``out_rows[4]`` to ``s_axi_rdata[4]`` through cluster
 19, a 909 ps path) and 79.5 ps of hold slack at FF.
+
+1.2 GHz grade
+-------------
+
+The grade is revision A implemented again for a 1.2 GHz core clock:
+``make g1200`` runs revision A's stages and scripts into ``build/g1200/``
+with the grade's constraints (``constraints/func_1200.sdc``), its own
+synthesis folder and stamps, and a settings file read after
+``flow/settings.tcl`` (``flow/grade_1200.tcl``, by ``FLOW_GRADE=1200``).
+Every difference from revision A is one of these:
+
+- Constraints. ``clk`` 0.833 ns and ``axi_clk`` 1.666 ns, the budgets at
+  the same fractions of the periods (``cost_*`` 542 ps, ``s_axi_*`` and
+  ``irq`` 750 ps, ``agg_*`` and ``wload_*`` 334 ps), the scan outputs at
+  half a period, and the reset bounds at one period of each clock. The
+  grade has no revision with moved pins, so its stream ports are built
+  against their own 334 ps, not against the 455 ps of revision B that
+  revision A is built against. Scan shift is revision A's mode as it
+  stands.
+- Synthesis at 0.833 ns, RVT and LVT as in A: 45,616 cells and 12,106
+  registers, against 44,653 and 12,106 in A. Repair at placement swapped
+  cells to SLVT where paths needed it: 3.2% of cells at placement and 4.1%
+  at the end, against 35% allowed.
+- The ECO stage's hold trim, the one setting of the grade
+  (``runs/g1200-1.rst``). The trial (``runs/g1200-trial.rst``) read the
+  classes after the clock tree, on global routes and after routing. Only
+  the west port registers came near failing, and not by their logic: the
+  clock tree stage's hold repair had put five BUFx2 on each ``cost_*``
+  path, each 28.5 ps at SS for 11.5 ps at FF, on placement wires that read
+  hold about 15 ps worse than extraction. On extracted wires the ECO stage
+  now takes a hold buffer out of each path short of 30 ps of setup where
+  the hold path through it keeps 10 ps at FF without it
+  (``flow/hold_trim.tcl``). It took out 66 buffers; the flow's final
+  setup went from +0.3 to +17.6 ps, and sign-off read +15.6 ps.
+
+Kept from revision A, with the reason where a class might have asked
+otherwise:
+
+- Outline, macro places, pins, power grid, scan chains, routing layers and
+  the clock plan. No macro moved: the SRAM read classes into the pair
+  registers and the weight bus into the array had over 150 ps of setup at
+  every stage of the trial, and the band and final selects over 70 ps.
+- The spare plan and its rules. The same grid, dense grid and fill on the
+  grade's placement gave 71 clusters (38, 14 and 19) against revision A's
+  68 (37, 12 and 19), since more tiles hold 20 logic cells and the dense
+  units spread a little wider. Every logic cell is within reach;
+  ``make check-spares-g1200`` holds the grade to its own plan.
+- The SRAM clock lead and the ``axi_clk`` delay chain, built by the same
+  stage: one buffer ahead of the register tree gave a lead of 46.4 to
+  67.9 ps at FF, and eight delay buffers brought ``axi_clk`` within 9.1 ps
+  of ``clk``'s mean arrival at SS.
+- No useful skew. The west port registers arrive within 16.5 ps of the
+  mean, and moving them later would cost their hold as much at FF as it
+  gives setup at SS, since the ports' hold limit counts from the same
+  mean arrival.

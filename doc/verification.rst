@@ -939,6 +939,53 @@ Weaknesses of the test:
   strip.
 - The assertion is off in the reset window.
 
+The 1.2 GHz grade
+-----------------
+
+The grade runs revision A's RTL and the bench as they stand, both locked:
+``design_1200.json`` names the same RTL files, bench and plusargs as
+``design.json``, with ``clk`` at 0.833 ns and ``axi_clk`` at 1.666 ns.
+Sign-off adds ``+period_ns=0.833`` to each run, and the bench takes both
+clock periods from it.
+
+The bench places some reset events at fixed times in ns after a ``clk``
+edge, and two of them fall on the other side of an edge at 0.833 ns:
+
+- The third race trial cut by a core reset (``race_cut_trial(-2, 0.88,
+  0.75)``) drops ``rst_n`` 0.88 ns after a rising edge: 29 ps before the
+  next edge at 0.909 ns, 47 ps after it at 0.833 ns. The reset then takes
+  effect one edge later than the trial was written for.
+- The short core reset of ``short_reset_round`` (0.55 to 0.85 ns after a
+  rising edge) lies within one period at 0.909 ns and spans the next edge
+  at 0.833 ns, so that edge samples ``rst_n`` low.
+
+The bench passes both ways and checks the same outcomes, but at 0.833 ns
+these two runs no longer test a reset that falls just before an edge or a
+pulse that no edge samples. Revision A's runs at 0.909 ns, on the same
+RTL, keep those alignments, so the grade's RTL is covered for them by
+revision A's sign-off (release 1.1 and every later run of
+``signoff/pisanite_cva.toml``). The bench may not change in release 1.3.
+
+Results at 0.833 ns (``signoff run signoff/pisanite_cva_1200.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit ``ecbc8ec``):
+
+=============================== ============================= =============================
+figure                          grade, 0.833 ns               revision A, 0.909 ns
+=============================== ============================= =============================
+bench runs                      11 of 11 items pass           11 of 11
+cycles per slab row             61,873                        61,873
+lines                           98.96%                        99.0%
+branches                        98.48%                        98.5%
+mutants                         26 of 30, control 20 of 20    26 of 30, control 20 of 20
+survivors                       the same four                 cva_slab_writer.v:121,
+                                                              cva_act_banks.v:125, :378 (two)
+=============================== ============================= =============================
+
+No case and no mutant catch was lost at 0.833 ns. The grade's own checks
+(``make own-checks-g1200``) run the scan shift through all 8 chains of the
+grade's routed netlist, the four-state reset check on the RTL, and the
+clock report on the grade's routed database with its own constraints.
+
 Not covered
 -----------
 

@@ -8,6 +8,11 @@ clocks. Overflow is the global router's total congestion on a copy of the
 placed database. SRAM timing rests on the typical-only macro views and is
 an estimate.
 
+Rows of the 1.2 GHz grade are at 0.833 ns with its own constraints; an
+ECO stage row is the flow's own extracted timing after that stage, and
+the sign-off timing row the timing reports of a ``signoff run --only``
+stopped before its verdict.
+
 From the clock tree on, clocks are propagated and hold is the worst over
 SS and FF. Rows marked sign-off come from ``signoff run`` on the final DEF
 and GDS, and rows marked release from ``signoff run --release``, with both modes (``func`` and ``scan_shift``) and the TT corner as
@@ -41,6 +46,9 @@ IRQ_PENDING, record, A1   ``81dbfe2``  sign-off        +15.5    0         +13.8 
 IRQ_PENDING, record, B1   ``81dbfe2``  sign-off        +16.7    0         +13.7    n/a        0     8,814
 release 1.2, revision A1  ``6c45f56``  release         +15.5    0         +13.8    n/a        0     8,801
 release 1.2, revision B1  ``6c45f56``  release         +16.7    0         +13.7    n/a        0     8,814
+1.2 GHz trial             ``98a33c0``  ECO stage       +0.3     0         +12.3    59         0     8,974
+1.2 GHz, hold trim        ``ecbc8ec``  ECO stage       +17.6    0         +12.3    59         0     8,970
+1.2 GHz, hold trim        ``ecbc8ec``  sign-off timing +15.6    0         +13.8    59         0     8,970
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -68,3 +76,8 @@ Records:
 - ``release-1.2.rst``: release 1.2: the record runs of A1 and B1, and the
   release run that rebuilt A and B unchanged and signed off A1 and B1,
   with the bases of the next metal-only change.
+- ``g1200-trial.rst``: the 1.2 GHz grade's trial, revision A's flow at
+  0.833 ns read by path class after the clock tree, on global routes and
+  after routing, with its congestion map and picture.
+- ``g1200-1.rst``: the grade's hold trim on the west port paths, and the
+  sign-off reading and own checks of its database.
