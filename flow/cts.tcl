@@ -24,17 +24,29 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
         continue
     }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set bare 0
+    set nearest ""
     foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
             set bare 1
         }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x / double($dbu) - [lindex $location 0]) + abs($y / double($dbu) - [lindex $location 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    # Where the settings give a reach (port_buffer_reach, um), a port whose buffers all stand farther
+    # from its pin gets one beside the pin too, so that no long wire hangs on the pin.
+    if {[info exists port_buffer_reach] && $nearest ne "" && $nearest > $port_buffer_reach} {
+        set bare 1
     }
     if {!$bare} {
         continue
     }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
         -buffer_name port_buffer -net_name port_buffer
     incr port_buffers
