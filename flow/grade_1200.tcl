@@ -24,3 +24,9 @@ set eco_trim_rounds 4
 # beside the pin as well (flow/cts.tcl, PORT BUFFERS).
 set port_buffer_reach 10.0              ;# um, Manhattan, from the pin's centre to a buffer's origin
 
+# ECO SETUP TARGET
+# Sign-off read the west port paths 3.3 ps below the flow's own extracted timing in run 1 (+15.6 against
+# +18.9 ps on the same database, runs/g1200-1.rst), and with the port buffers above the worst of them,
+# cost_last, came out at +10.1 ps in the flow, its last buffer driving 8.7 fF at a 72 ps slew. The
+# ECO stage's repair aims for this much setup slack on extracted wires instead of revision A's 0.
+set eco_setup_margin 15                 ;# ps
