@@ -740,8 +740,7 @@ Every difference from revision A is one of these:
   registers, against 44,653 and 12,106 in A. Repair at placement swapped
   cells to SLVT where paths needed it: 3.2% of cells at placement and 4.1%
   at the end, against 35% allowed.
-- The ECO stage's hold trim, the one setting of the grade
-  (``runs/g1200-1.rst``). The trial (``runs/g1200-trial.rst``) read the
+- The ECO stage's hold trim (``runs/g1200-1.rst``). The trial (``runs/g1200-trial.rst``) read the
   classes after the clock tree, on global routes and after routing. Only
   the west port registers came near failing, and not by their logic: the
   clock tree stage's hold repair had put five BUFx2 on each ``cost_*``
@@ -751,6 +750,18 @@ Every difference from revision A is one of these:
   the hold path through it keeps 10 ps at FF without it
   (``flow/hold_trim.tcl``). It took out 66 buffers; the flow's final
   setup went from +0.3 to +17.6 ps, and sign-off read +15.6 ps.
+- Port buffers beside every pin (``runs/g1200-2.rst``, run 2). Repair at
+  placement had buffered ``wload_valid`` 72 um from its pin, and the clock
+  tree stage buffers only inputs that drive more than buffers, so the pin
+  kept a 12.7 fF wire, on which the hand-off model's setup came out 2.7 ps
+  less than the block's own timing at 40 ps of input transition. With
+  ``port_buffer_reach`` at 10 um, an input whose buffers all stand farther
+  from its pin gets one beside the pin: 176 inputs are buffered so,
+  against 162.
+- The ECO stage's setup target, 15 ps on extracted wires against A's 0
+  (run 3), since sign-off reads the west port paths about 3 ps below the
+  flow. The flow's final setup came back from +10.1 to +17.6 ps after the
+  port buffers.
 
 Kept from revision A, with the reason where a class might have asked
 otherwise:

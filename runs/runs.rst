@@ -49,6 +49,8 @@ release 1.2, revision B1  ``6c45f56``  release         +16.7    0         +13.7 
 1.2 GHz trial             ``98a33c0``  ECO stage       +0.3     0         +12.3    59         0     8,974
 1.2 GHz, hold trim        ``ecbc8ec``  ECO stage       +17.6    0         +12.3    59         0     8,970
 1.2 GHz, hold trim        ``ecbc8ec``  sign-off timing +15.6    0         +13.8    59         0     8,970
+1.2 GHz, port buffers     ``6900e4e``  ECO stage       +10.1    0         +13.7    n/a        0     n/a
+1.2 GHz, ECO target 15 ps ``3c8e356``  ECO stage       +17.6    0         +13.7    83         0     8,972
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -81,3 +83,5 @@ Records:
   after routing, with its congestion map and picture.
 - ``g1200-1.rst``: the grade's hold trim on the west port paths, and the
   sign-off reading and own checks of its database.
+- ``g1200-2.rst``: the grade's port buffers beside every pin, which made
+  the views read back, and the ECO stage's setup target.
