@@ -674,9 +674,11 @@ signoff-g1200: g1200-final
 	signoff run -j $(SIGNOFF_1200_JOBS) $(SIGNOFF_FLAGS) $(G1200_CONFIG) || status=1; \
 	echo "1.2 GHz grade own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[G] /'
 
-# The grade's release call: A, B, A1 and B1 rebuilt and equal to their releases, the digest check
-# on its bad inputs, then the grade built, checked and signed off.
-signoff-1200: check-base
+# The grade's release call: A, B, A1 and B1 rebuilt and equal to their releases while the grade is
+# built beside them, the digest check on its bad inputs, then the grade's own checks and its
+# sign-off alone.
+signoff-1200:
+	$(MAKE) -j 2 check-base g1200-final
 	{ $(MAKE) check-base-fault; } 2>&1 | sed -u 's/^/[G] /'
 	$(MAKE) signoff-g1200
 

@@ -13,6 +13,20 @@ pisanite_cva,setup_slack_ns,0.012788
 pisanite_cva,synth_cells,44635
 pisanite_cva,timed_endpoints,70115
 pisanite_cva,wire_length_um,1.0546e+06
+pisanite_cva_1200,bench_row_cycles,61873
+pisanite_cva_1200,cell_area_um2,8972.2
+pisanite_cva_1200,core_area_um2,107390
+pisanite_cva_1200,die_area_um2,110298
+pisanite_cva_1200,excepted_endpoints,16
+pisanite_cva_1200,exceptions,8
+pisanite_cva_1200,hold_slack_ns,0.013815
+pisanite_cva_1200,max_delays_ns,2.499
+pisanite_cva_1200,period_ns,0.833
+pisanite_cva_1200,power_mw,202.685
+pisanite_cva_1200,setup_slack_ns,0.017935
+pisanite_cva_1200,synth_cells,45598
+pisanite_cva_1200,timed_endpoints,70116
+pisanite_cva_1200,wire_length_um,1.06682e+06
 pisanite_cva_a1,bench_row_cycles,61873
 pisanite_cva_a1,cell_area_um2,8800.58
 pisanite_cva_a1,core_area_um2,107390

@@ -277,8 +277,11 @@ its commit.
 `make` rebuilds everything from the committed files: synthesis, floorplan,
 placement, the floorplan checks, equivalence of the synthesized netlist,
 clock tree, routing, fill, the GDS, the pictures, revision B, the spare
-cell checks and the hand-off views of both revisions, read back. Each stage is redone
-when the content of its inputs changes. The test command is
+cell checks and the hand-off views of both revisions, read back, revisions
+A1 and B1, and the 1.2 GHz grade with its pictures, path classes, spare
+check and views (its views are read back by the sign-off targets). Each
+stage is redone when the content of its inputs changes. The test command
+is
 
     make ci
 
@@ -286,9 +289,10 @@ which runs the reference model, the bench with coverage and mutants
 through the sign-off command, the flow through placement with its checks,
 equivalence of the placed netlist to the RTL, the scan shift, four-state
 and reset synchronizer simulations, the early sign-off of the placed
-design, and the patched bench of revisions A1 and B1 on their patched RTL
+design, the patched bench of revisions A1 and B1 on their patched RTL
 (in the simulator, under the sign-off command, and each bench on the other
-RTL, where it must fail). It prints `ci: N passed, N failed`.
+RTL, where it must fail), and the 1.2 GHz grade's lock, design and bench
+checks at 0.833 ns. It prints `ci: N passed, N failed`.
 
 Other targets:
 
@@ -311,14 +315,19 @@ Other targets:
 | `make check-spares-faults` | the spare check on three bad copies of revision A's database, each of which it must fail |
 | `make spare-picture` | revision A's final layout with the spare clusters ringed, `build/flow/6_final_spares.png` |
 | `make record` | renews `runs/signoff.csv` in two whole sign-off runs of its own; never beside `make signoff` |
-| `make signoff` | the release run: revision A to GDS, then both revisions side by side, each with its own checks (spare checks included), its views read back and `signoff run --release`; then revisions A1 and B1 the same way |
+| `make signoff` | every configuration: revision A to GDS, then A and B side by side, each with its own checks (spare checks included), its views read back and `signoff run --release`; then A1 and B1 the same way; then the 1.2 GHz grade alone (about 7.5 hours in all) |
 | `make irq-sources`, `make sim-irq`, `make check-irq-bench-faults` | the patched RTL and bench of A1 and B1 under `build/irq_pending/`, every bench run of `eco/irq_pending/design.json` on them, and each bench on the other RTL |
 | `make a1`, `make b1` | the metal-only change on revision A's or B's final layout into `build/a1/` or `build/b1/`, with GDS and the spare picture |
 | `make check-spares-a1`, `check-spares-b1`, `check-spares-faults-eco` | the spare check with the change's gate list, and on three bad inputs |
 | `make views-a1`, `views-b1`, `check-views-a1`, `check-views-b1` | hand-off views of A1 and B1, read back |
-| `make check-base`, `make check-base-fault` | A's and B's final databases and DEF against release 1.1's digests, and the check on A1's layout in A's place, which it must fail |
+| `make check-base`, `make check-base-fault` | A's and B's final databases and DEF against release 1.1's digests and A1's and B1's against release 1.2's, and the check on A1's layout in A's place and a changed A1 DEF, which it must fail on exactly those three files |
 | `make signoff-eco` | the release run of release 1.2: A and B rebuilt and checked against release 1.1, then A1 and B1 side by side with their own checks, views and `signoff run --release` |
 | `make record-eco` | renews the rows of A1 and B1 in `runs/signoff.csv` |
+| `make g1200`, `make g1200-STAGE` | the 1.2 GHz grade into `build/g1200/`: revision A's stages with the grade's constraints and settings (STAGE is any of synth, floorplan, place, cts, global-route, route, eco, final, picture, check, cell-mix-final, spare-picture, congestion-picture, path-classes) |
+| `make own-checks-g1200` | the grade's own checks: floorplan and cell mix, cell mix on the final DEF, scan shift through all chains, four-state run, clock report, spare check, pictures, path classes, views and their read-back |
+| `make views-g1200`, `check-views-g1200`, `check-spares-g1200` | the grade's hand-off views in `build/views/grade_1200/`, read back; its spares against its own plan |
+| `make signoff-1200` | the release call of release 1.3: A, B, A1 and B1 rebuilt and checked against their releases' digests while the grade is built, the digest check's bad inputs, then the grade's own checks and `signoff run --release` alone |
+| `make record-1200` | renews the grade's rows in `runs/signoff.csv` in a whole run of its own |
 
 ## Tools
 
