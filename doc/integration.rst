@@ -268,3 +268,39 @@ again and fills. It writes ``6_final.odb``, ``.def``, ``.v`` and
 ``.spef`` into the output folder, and ``make check-revb`` then holds the
 pins to the south edge and everything else to revision A. Sign-off's
 ``frozen`` check and a goal bound the change at 3% of the cells.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (``pisanite_cva_1200``) is revision A with the same
+ports, pins, outline, registers and software sequence, built for a clock
+source of 1.2 GHz. What it asks of the SoC beyond revision A is in the
+interface specification (1.2 GHz grade): ``clk`` at 0.833 ns, ``axi_clk``
+at 1.666 ns divided by two from the same source, and every neighbour on
+that source, with the port budgets at the same shares of the periods
+(``cost_*`` 542 ps, ``s_axi_*`` and ``irq`` 750 ps, ``agg_*`` and
+``wload_*`` 334 ps outside the tile).
+
+Figures of the grade's record run (commit ``3c8e356``,
+``runs/release-1.3.rst``), which the SoC's own timing and power use:
+
+============================== ==========================================
+figure                         value
+============================== ==========================================
+``clk`` mean arrival           306 ps at SS, 227 ps at TT, 183 ps at FF
+``axi_clk`` mean arrival       308 ps at SS, 231 ps at TT, 186 ps at FF
+power, workload at TT          202.7 mW, 177.9 mW of it in the macros
+static drop inside the tile    VDD 1.75%, VSS 1.52%
+drop left to the SoC grid      1.25% of the supply
+============================== ==========================================
+
+The macro power is the limits' 6.6 mW for each 256x256 macro and 4.4 mW
+for the 256x128 macro, the 1.1 GHz figures scaled by 1200/1100, and with
+it the power and the drop are estimates, as for revision A.
+
+``make views-g1200`` writes the grade's hand-off set into
+``build/views/grade_1200/``, the same files as revision A's (Hand-off
+views), from the grade's constraints; ``make check-views-g1200`` reads them
+back. The grade carries 71 spare clusters by revision A's rules, listed in
+its spare list; a later metal-only change of the grade would start from
+its own final database.

@@ -9,6 +9,8 @@ weights and AXI4-Lite control come in on the north edge. Revision B moves
 the aggregated-volume port to the east end of the south edge by an ECO
 script on revision A's routed database, with the same RTL. Revisions A1
 and B1 add the register IRQ_PENDING to A and B in metal and vias alone.
+The 1.2 GHz grade (`pisanite_cva_1200`) is revision A implemented again
+for a 1.2 GHz core clock, with the same RTL, pins and outline.
 
 ![Routed design](runs/6_final.png)
 
@@ -16,6 +18,96 @@ The picture is the routed revision A: the weight and half-scale banks in
 the north band, the input and encoder banks in the south band, the logic
 between them, and the macro-free span at the east end of the south edge
 that revision B's pins use (`runs/6_final_revb.png`).
+
+## Release 1.3 (in progress)
+
+Release 1.3 adds a second speed grade of revision A, `pisanite_cva_1200`:
+revision A's RTL, bench, pins, outline, macros, power grid, scan and spare
+rules, implemented for a 1.2 GHz core clock (`clk` 0.833 ns) and a
+600 MHz AXI clock (`axi_clk` 1.666 ns, divided by two from the same
+source), so that the SoC can put it in A's slot where its clock source
+runs faster. Every neighbour runs from that source, and the port budgets
+are the requirements' shares of the shorter periods: `cost_*` 542 ps,
+`s_axi_*` and `irq` 750 ps, `agg_*` and `wload_*` 334 ps
+(`doc/interface.rst`, 1.2 GHz grade). A, B, A1 and B1 stay as released.
+
+![Routed 1.2 GHz grade](runs/6_final_g1200.png)
+
+The picture is the grade's final layout (`make g1200`): the macros, pins
+and bands of revision A, with the grade's own placement and routing.
+
+- `signoff/pisanite_cva_1200.toml` signs the grade off under its locked
+  limits (`signoff/pisanite_cva_1200.limits.toml`), with its design file
+  `design_1200.json` (A's RTL and the locked bench, at 0.833 ns) and its
+  constraints `constraints/func_1200.sdc`. The bench runs unchanged at
+  0.833 ns; `doc/verification.rst` (The 1.2 GHz grade) lists the two reset
+  alignments that move there, which A's runs at 0.909 ns keep.
+- `make g1200` runs revision A's stages and scripts into `build/g1200/`
+  with the grade's settings file, `flow/grade_1200.tcl`, read after A's.
+  It holds the grade's three differences in the flow, each from a path
+  class of the trial (`runs/g1200-trial.rst`, `runs/g1200-1.rst`,
+  `runs/g1200-2.rst`, `doc/physical.rst`, 1.2 GHz grade): the ECO stage
+  takes out hold buffers that extracted timing shows a port path does not
+  need, every input gets a buffer beside its pin, and the ECO stage aims
+  for 15 ps of setup. No RTL changed and no macro moved.
+- `make signoff-1200` is the grade's release call: it rebuilds A, B, A1
+  and B1 and holds them to their releases' digests (`make check-base`,
+  `runs/release-1.1.sha256` and `runs/release-1.2.sha256`), builds the
+  grade, runs its own checks and views and signs it off alone.
+  `make signoff` still signs off all five configurations in one call
+  (about 7.5 hours).
+
+Which run signs off which: A and B are signed off by release 1.1's release
+run (commit `a5a2a4b`), A1 and B1 by release 1.2's (commit `6c45f56`); the
+grade's release run, `make signoff-1200` on a fresh clone, has not run
+yet. The record run of the grade, `make record-1200` at commit `3c8e356`,
+gave SIGNOFF PASS and wrote its rows of `runs/signoff.csv`
+(`runs/release-1.3.rst`):
+
+    [G] SIGNOFF PASS pisanite_cva_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of that record run, beside revision A's release figures:
+
+| target | goal | grade, 0.833 ns | revision A, 0.909 ns | from |
+|---|---|---|---|---|
+| setup | the clock at SS, 5% OCV, 30 ps uncertainty | +17.9 ps (`cost_data[57]`) | +12.8 ps (`cost_data[19]`) | sign-off slack |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +13.8 ps (FF) | +13.7 ps (FF) | sign-off slack |
+| port budgets | `cost_*` 542, `s_axi_*` 750, `agg_*` and `wload_*` 334 ps (A: 591, 818, 455) | met | met | sign-off slack |
+| clocks | port registers within 30 ps of the mean | 14.5 ps; skew 37.7 ps; slew 27.5 ps | 20.1 ps; 39.9 ps; 26.5 ps | sign-off clocks, `make clock-report` |
+| throughput | at most 92,000 cycles per slab row | 61,873 (51.5 us a row) | 61,873 (56.2 us) | bench workload run |
+| outline | die area at most 110,300 um2 | 110,298 um2 | the same | sign-off goals |
+| cells | about 50,000 (limit 100,000) | 45,598 synthesized, 58,999 placed | 44,635, 57,119 | sign-off size and placement |
+| SLVT share | at most 35% of cells | 4.8% final (RVT 49,282, LVT 6,886, SLVT 2,831) | 2.7% | cell-mix check |
+| routing | no violation, signals on M1 to M7 | 0 violations, 1,066,824 um | 0 violations | sign-off routing |
+| function | bench, gate-level runs, equivalence to A's RTL | bench 11 of 11, gatesim, equiv, rtl, crossings pass | pass | sign-off |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0%, 98.5%; 26 of 30 and 20 of 20 | the same | sign-off coverage and mutants |
+| IR drop | at most 3% per rail, macro power scaled to 1.2 GHz | VDD 1.75%, VSS 1.52% | 1.59%, 1.39% | sign-off ir |
+| power | workload at TT | 202.69 mW (clock 5.97, leakage 2.37) | 184.71 mW | sign-off power |
+| LVS, DRC | every pin on its net; no error beyond a stock block's | pass | pass | sign-off lvs and drc |
+| spare cells | the same plan and reach rules | 71 clusters, SPARES PASS | 68 clusters | `make check-spares-g1200` |
+| hand-off views | read back equal to the routed design | VIEWS PASS | VIEWS PASS | `make check-views-g1200` |
+| A, B, A1, B1 unchanged | final `.odb` and `.def` equal to their releases' | 8 of 8 digests OK (working checkout) | | `make check-base` |
+
+The hand-off views of the grade are written by `make views-g1200` into
+`build/views/grade_1200/`: GDS, LEF, Liberty at SS, TT and FF, the routed
+netlist, SPEF, SDC and the spare list (`doc/integration.rst`, 1.2 GHz
+grade).
+
+Estimates. SRAM timing, power and IR drop rest on the typical-only macro
+views and the limits' macro power (6.6 and 4.4 mW a macro at 1.2 GHz).
+
+Open:
+
+- The grade's release run: one `make signoff-1200` on a fresh clone, alone
+  on the machine. Until it passes, the grade is recorded but not released.
+- The four surviving mutants of revision A survive at 0.833 ns too, and
+  the mutant proof's verdict depends on the host's load (Release 1.1).
+- At 0.833 ns two reset alignments of the locked bench move across a
+  clock edge; the grade's RTL is A's, whose runs keep them
+  (`doc/verification.rst`, The 1.2 GHz grade).
+- The spare plan gave 71 clusters on the grade's placement against A's
+  68, by the same rules.
+- `signoff/pending` is empty.
 
 ## Release 1.2
 
