@@ -87,6 +87,25 @@ file                                        SHA-256
 ``build/g1200/6_final.def``                 ``ff23b9122d76e60f6c980985746af6b0880e862906645e80df1104f1b229d405``
 =========================================== ==================================================================
 
+Rehearsal of the call without the sign-off run
+----------------------------------------------
+
+On a fresh clone of commit ``948a7d3`` with an empty build folder, the
+steps of ``make signoff-1200`` before its ``signoff run`` (``make -j 2
+check-base g1200-final``, ``make check-base-fault``, ``make
+own-checks-g1200``) took 20 min 51 s, 19:50 to 20:11 UTC:
+
+- A's and B's final ``.odb`` and ``.def`` equal to release 1.1's digests,
+  A1's and B1's to release 1.2's: 8 of 8 OK. The digest check failed on A1's
+  layout in A's place and on a changed A1 DEF, on exactly those three
+  files.
+- The grade's synthesized netlist, final database and DEF came out equal
+  to the recorded build's digests above, built beside A's rebuild.
+- Own checks of the grade: floorplan and cell mix at placement, cell mix on
+  the final DEF (SLVT 4.8%), SCAN PASS (8 chains, 1,972 edges), XSTATE
+  PASS, CLOCK REPORT PASS, SPARES PASS (71 clusters, against the grade's
+  own plan), VIEWS PASS (686 items).
+
 The release run
 ---------------
 

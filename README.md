@@ -85,8 +85,8 @@ Figures of that record run, beside revision A's release figures:
 | power | workload at TT | 202.69 mW (clock 5.97, leakage 2.37) | 184.71 mW | sign-off power |
 | LVS, DRC | every pin on its net; no error beyond a stock block's | pass | pass | sign-off lvs and drc |
 | spare cells | the same plan and reach rules | 71 clusters, SPARES PASS | 68 clusters | `make check-spares-g1200` |
-| hand-off views | read back equal to the routed design | VIEWS PASS | VIEWS PASS | `make check-views-g1200` |
-| A, B, A1, B1 unchanged | final `.odb` and `.def` equal to their releases' | 8 of 8 digests OK (working checkout) | | `make check-base` |
+| hand-off views | read back equal to the routed design | VIEWS PASS, 686 items | VIEWS PASS | `make check-views-g1200` |
+| A, B, A1, B1 unchanged | final `.odb` and `.def` equal to their releases' | 8 of 8 digests OK on a fresh clone of `948a7d3`, the grade's database equal to the record's | | `make check-base` |
 
 The hand-off views of the grade are written by `make views-g1200` into
 `build/views/grade_1200/`: GDS, LEF, Liberty at SS, TT and FF, the routed
