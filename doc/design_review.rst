@@ -323,3 +323,14 @@ the plan as first drafted would have failed.
        every configuration.
      - The release run of the grade and the digest check inside it; the
        README says which run signed off which configuration.
+
+Results so far: the grade's record run (``make record-1200`` at commit
+``3c8e356``, ``runs/release-1.3.rst``) signed the grade off at 0.833 and
+1.666 ns under its locked limits, 28 checks passed (G1); the trial's
+record reads the classes after the clock tree, on global routes and after
+routing (G2); the bench, coverage and mutant checks at 0.833 ns caught the
+same 26 of 30 and 20 of 20 mutants as revision A, with 11 of 11 bench
+items (G3); ``equiv`` and ``rtl`` passed on the grade's layout netlist
+against revision A's RTL (G4). The release call of G5, ``make
+signoff-1200`` on a fresh clone, has not run yet; its steps before the
+sign-off run passed on a fresh clone, digest check included.
