@@ -315,7 +315,7 @@ the plan as first drafted would have failed.
      - The equivalence of the grade's layout netlist with A's RTL, and the
        grade's run records by path class.
    * - G5. ``make signoff`` over five configurations takes 7.1 to 7.6
-       hours, and a session ends at 8.
+       hours in one call, too long for the release call of one grade.
      - medium
      - The grade's release call is ``make signoff-1200``: it rebuilds A,
        B, A1 and B1, compares them with their released digests, and builds

@@ -126,7 +126,7 @@ input                setup     hold      cells
 
 One hold buffer fewer leaves hold above 14 ps and gives 28 ps of setup.
 The setup repair of the ECO stage takes out no hold buffer (a trial with
-a 20 ps setup target in a scratch session left all 3,213 in place), so
+a 20 ps setup target in a scratch run of the layout tool left all 3,213 in place), so
 the cause calls for a step of its own on extracted wires.
 
 The classes behind it are the multiply-accumulate array and the
