@@ -438,11 +438,12 @@ repository outside `tools/` names the four project tools directly.
 | `tb/` | the self-checking testbench and the simulation models of the macros and the clock gate |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs and expected outputs written by the model |
-| `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts and their settings |
+| `constraints/` | SDC by mode, and the 1.2 GHz grade's own (`func_1200.sdc`) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts and their settings, and the grade's settings file (`grade_1200.tcl`) |
 | `eco/` | revision B's ECO script on revision A's routed database, and the metal-only change of revisions A1 and B1 (`eco/irq_pending/`) |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of A, B, A1, B1 and the grade, and the locked limits |
+| `design.json`, `design_1200.json` | the design files of revision A and of the grade (same RTL and bench, their clocks) |
 | `doc/` | specification, interface, microarchitecture, physical design, model, verification and review notes |
 | `runs/` | run table and records |
 | `tools/` | everything tool-specific |
