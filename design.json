@@ -38,7 +38,9 @@
       "+test=register_reset",
       "+test=reload",
       "+test=registers",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_events",
+      "+test=event_bursts"
     ]
   },
   "spec": "doc/specification.rst",

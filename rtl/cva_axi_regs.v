@@ -114,12 +114,10 @@ reg        start_toggle;
 reg [4:0]  strip_config;
 reg [3:0]  irq_enable;                  // STATUS bits 4..1
 reg [3:0]  sticky;                      // DONE, LOAD_ERROR, START_IGNORED, FRAME_ERROR
-reg [3:0]  event_request;
-reg [3:0]  event_ack;
+reg [3:0]  event_pending;               // on clk, taken at every axi_clk edge outside the reset
 
-wire [3:0] event_set = event_request & ~event_ack;
 wire [3:0] sticky_clear = write_status ? write_data[4:1] : 4'd0;
-wire [3:0] sticky_next = (sticky & ~sticky_clear) | event_set;
+wire [3:0] sticky_next = (sticky & ~sticky_clear) | event_pending;
 wire [3:0] irq_enable_next = write_enable ? write_data[4:1] : irq_enable;
 
 always @(posedge axi_clk) begin
@@ -128,7 +126,6 @@ always @(posedge axi_clk) begin
         strip_config <= 5'd0;
         irq_enable <= 4'd0;
         sticky <= 4'd0;
-        event_ack <= 4'd0;
     end else begin
         if (write_control & write_data[0]) begin
             start_toggle <= ~start_toggle;
@@ -138,7 +135,6 @@ always @(posedge axi_clk) begin
         end
         irq_enable <= irq_enable_next;
         sticky <= sticky_next;
-        event_ack <= event_request;
     end
 end
 
@@ -219,10 +215,42 @@ end
 always @(posedge clk) begin
     if (core_reset) begin
         cmd_start <= 1'b0;
-        event_request <= 4'd0;
     end else begin
         cmd_start <= (start_toggle ^ start_copy) & ~axi_reset;
-        event_request <= {ev_frame_error, ev_start_ignored, ev_load_error, ev_done} | (event_request & ~event_ack);
+    end
+end
+
+// EVENT CROSSING
+// An event waits in event_pending until an axi_clk edge outside the register
+// reset takes it into STATUS. The core sees that such an edge comes next when
+// axi_phase has not moved since the last clk edge. Pending events survive a
+// core reset alone, so that a transfer completed at edges 1 to 3 of that
+// reset still reports its event.
+reg axi_phase;
+reg axi_phase_copy;
+reg axi_reset_copy;
+
+always @(posedge axi_clk) begin
+    if (axi_reset) begin
+        axi_phase <= 1'b0;
+    end else begin
+        axi_phase <= ~axi_phase;
+    end
+end
+
+always @(posedge clk) begin
+    axi_phase_copy <= axi_phase;
+    axi_reset_copy <= axi_reset;
+end
+
+wire       event_take = (axi_phase == axi_phase_copy) & ~axi_reset & ~axi_reset_copy;
+wire [3:0] core_events = {ev_frame_error, ev_start_ignored, ev_load_error, ev_done};
+
+always @(posedge clk) begin
+    if (core_reset & axi_reset) begin
+        event_pending <= 4'd0;
+    end else begin
+        event_pending <= core_events | (event_take ? 4'd0 : event_pending);
     end
 end
 

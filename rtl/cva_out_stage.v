@@ -151,7 +151,6 @@ always @(posedge clk) begin
     if (reset) begin
         out_rows <= 8'd0;
         on_last_row <= 1'b0;
-        out_strip_end <= 1'b0;
     end else begin
         if (strip_first_taken) begin
             out_rows <= 8'd0;
@@ -159,8 +158,13 @@ always @(posedge clk) begin
             out_rows <= out_rows + 8'd1;
         end
         on_last_row <= (out_rows == {1'b0, quads_less_one, 2'd3});
-        out_strip_end <= row_sent & on_last_row;
     end
+end
+
+// The ready is registered, so a last beat taken at edge 3 of a core reset
+// is seen at edge 4. This flop takes no reset, so that DONE still follows.
+always @(posedge clk) begin
+    out_strip_end <= row_sent & on_last_row;
 end
 
 endmodule

@@ -52,11 +52,7 @@ module cva_sequencer (
       strip_running <= 1'b0;
       strip_quads <= 5'd0;
       core_busy <= 1'b0;
-      ev_done <= 1'b0;
-      ev_start_ignored <= 1'b0;
     end else begin
-      ev_done <= strip_end;
-      ev_start_ignored <= cmd_start & ~arm;
       core_busy <= arm | strip_armed | (strip_running & ~strip_end);
       if (arm) begin
         strip_armed <= 1'b1;
@@ -70,6 +66,17 @@ module cva_sequencer (
         strip_running <= 1'b0;
       end
     end
+  end
+
+  // The event flops take no core reset, so that a strip whose last beat is
+  // taken at edge 3 of that reset still reports DONE. strip_was_running
+  // holds the strip for the one edge that the reset is ahead of the end.
+  reg strip_was_running;
+
+  always @(posedge clk) begin
+    strip_was_running <= strip_running;
+    ev_done <= out_strip_end & strip_was_running;
+    ev_start_ignored <= cmd_start & ~arm;
   end
 
   // strip cycle count, published when the last beat has gone

@@ -69,7 +69,6 @@ always @(posedge clk) begin
         beats_left <= 16'd0;
         credit_beats <= 12'd0;
         strip_first_taken <= 1'b0;
-        ev_frame_error <= 1'b0;
     end else begin
         if (starting) begin
             strip_started <= 1'b1;
@@ -84,8 +83,13 @@ always @(posedge clk) begin
         beats_left <= beats_base - {15'd0, strip_beat};
         credit_beats <= credit_base - {11'd0, strip_beat} + {2'd0, in_row_release, 9'd0};
         strip_first_taken <= starting;
-        ev_frame_error <= last_error | first_error | drop_error;
     end
+end
+
+// No core reset here, so that a misframed beat taken at edge 3 of that reset
+// still reports FRAME_ERROR. The port is closed in reset, so the input is 0.
+always @(posedge clk) begin
+    ev_frame_error <= last_error | first_error | drop_error;
 end
 
 // SKID BUFFER

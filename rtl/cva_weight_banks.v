@@ -64,15 +64,19 @@ module cva_weight_banks (
       load_running <= 1'b0;
       load_word <= 11'd0;
       load_lane <= 2'd0;
-      ev_load_error <= 1'b0;
     end else begin
       load_running <= load_next;
-      ev_load_error <= load_end & ~load_good;
       if (beat_used) begin
         load_word <= beat_word_end ? beat_word + 11'd1 : beat_word;
         load_lane <= beat_lane + 2'd1;
       end
     end
+  end
+
+  // No core reset here, so that a load that ends at edge 3 of that reset
+  // still reports LOAD_ERROR. The port is closed in reset, so the input is 0.
+  always @(posedge clk) begin
+    ev_load_error <= load_end & ~load_good;
   end
 
   // The beat that carries wload_first counts as a load in progress while it

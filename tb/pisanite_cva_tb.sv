@@ -287,6 +287,9 @@ module pisanite_cva_tb;
   int resume_slot = 0;
   int cost_junk_sent = 0;
   logic cost_allowed = 1'b0;                   // START written, strip input not complete
+  logic cost_first_every = 1'b0;               // cost_first on every beat of the strip
+  int source_pace = 1;                         // cost and weight beats only at edges e where
+  int source_phase = 0;                        // e % source_pace == source_phase
 
   logic agg_active = 1'b0;
   int agg_slot = 0;
@@ -312,6 +315,7 @@ module pisanite_cva_tb;
   int wload_last_at = LOAD_BEATS - 1;
   int wload_gap_pct = 0;
   longint wload_offer_edge = 0;                // first edge at which wload_first may be on the port
+  logic wload_single = 1'b0;                   // wload_first and wload_last on every beat
   int wload_on_port = 0;
   int wload_sent = 0;
   int wload_transfers = 0;
@@ -528,12 +532,13 @@ module pisanite_cva_tb;
             cost_next = 0;
             cost_sent = 0;
           end
-          if (cost_next < cost_beats && cost_next < cost_limit && roll(cost_random) >= cost_gap_pct) begin
+          if (cost_next < cost_beats && cost_next < cost_limit && (edge_count + 1) % source_pace == source_phase
+              && roll(cost_random) >= cost_gap_pct) begin
             if (cost_bursts && cost_next % 64 == 63)
               cost_gap_pct = (roll(cost_random) < 40) ? 0 : ((roll(cost_random) < 50) ? 30 : 80);
             cost_valid <= 1'b1;
             cost_data <= input_memory[cost_slot * MAX_BEATS + cost_next];
-            cost_first <= (cost_next == 0) || (cost_next == cost_first_error);
+            cost_first <= (cost_next == 0) || (cost_next == cost_first_error) || cost_first_every;
             cost_last <= ((cost_next % ROW_BEATS) == ROW_BEATS - 1) ^ (cost_next == cost_last_error_a)
                          ^ (cost_next == cost_last_error_b);
             cost_on_port = cost_resumed ? -1 : cost_next;
@@ -547,11 +552,11 @@ module pisanite_cva_tb;
     if (wload_valid !== 1'b1 || wload_taken || !wload_enable) begin
       wload_valid <= 1'b0;
       if (wload_enable && wload_next < wload_limit && edge_count + 1 >= wload_offer_edge
-          && roll(wload_random) >= wload_gap_pct) begin
+          && (edge_count + 1) % source_pace == source_phase && roll(wload_random) >= wload_gap_pct) begin
         wload_valid <= 1'b1;
         wload_data <= weight_memory[wload_slot * LOAD_BEATS + (wload_next % LOAD_BEATS)];
-        wload_first <= (wload_next == 0);
-        wload_last <= (wload_next == wload_last_at);
+        wload_first <= (wload_next == 0) || wload_single;
+        wload_last <= (wload_next == wload_last_at) || wload_single;
         wload_on_port = wload_next;
         wload_next = wload_next + 1;
       end
@@ -1876,6 +1881,390 @@ module pisanite_cva_tb;
     expect_status(32'h7F, WEIGHTS_LOADED, "STATUS after the register reset in test mode");
   endtask
 
+  // EVENTS AT A CORE RESET
+  // One beat whose event must reach STATUS is transferred at edge F + offset,
+  // where F is the last clk edge before rst_n falls. F is an axi_clk edge for
+  // phase 1 and lies between them for phase 0. The pin falls at the clk
+  // falling edge after F and stays low for 20 edges. A beat that the tile
+  // took must set its bit exactly once, and irq at most six edges after it.
+  localparam int EVENT_EDGES = 6;              // clk edges from a transfer to its STATUS bit and irq
+
+  // Beats that cause each event
+  function automatic int event_beats(input logic [31:0] sticky_bit);
+    if (sticky_bit == DONE)
+      return agg_count;
+    else if (sticky_bit == LOAD_ERROR)
+      return wload_transfers;
+    else
+      return cost_sent + cost_junk_sent;
+  endfunction
+
+  function automatic string reset_point(input int offset, input int phase);
+    string point;
+    if (offset == 0)
+      point = "F";
+    else
+      point = $sformatf("F%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+    return {point, phase ? " (F an axi_clk edge)" : " (F between axi_clk edges)"};
+  endfunction
+
+  // The beat's source is set up by the caller and let go two edges ahead of
+  // the transfer.
+  task automatic event_at_reset(input logic [31:0] sticky_bit, input string name, input int offset,
+                                input int phase);
+    longint transfer_edge;
+    longint fall_edge;
+    longint irq_edge;
+    int beats_before;
+    int rises;
+    logic misplaced;
+    logic [31:0] value;
+    string where;
+    @(negedge clk);
+    transfer_edge = edge_count + 4;
+    fall_edge = transfer_edge - offset;
+    if (int'(fall_edge % 2) != phase) begin
+      transfer_edge = transfer_edge + 1;
+      fall_edge = fall_edge + 1;
+    end
+    where = {name, " at ", reset_point(offset, phase)};
+    if (irq !== 1'b0)
+      fail({"irq high ahead of the ", where});
+    rises = irq_rises;
+    irq_edge = 0;
+    misplaced = 1'b0;
+    beats_before = event_beats(sticky_bit);
+
+    while (edge_count < fall_edge + 20) begin
+      if (edge_count == transfer_edge - 2) begin
+        if (sticky_bit == DONE)
+          agg_hold_at = -1;
+        else if (sticky_bit == LOAD_ERROR)
+          wload_enable = 1'b1;
+        else
+          cost_enable = 1'b1;
+      end
+      if (edge_count == fall_edge)
+        rst_n = 1'b0;
+      @(negedge clk);
+      if (event_beats(sticky_bit) != beats_before + (edge_count >= transfer_edge ? 1 : 0))
+        misplaced = 1'b1;
+      if (irq === 1'b1 && irq_edge == 0)
+        irq_edge = edge_count;
+    end
+    rst_n = 1'b1;
+    wload_enable = 1'b0;
+    cost_enable = 1'b0;
+    if (misplaced)
+      fail($sformatf("%s: the beat was not transferred at clk edge %0d alone", where, transfer_edge));
+
+    poll_status(CORE_IN_RESET, 32'h0, 8, {"core out of reset after the ", where});
+    read_register(ADDR_STATUS, value);
+    $display("%s: beat at clk edge %0d, rst_n low from edge %0d, irq %s, STATUS %h after the reset", where,
+             transfer_edge, fall_edge, (irq_edge == 0) ? "low" : $sformatf("high at +%0d", irq_edge - transfer_edge),
+             value);
+    if ((value & sticky_bit) == 0) begin
+      fail($sformatf("%s: event lost, STATUS %h after the core reset, irq %s", where, value,
+                     (irq_edge == 0) ? "never raised" : "raised"));
+    end else begin
+      if ((value & (STICKY | BUSY)) != sticky_bit)
+        fail($sformatf("%s: STATUS %h after the core reset, %h expected under mask %h", where, value, sticky_bit,
+                       STICKY | BUSY));
+      if (irq_edge == 0)
+        fail($sformatf("%s: irq not raised by the end of the reset, %0d clk edges after the transfer", where,
+                       fall_edge + 20 - transfer_edge));
+      else if (irq_edge > transfer_edge + EVENT_EDGES)
+        fail($sformatf("%s: irq raised %0d clk edges after the transfer, at most %0d expected", where,
+                       irq_edge - transfer_edge, EVENT_EDGES));
+      write_register(ADDR_STATUS, sticky_bit);
+      expect_irq(1'b0, 4, {"irq after the W1C of the ", where});
+      repeat (50) @(posedge axi_clk);
+      expect_status(STICKY, 32'h0, {"event set once: ", where});
+      if (irq_rises - rises != 1)
+        fail($sformatf("%s: irq rose %0d times, once expected", where, irq_rises - rises));
+    end
+  endtask
+
+  task automatic run_reset_events();
+    load_case(0, "h4a");
+    watchdog_edges = 400000 + longint'(slot_quads[0]) * 10 * 260000;
+    reset_tile();
+    write_register(ADDR_IRQ_ENABLE, STICKY);
+
+    // Idle tile
+    step = "one-beat load at a core reset";
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -1; offset <= 3; offset++) begin
+        wload_slot = 0;
+        wload_next = 0;
+        wload_sent = 0;
+        wload_limit = 1;
+        wload_last_at = 0;
+        wload_gap_pct = 0;
+        wload_offer_edge = 0;
+        event_at_reset(LOAD_ERROR, "one-beat load", offset, phase);
+      end
+
+    // Armed strip, one beat without cost_first
+    step = "dropped cost beat at a core reset";
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -1; offset <= 3; offset++) begin
+        load_weights(0, 0);
+        start_strip(slot_quads[0]);
+        cost_slot = 0;
+        cost_beats = slot_beats[0];
+        cost_next = 0;
+        cost_limit = 0;
+        cost_junk = 1;
+        cost_gap_pct = 0;
+        cost_sent = 0;
+        cost_junk_sent = 0;
+        cost_resumed = 1'b0;
+        event_at_reset(FRAME_ERROR, "dropped cost beat", offset, phase);
+      end
+
+    // Last beat held by the sink
+    step = "strip end at a core reset";
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -1; offset <= 3; offset++) begin
+        load_weights(0, 0);
+        offer_strip(0, 0);
+        expect_strip(0, -1);
+        agg_hold_at = agg_beats - 1;
+        start_strip(slot_quads[0]);
+        while (agg_count != agg_beats - 1 || agg_valid !== 1'b1)
+          @(negedge clk);
+        event_at_reset(DONE, "last aggregated beat", offset, phase);
+        if (agg_mismatches > 0)
+          fail($sformatf("strip ended at %s: %0d of %0d beats differ from the expected data",
+                         reset_point(offset, phase), agg_mismatches, agg_beats));
+      end
+  endtask
+
+  // EVENTS BACK TO BACK AND A W1C WRITE
+  // Events of one kind come at every clk edge, or at every second edge in
+  // either phase, and a W1C write of their bit is taken in the middle of the
+  // run. The first event after the write must set the bit again, so irq is
+  // 1 from six edges after that event to the end of the run.
+  localparam int BURST_EVENTS = 40;
+  localparam int BURST_TRACE = 512;
+
+  task automatic event_burst(input logic [31:0] sticky_bit, input string name, input int pace, input int phase);
+    longint event_edge [BURST_EVENTS];
+    logic irq_trace [BURST_TRACE];
+    longint start_edge;
+    longint end_edge;
+    longint write_edge;
+    longint first_after;
+    longint irq_edge;
+    longint low_edge;
+    longint fall_edge;
+    longint rise_edge;
+    int events;
+    int beats_before;
+    int before_write;
+    logic paced;
+    logic tracing;
+    logic [31:0] value;
+    string run;
+    if (pace == 1)
+      run = {name, " on every clk edge"};
+    else
+      run = {name, " on every second clk edge, ", phase ? "on axi_clk edges" : "between axi_clk edges"};
+    expect_status(sticky_bit, 32'h0, {"bit clear ahead of ", run});
+    source_pace = pace;
+    source_phase = phase;
+    events = 0;
+    before_write = 0;
+    fall_edge = 0;
+    rise_edge = 0;
+    tracing = 1'b1;
+    aw_edge = 0;
+    w_edge = 0;
+    @(negedge clk);
+    start_edge = edge_count;
+    end_edge = start_edge;
+    beats_before = event_beats(sticky_bit);
+    if (sticky_bit == LOAD_ERROR) begin
+      wload_slot = 0;
+      wload_next = 0;
+      wload_sent = 0;
+      wload_limit = BURST_EVENTS;
+      wload_gap_pct = 0;
+      wload_offer_edge = 0;
+      wload_single = 1'b1;
+      wload_enable = 1'b1;
+    end else begin
+      cost_limit = cost_next + BURST_EVENTS;
+      cost_enable = 1'b1;
+    end
+
+    fork
+      while (tracing) begin
+        @(negedge clk);
+        end_edge = edge_count;
+        if (event_beats(sticky_bit) > beats_before + events && events < BURST_EVENTS) begin
+          event_edge[events] = edge_count;
+          events = events + 1;
+        end
+        irq_trace[int'(edge_count - start_edge)] = (irq === 1'b1);
+        tracing = (events < BURST_EVENTS || edge_count < event_edge[BURST_EVENTS - 1] + 16)
+                  && edge_count - start_edge < BURST_TRACE - 1;
+      end
+      begin
+        while (events < BURST_EVENTS / 2 - 4 && tracing)
+          @(negedge clk);
+        write_register(ADDR_STATUS, sticky_bit);
+        write_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+      end
+    join
+    wload_enable = 1'b0;
+    wload_single = 1'b0;
+    cost_enable = 1'b0;
+    source_pace = 1;
+    source_phase = 0;
+
+    if (events != BURST_EVENTS) begin
+      fail($sformatf("%s: %0d of %0d beats transferred", run, events, BURST_EVENTS));
+    end else begin
+      paced = (int'(event_edge[0] % pace) == phase % pace);
+      for (int index = 1; index < BURST_EVENTS; index++)
+        paced = paced && (event_edge[index] - event_edge[index - 1] == pace);
+      if (!paced)
+        fail($sformatf("%s: beats transferred from clk edge %0d to %0d, not on every %0d", run, event_edge[0],
+                       event_edge[BURST_EVENTS - 1], pace));
+
+      // First event
+      irq_edge = 0;
+      for (longint edge_number = event_edge[0]; edge_number <= end_edge && irq_edge == 0; edge_number++)
+        if (irq_trace[int'(edge_number - start_edge)])
+          irq_edge = edge_number;
+      if (irq_edge == 0 || irq_edge > event_edge[0] + EVENT_EDGES)
+        fail($sformatf("%s: irq not raised within %0d clk edges of the first event at edge %0d", run, EVENT_EDGES,
+                       event_edge[0]));
+
+      // W1C write in the run
+      before_write = 0;
+      first_after = 0;
+      for (int index = 0; index < BURST_EVENTS; index++) begin
+        if (event_edge[index] <= write_edge)
+          before_write = before_write + 1;
+        else if (first_after == 0)
+          first_after = event_edge[index];
+      end
+      if (before_write < 8 || BURST_EVENTS - before_write < 8 || write_edge <= irq_edge) begin
+        fail($sformatf("%s: W1C write taken at clk edge %0d with %0d of %0d events before it", run, write_edge,
+                       before_write, BURST_EVENTS));
+      end else begin
+        low_edge = 0;
+        for (longint edge_number = first_after + EVENT_EDGES; edge_number <= end_edge && low_edge == 0;
+             edge_number++)
+          if (!irq_trace[int'(edge_number - start_edge)])
+            low_edge = edge_number;
+        if (low_edge != 0)
+          fail($sformatf("%s: irq 0 at clk edge %0d, %0d edges after the first event after the W1C write", run,
+                         low_edge, low_edge - first_after));
+      end
+
+      // irq around the W1C write
+      for (longint edge_number = write_edge; edge_number <= end_edge && rise_edge == 0; edge_number++)
+        if (fall_edge == 0 && !irq_trace[int'(edge_number - start_edge)])
+          fall_edge = edge_number;
+        else if (fall_edge != 0 && irq_trace[int'(edge_number - start_edge)])
+          rise_edge = edge_number;
+    end
+
+    read_register(ADDR_STATUS, value);
+    $display("%s: events at clk edges %0d to %0d, W1C write taken at edge %0d, irq %s, STATUS %h after the run",
+             run, event_edge[0], event_edge[events > 0 ? events - 1 : 0], write_edge,
+             (fall_edge == 0) ? "1 throughout" : ((rise_edge == 0) ? $sformatf("0 from edge %0d on", fall_edge) :
+                                                  $sformatf("0 from edge %0d to %0d", fall_edge, rise_edge - 1)),
+             value);
+    if ((value & sticky_bit) == 0)
+      fail($sformatf("%s: STATUS %h after the run, although %0d events came after the W1C write", run, value,
+                     BURST_EVENTS - before_write));
+    write_register(ADDR_STATUS, sticky_bit);
+    expect_irq(1'b0, 4, {"irq after the W1C that ends the run of ", run});
+    repeat (32) @(posedge axi_clk);
+    expect_status(sticky_bit, 32'h0, {"no event after the run of ", run});
+  endtask
+
+  // START_IGNORED counts from the edge where the write response is offered.
+  task automatic start_ignored_latency(input string what);
+    longint response_edge;
+    longint irq_edge;
+    logic writing;
+    if (irq !== 1'b0)
+      fail({"irq high ahead of ", what});
+    response_edge = 0;
+    irq_edge = 0;
+    writing = 1'b1;
+    fork
+      begin
+        write_register(ADDR_CONTROL, 32'h1);
+        writing = 1'b0;
+      end
+      while (writing || (response_edge != 0 && edge_count < response_edge + 2 * EVENT_EDGES)) begin
+        @(negedge clk);
+        if (s_axi_bvalid === 1'b1 && response_edge == 0)
+          response_edge = edge_count;
+        if (irq === 1'b1 && irq_edge == 0)
+          irq_edge = edge_count;
+      end
+    join
+    $display("%s: write response offered at clk edge %0d, irq raised %0d edges later", what, response_edge,
+             irq_edge - response_edge);
+    if (response_edge == 0)
+      fail($sformatf("%s: no write response seen", what));
+    else if (irq_edge == 0 || irq_edge > response_edge + EVENT_EDGES)
+      fail($sformatf("%s: irq not raised within %0d clk edges of the write response at edge %0d", what,
+                     EVENT_EDGES, response_edge));
+    poll_status(START_IGNORED, START_IGNORED, 8, what);
+    write_register(ADDR_STATUS, START_IGNORED);
+    expect_irq(1'b0, 4, {"irq after the W1C of START_IGNORED from ", what});
+  endtask
+
+  task automatic run_event_bursts();
+    load_case(0, "h4a");
+    watchdog_edges = 200000;
+    reset_tile();
+    write_register(ADDR_IRQ_ENABLE, STICKY);
+
+    step = "START_IGNORED with QUADS 0";
+    write_register(ADDR_STRIP_CONFIG, 32'h0);
+    start_ignored_latency("START with QUADS 0");
+
+    // Idle tile
+    step = "one-beat loads back to back";
+    event_burst(LOAD_ERROR, "one-beat loads", 1, 0);
+    event_burst(LOAD_ERROR, "one-beat loads", 2, 0);
+    event_burst(LOAD_ERROR, "one-beat loads", 2, 1);
+
+    // Beat 0 starts the strip, and every later beat carries a stray cost_first.
+    step = "misframed cost beats back to back";
+    load_weights(0, 0);
+    offer_strip(0, 0, 0, 1);
+    cost_first_every = 1'b1;
+    start_strip(slot_quads[0]);
+    wait (strip_running);
+    event_burst(FRAME_ERROR, "beats with cost_first", 1, 0);
+    event_burst(FRAME_ERROR, "beats with cost_first", 2, 0);
+    event_burst(FRAME_ERROR, "beats with cost_first", 2, 1);
+
+    step = "START_IGNORED while busy";
+    start_ignored_latency("START while busy");
+
+    // Core reset ends the strip
+    step = "core reset of the misframed strip";
+    cost_first_every = 1'b0;
+    assert_core_reset(0.3);
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    poll_status(CORE_IN_RESET, 32'h0, 8, "core out of reset after the misframed strip");
+    repeat (32) @(posedge axi_clk);
+    expect_status(STICKY | BUSY, 32'h0, "no event from the strip cut by the core reset");
+  endtask
+
   task automatic run_registers();
     logic [31:0] config_before;
     logic [31:0] enable_before;
@@ -2087,6 +2476,8 @@ module pisanite_cva_tb;
       "reload": run_reload();
       "registers": run_registers();
       "test_mode": run_test_mode();
+      "reset_events": run_reset_events();
+      "event_bursts": run_event_bursts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) @(negedge clk);

@@ -39,6 +39,8 @@
       "+test=reload",
       "+test=registers",
       "+test=test_mode",
+      "+test=reset_events",
+      "+test=event_bursts",
       "+test=irq_pending"
     ]
   },

@@ -17,7 +17,7 @@
  
  always @(posedge axi_clk) begin
      if (axi_reset) begin
-@@ -162,7 +163,7 @@
+@@ -158,7 +159,7 @@
  wire read_go = read_address_held;
  wire read_address_held_next = (read_address_held | read_address_take) & ~read_go;
  wire read_valid_next = read_go | (s_axi_rvalid & ~read_data_take);
@@ -26,7 +26,7 @@
  
  always @* begin
      case (read_index)
-@@ -172,6 +173,7 @@
+@@ -168,6 +169,7 @@
          REG_IRQ_ENABLE: read_value = {27'd0, irq_enable, 1'b0};
          REG_STRIP_CYCLES: read_value = strip_cycles;
          REG_ROWS_OUT: read_value = {24'd0, out_rows};

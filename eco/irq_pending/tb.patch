@@ -8,7 +8,7 @@
    localparam logic [31:0] ID_VALUE = 32'h43564131;
  
    localparam logic [31:0] BUSY = 32'h01;
-@@ -354,6 +355,23 @@
+@@ -358,6 +359,23 @@
    longint ar_edge = 0;
    longint release_edge = 0;                    // edge before the last rise of a reset pin
  
@@ -32,7 +32,7 @@
    // WATCHDOG
    always @(posedge clk) begin
      if (edge_count > watchdog_edges) begin
-@@ -621,6 +639,48 @@
+@@ -626,6 +644,48 @@
      if (irq === 1'b1 && !irq_level)
        irq_rises = irq_rises + 1;
      irq_level = (irq === 1'b1);
@@ -81,7 +81,7 @@
    end
  
    // AXI MASTER
-@@ -1881,7 +1941,7 @@
+@@ -2270,7 +2330,7 @@
      logic [31:0] enable_before;
      logic [31:0] status_before;
      logic [31:0] rows_before_value;
@@ -90,7 +90,7 @@
      load_case(0, "h4a");
      watchdog_edges = 300000 + longint'(slot_quads[0]) * 4 * 100000;
      reset_tile();
-@@ -1894,6 +1954,7 @@
+@@ -2283,6 +2343,7 @@
      expect_register(ADDR_STATUS, 32'h0, "STATUS");
      expect_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
      expect_register(ADDR_STRIP_CYCLES, 32'h0, "STRIP_CYCLES");
@@ -98,7 +98,7 @@
  
      step = "register fields";
      write_register(ADDR_STRIP_CONFIG, 32'hFFFF_FFFF);
-@@ -1936,7 +1997,7 @@
+@@ -2325,7 +2386,7 @@
      expect_register(ADDR_STRIP_CONFIG, 32'h11, "write with address bits 1 and 0 set");
  
      step = "unmapped addresses";
@@ -107,7 +107,7 @@
      write_register(ADDR_IRQ_ENABLE, 32'h0A);
      read_register(ADDR_STRIP_CONFIG, config_before);
      read_register(ADDR_IRQ_ENABLE, enable_before);
-@@ -2057,6 +2118,457 @@
+@@ -2446,6 +2507,457 @@
      register_reset_sweep();
    endtask
  
@@ -565,10 +565,10 @@
    // RUN
    task automatic finish_run();
      if (failures == 0) begin
-@@ -2087,6 +2599,7 @@
-       "reload": run_reload();
-       "registers": run_registers();
+@@ -2478,6 +2990,7 @@
        "test_mode": run_test_mode();
+       "reset_events": run_reset_events();
+       "event_bursts": run_event_bursts();
 +      "irq_pending": run_irq_pending();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
