@@ -118,8 +118,8 @@ M5      0.12        5.4         straps over the logic, and over each macro to it
                                 M4 supply pins
 M6      0.288       10.8        straps
 M7      0.288       10.8        straps
-M8      1.6         21.6        mesh
-M9      1.6         21.6        mesh, and the block's supply pins
+M8      1.6         10.8        mesh
+M9      1.6         10.8        mesh, and the block's supply pins
 ======= =========== =========== ==================================================
 
 Pitches are per pair of VDD and VSS straps. The vias between M6 and M7 use a
@@ -128,12 +128,13 @@ the default via arrays break the cut spacing rules there. The macro grid's
 halo (0.2 um) stays under the row halo (1 um), or the rails beside a band
 meet no strap.
 
-We size the grid for static drop at the typical corner (0.7 V), where 3%
-is 21 mV. The block and the SoC grid above it share that budget, so we aim
-the block at 1% (7 mV). The plan's estimate is 160 mW, of which 106 mW is
-in the macros (6 mW per 256x256, 4 mW for the 256x128). Over a macro the
-current density is 8.6 mA / 2,793 um2 = 3.1 uA/um2, and over the logic
-about 1.4 uA/um2. We take the macro figure for every layer above M2.
+We size the grid for static drop at the typical corner (0.7 V). The
+specification gives the tile 1% (7 mV) of the 3%, and every sign-off
+configuration holds the tile to it with a goal. The plan's estimate is
+160 mW, of which 106 mW is in the macros (6 mW per 256x256, 4 mW for the
+256x128). Over a macro the current density is 8.6 mA / 2,793 um2 =
+3.1 uA/um2, and over the logic about 1.4 uA/um2. We take the macro figure
+for every layer above M2.
 
 A strap of width w and sheet resistance Rs, repeated every p and fed every
 L by the layer above, drops J p Rs L² / (8 w) at its middle. M9 is fed
@@ -146,14 +147,18 @@ layer   fed every                 drop (mV)
 M1, M2  5.4 um (M5)               0.07
 M5      10.8 um (M6)              0.93
 M6      10.8 um (M7)              0.64
-M7      21.6 um (M8)              2.68
-M8      21.6 um (M9)              0.81
-total                             5.1
+M7      10.8 um (M8)              0.67
+M8      10.8 um (M9)              0.10
+total                             2.4
 ======= ========================= ============
 
-The estimate is 5.1 mV (0.7%), under the 1% aim. Vias are left out.
-Sign-off measures the drop. The figure is an estimate, since the macro
-power rests on the abstract models.
+The estimate is 2.4 mV (0.34%). It leaves out the vias and the spread of
+the current, and sign-off measures about twice as much (0.70% on VDD of
+revision A, ``runs/events-1.rst``). M7 is the layer that the feed spacing
+decides: at a 21.6 um pitch of M8 its term alone would be 2.68 mV. M8 and
+M9 therefore run at 10.8 um, which costs no signal track, since signals
+route on M1 to M7. The figures are estimates, since the macro power rests
+on the abstract models.
 
 Clock plan
 ----------

@@ -288,3 +288,15 @@ specification gives what each reset does.
 Scan shift runs every clock at 100 MHz. Modes are ``func`` and
 ``scan_shift`` in revision A and in the 1.2 GHz grade, ``func_revb`` and
 ``scan_shift`` in revision B.
+
+Supply
+------
+
+The tile runs from one supply of 0.7 V at the typical corner. The static
+drop from the SoC's supply to any cell may be 3% per rail (21 mV), and it
+is split between the levels, since their drops add: the tile takes 1%
+(7 mV) from its M9 supply pins to its cells, and the SoC grid 2% (14 mV)
+up to those pins. The drop is judged with the workload's power and the
+macro power of the specification (6 mW for each 256x256 macro and 4 mW
+for the 256x128 macro at 1.1 GHz, scaled with the clock in the 1.2 GHz
+grade).

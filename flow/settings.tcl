@@ -90,8 +90,8 @@ set rail_pitch 0.54
 set strap_m5 {0.12 5.4}                 ;# width and pitch, over logic and macros
 set strap_m6 {0.288 10.8}
 set strap_m7 {0.288 10.8}
-set strap_m8 {1.6 21.6}
-set strap_m9 {1.6 21.6}
+set strap_m8 {1.6 10.8}                 ;# feeds the M7 straps every 10.8 um
+set strap_m9 {1.6 10.8}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 

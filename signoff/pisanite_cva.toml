@@ -89,3 +89,10 @@ reason = "test_mode hands both reset pins straight to the logic, around the sync
 # POWER
 [power]
 workload = "test=workload"
+
+# The tile takes 1% of the specification's 3% static drop per rail, and the
+# SoC grid above it the other 2%. A goal holds it, since the included limits
+# already set the bar.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1

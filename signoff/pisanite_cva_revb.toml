@@ -100,6 +100,13 @@ reason = "test_mode hands both reset pins straight to the logic, around the sync
 [power]
 workload = "test=workload"
 
+# The tile takes 1% of the specification's 3% static drop per rail, and the
+# SoC grid above it the other 2%. A goal holds it, since the included limits
+# already set the bar.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1
+
 # ECO
 # Only the aggregated-volume pins, their port buffers and the repair of the
 # paths to them may change. The clock tree, the logic and the outline stay
