@@ -38,11 +38,15 @@ set site_dbu [expr {round($site_width * $spare_dbu)}]
 # LOGIC CELLS
 # Every standard cell of the netlist with its centre, and whether it belongs to a unit of the dense grid.
 # Global placement leaves some cells over the macros, where legalization will not keep them; those are
-# left out of the plan, and the spare check judges the reach once every cell stands on a row.
+# left out of the plan, and the spare check judges the reach once every cell stands on a row. A macro
+# counts with its halo, since no row reaches into it and a cell in the gap between two macros moves too.
 set macro_boxes {}
+set halo_dbu [expr {round($macro_halo * $spare_dbu)}]
 foreach inst [$spare_block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+            [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
     }
 }
 set logic_x {}
@@ -59,7 +63,8 @@ foreach inst [$spare_block getInsts] {
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
     set inside 0
     foreach macro $macro_boxes {
-        if {$cx >= [$macro xMin] && $cx <= [$macro xMax] && $cy >= [$macro yMin] && $cy <= [$macro yMax]} {
+        lassign $macro x0 y0 x1 y1
+        if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
             set inside 1
             break
         }
