@@ -588,9 +588,8 @@ Metal-only change (revisions A1 and B1)
 ---------------------------------------
 
 Revisions A1 and B1 are A and B with the register IRQ_PENDING, made in
-metal and vias alone on each revision's release 1.1 final database (commit
-``a5a2a4b``). ``make`` still rebuilds A and B unchanged, and
-``eco/irq_pending/eco.tcl`` then writes ``build/a1/`` from
+metal and vias alone on each revision's final database. ``make`` builds A
+and B, and ``eco/irq_pending/eco.tcl`` then writes ``build/a1/`` from
 ``build/flow/6_final.odb`` and ``build/b1/`` from ``build/revb/6_final.odb``.
 No placement, sizing, buffering or repair command runs.
 
@@ -599,10 +598,11 @@ No placement, sizing, buffering or repair command runs.
 flops have only QN, and each index decode spans ten bits. The patch taps
 nets whose function the read channel already computes:
 
-- ``_052642_/Y`` is index bits 3, 8 or 9 set, ``_052650_/Y`` bits 4 to 7
-  set, so their NOR is index below 8 and its inverse index 8 or above.
-- ``_052651_/Y`` is index 7 or above, the old SLVERR decode, and
-  ``rebuffer2837/Y`` carries ``read_go``. Their NAND, NORed with index 8
+- ``_052337_/Y`` (OR3) is index bits 3, 8 or 9 set, ``_052345_/Y`` (OR4)
+  bits 4 to 7 set, so their NOR is index below 8 and its inverse index 8
+  or above.
+- ``_052346_/Y`` (AO331) is index 7 or above, the old SLVERR decode, and
+  ``rebuffer2795/Y`` carries ``read_go``. Their NAND, NORed with index 8
   or above, is ``read_go`` with index 7 (``irq_pending_read7``).
 - For bit n, the NOR of the QN outputs of ``sticky[n-1]`` and
   ``irq_enable[n-1]`` is the pending bit, and its NAND with
@@ -610,52 +610,53 @@ nets whose function the read channel already computes:
   old data input of ``s_axi_rdata[n]`` is 0, since index 7 read 0, so an
   XOR of the old input with the term is the OR that the RTL asks for.
 - ``s_axi_rresp[1]`` takes SLVERR from index 8 or above in place of index
-  7 or above: the input A2 of its AO33 (``_052653_``) moves to that net.
-- On the write side the AND5 ``_052662_`` is "index bits 9 to 3 clear and
-  not all of bits 2 to 0 set". Its input B moves from the OR3 of bits 2 to
-  0 to the QN of ``write_index[9]``, which its input C already takes, so it
-  becomes index 7 or below. The OR3 (``_052661_``) is left without a load.
+  7 or above: the input A2 of its AO33 (``_052348_``) moves to that net.
+- On the write side the OA331 ``_052354_`` is "index bits 3, 8 and 9
+  clear, not all of bits 2 to 0 set, and bits 4 to 7 clear". Its input B1
+  moves from the QN of ``write_index[0]`` to the QN of ``write_index[9]``,
+  which its first term already requires to be 1, so the middle term drops
+  out and the gate becomes index 7 or below. The QN of ``write_index[0]``
+  keeps its other loads.
 
 **Count.** Every cluster holds one NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2,
-BUFx2 and flop and two inverters. Six clusters stand within 40 um of the
-register file's centre (281.6, 181.7 um), at 8.3 (cluster 35), 15.8 (49),
-25.0 (27), 36.9 (45), 37.5 (34) and 38.1 um (46), so six of each two-input
-kind and twelve inverters lie in that reach. A two-input mapping would
-have needed about 34 gates and 9 inverters. The patch needs 18 cells, by
-using AOI22 with both tied-high inputs kept as a NOR2, OAI22 with both
-tied-low inputs kept as a NAND2, and XOR2 and XNOR2 as the OR.
+BUFx2 and flop and two inverters. Seven clusters stand within 40 um of the
+register file's centre (283.6, 181.9 um), at 9.3 (cluster 34), 18.7 (48),
+19.2 (47), 24.3 (26), 35.5 (49), 38.2 (33) and 39.1 um (45), so seven of
+each two-input kind and fourteen inverters lie in that reach. The patch
+needs 18 cells, by using AOI22 with both tied-high inputs kept as a NOR2,
+OAI22 with both tied-low inputs kept as a NAND2, and XOR2 and XNOR2 as the
+OR.
 
-**Clusters.** Clusters 35 and 49, the nearest, stay complete. The three
-clusters were chosen so that every logic cell keeps a complete cluster
-within reach. A first choice of clusters 27, 46 and 45 left three flops of
-the requantizer 20.9 um from a complete cluster, over the 20 um of the
-dense units, and an estimate from the cell places showed that taking any
-of clusters 34, 26 or 47 also leaves cells out of reach, so cluster 19 was
-taken in place of 46. Timing allows the distance:
-the patched data inputs had 388 to 533 ps of setup slack at SS before the
-change.
+**Clusters.** Cluster 34, the nearest, and cluster 47 stay complete, since
+they cover the register file's own cells within the 20 um of the dense
+units. The three clusters were chosen from the fourteen nearest so that
+every logic cell keeps a complete cluster within reach, with the least
+summed distance that leaves the dense units 3 um of the reach:
+clusters 48, 26 and 44 would have left a register-file cell 19.2 um from a
+complete cluster, so cluster 18 is taken in place of 44. Timing allows the
+distance: the patched data inputs keep 199.5 ps of setup slack at SS.
 
 ==================== ======= ======================================== ========= ========
 spare                cluster function                                 pins      distance
 ==================== ======= ======================================== ========= ========
-``spare_c027_nor2``  27      index below 8                            A, B      24.6 um
-``spare_c027_inv1``  27      index 8 or above                         A         24.4 um
-``spare_c027_nand2`` 27      not (``read_go`` and index 7 or above)   A, B      25.6 um
-``spare_c027_aoi22`` 27      ``read_go`` and index 7                  A1, B1    25.8 um
-``spare_c045_nor2``  45      STATUS 1 and IRQ_ENABLE 1                A, B      37.5 um
-``spare_c045_nand2`` 45      bit 1 not returned                       A, B      36.2 um
-``spare_c045_xnor2`` 45      next ``s_axi_rdata[1]``                  A, B      35.8 um
-``spare_c045_aoi22`` 45      STATUS 2 and IRQ_ENABLE 2                A1, B1    36.0 um
-``spare_c045_oai22`` 45      bit 2 not returned                       A1, B1    37.3 um
-``spare_c045_inv1``  45      bit 2 returned                           A         37.8 um
-``spare_c045_xor2``  45      next ``s_axi_rdata[2]``                  A, B      37.1 um
-``spare_c019_nor2``  19      STATUS 3 and IRQ_ENABLE 3                A, B      53.9 um
-``spare_c019_nand2`` 19      bit 3 not returned                       A, B      54.2 um
-``spare_c019_xnor2`` 19      next ``s_axi_rdata[3]``                  A, B      54.3 um
-``spare_c019_aoi22`` 19      STATUS 4 and IRQ_ENABLE 4                A1, B1    54.2 um
-``spare_c019_oai22`` 19      bit 4 not returned                       A1, B1    53.9 um
-``spare_c019_inv1``  19      bit 4 returned                           A         53.8 um
-``spare_c019_xor2``  19      next ``s_axi_rdata[4]``                  A, B      54.0 um
+``spare_c048_nor2``  48      index below 8                            A, B      18.1 um
+``spare_c048_inv1``  48      index 8 or above                         A         18.0 um
+``spare_c048_nand2`` 48      not (``read_go`` and index 7 or above)   A, B      19.0 um
+``spare_c048_aoi22`` 48      ``read_go`` and index 7                  A1, B1    19.1 um
+``spare_c026_nor2``  26      STATUS 1 and IRQ_ENABLE 1                A, B      23.8 um
+``spare_c026_nand2`` 26      bit 1 not returned                       A, B      24.7 um
+``spare_c026_xnor2`` 26      next ``s_axi_rdata[1]``                  A, B      25.0 um
+``spare_c026_aoi22`` 26      STATUS 2 and IRQ_ENABLE 2                A1, B1    24.8 um
+``spare_c026_oai22`` 26      bit 2 not returned                       A1, B1    23.9 um
+``spare_c026_inv1``  26      bit 2 returned                           A         23.6 um
+``spare_c026_xor2``  26      next ``s_axi_rdata[2]``                  A, B      24.0 um
+``spare_c018_nor2``  18      STATUS 3 and IRQ_ENABLE 3                A, B      54.5 um
+``spare_c018_nand2`` 18      bit 3 not returned                       A, B      54.8 um
+``spare_c018_xnor2`` 18      next ``s_axi_rdata[3]``                  A, B      54.9 um
+``spare_c018_aoi22`` 18      STATUS 4 and IRQ_ENABLE 4                A1, B1    54.8 um
+``spare_c018_oai22`` 18      bit 4 not returned                       A1, B1    54.6 um
+``spare_c018_inv1``  18      bit 4 returned                           A         54.5 um
+``spare_c018_xor2``  18      next ``s_axi_rdata[4]``                  A, B      54.6 um
 ==================== ======= ======================================== ========= ========
 
 The pins column lists the inputs that leave their tie net; A2 and B2 of
@@ -663,20 +664,18 @@ each AOI22 and OAI22 keep theirs. The distance is from the cell's lower
 left corner to the register file's centre. ``eco/irq_pending/gates.tcl``
 is the list that the script and the spare check read.
 
-After the change 65 of the 68 clusters are complete. Within 40 um of the
-register file, clusters 35, 49, 34 and 46 remain complete, and the reach
-holds four NAND2, four NOR2, four AOI22, five OAI22, five XOR2, five XNOR2,
-six BUFx2, six flops and ten inverters that are unused, cluster 27's
-XOR2, XNOR2, OAI22, BUFx2, flop and second inverter among them. With used
-spares counted as used, every logic cell lies within 35.7 um of a complete
-cluster, as before, and every cell of the dense units within 18.0 um
-(15.1 um before).
+After the change 68 of the 71 clusters are complete. Within 40 um of the
+register file, clusters 34, 47, 49, 33 and 45 remain complete, and cluster
+48 keeps its XOR2, XNOR2, OAI22, BUFx2, flop and second inverter. With used
+spares counted as used, every logic cell lies within 34.5 um of a complete
+cluster, as before, and every cell of the dense units within 17.0 um
+(15.0 um before).
 
 **Route.** The connect step checks that each listed spare is unused and
 tied in its own cluster, clears dont_touch on it and on the tie nets that
 it leaves, and makes the connections. It fails if a net of the change ends
-with no driver or no load (but the OR3 named above) or a tie net with no
-load. 42 nets change: 18 new nets, 18 tapped or moved from, and 6 tie
+with no driver or no load (but a net that a moved input left) or a tie
+net with no load. 42 nets change: 18 new nets, 18 tapped or moved from, and 6 tie
 nets. Their wires are removed, and ``scripts/eco_def.py layers`` lists the
 layers that they used in the start layout, in ``base_layers.txt``:
 
@@ -686,20 +685,18 @@ layer  A: changed nets on it   B: changed nets on it
 M1     24                      24
 M2     24                      24
 M3     21                      21
-M4     5                       5
-M5     1                       1
+M4     6                       6
 V1     24                      24
 V2     21                      21
-V3     5                       5
-V4     1                       1
+V3     6                       6
 ====== ======================= =======================
 
-So the change may route on M1 to M5 and V1 to V4, and V5, M6, V6, M7, V7,
-M8, V8 and M9 are held. M1 and V1 are not held in any case, since each
+So the change may route on M1 to M4 and V1 to V3, and V4, M5, V5, M6, V6,
+M7, V7, M8, V8 and M9 are held. M1 and V1 are not held in any case, since each
 used spare's pin gains a via there. ``scripts/eco_def.py hold`` turns
 every other net of the patched DEF into special wiring with exactly its
 rectangles and vias, so that the router can neither move nor rip it. A
-scratch session reads that DEF, routes the 42 nets on M2 to M5, with the
+scratch session reads that DEF, routes the 42 nets on M2 to M4, with the
 antenna cure off (it may add cells), and must end with no violation.
 ``eco_def.py splice`` puts the 42 routed nets into the patched DEF and fails
 if any of them reaches a held layer, and writes their wiring a step a
@@ -716,12 +713,13 @@ the SPEF, the spare list with used spares marked ``used``, and
 ``6_final_spares.png``, where red boxes mark the used spares; ``make``
 adds the GDS.
 
-In the build of commit ``81dbfe2`` both revisions routed the 42 nets with
-no violation on M2 to M5 in about 10 s, and the spliced nets use only M1
-to M5 and V1 to V4. The change's own timing report
-(``build/a1/finish.log``) gave the patched data inputs at least 183.7 ps of
-setup slack at SS (``out_rows[4]`` to ``s_axi_rdata[4]`` through cluster
-19, a 909 ps path) and 79.5 ps of hold slack at FF.
+In the build recorded in ``runs/events-1.rst`` both revisions routed the
+42 nets with no violation on M2 to M4 (1,096 um and 882 vias in A1, 1,098
+um and 886 vias in B1), and the spliced nets use only M1 to M4 and V1 to
+V3. The change's own timing report (``build/a1/finish.log``) gave the
+patched data inputs at least 199.5 ps of setup slack at SS (``out_rows[3]``
+to ``s_axi_rdata[3]`` through cluster 18, a 909 ps path) and 87.5 ps of
+hold slack at FF.
 
 1.2 GHz grade
 -------------

@@ -4,7 +4,7 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 # Revision B1 is revision B with IRQ_PENDING, made in metal and vias alone
-# on revision B's release 1.1 layout. Its RTL and bench are the patched
+# on revision B's final layout. Its RTL and bench are the patched
 # copies that make writes under build/irq_pending. The layout folders can be
 # pointed at copies with -D.
 [vars]
@@ -102,14 +102,21 @@ reason = "test_mode hands both reset pins straight to the logic, around the sync
 [power]
 workload = "test=workload"
 
+# The tile takes 1% of the specification's 3% static drop per rail, and the
+# SoC grid above it the other 2%. A goal holds it, since the included limits
+# already set the bar.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1
+
 # METAL-ONLY CHANGE
 # Only metal and vias may change, on the layers that the changed nets used in
-# the start layout: M1 to M5 and V1 to V4, as build/b1/base_layers.txt lists
+# the start layout: M1 to M4 and V1 to V3, as build/b1/base_layers.txt lists
 # them. Every other layer is held.
 [frozen]
 start = "$start/6_final.def"
 keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "IRQ_PENDING is added in metal and vias alone, with spare cells that the start layout already holds"
 
 [[goal]]

@@ -1,6 +1,6 @@
-# Adds IRQ_PENDING to a release 1.1 layout in metal and vias alone: connects spare gates as
+# Adds IRQ_PENDING to a final layout of revision A or B in metal and vias alone: connects spare gates as
 # eco/irq_pending/gates.tcl lists them, and routes only the changed nets. Run in three steps, each
-# in a session of its own (STEP = connect, route or finish), with START_DIR the release 1.1 layout
+# in a session of its own (STEP = connect, route or finish), with START_DIR the start layout
 # and ECO_DIR the new one. Between the steps scripts/eco_def.py holds every other net for the
 # route and splices the routed nets into the connected DEF. No placement, sizing, buffering or
 # repair command runs.
