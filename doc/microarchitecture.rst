@@ -293,21 +293,33 @@ Crossings between clk and axi_clk
 ---------------------------------
 
 The clocks are synchronous, so signals cross in one cycle and are timed
-as ordinary paths. Because the ``clk`` logic does not know which of its
-edges ``axi_clk`` shares, nothing crosses as a one-cycle pulse.
+as ordinary paths. A phase flop in the register file toggles at every
+``axi_clk`` edge outside the register reset. The core keeps a copy of it
+and of the register reset, and so knows whether its next edge is one at
+which the register file takes events.
 
 - A command (START) is a toggle flop in the ``axi_clk`` domain. The core
   keeps a copy and acts when the two differ. While the register file is
   in reset, and while the core is in reset, the core's copy follows the
   toggle, so neither reset makes a command.
-- An event is a request flop in the core, set by the event and held until
-  an acknowledge flop in the register file is seen. The register file sets
-  its sticky bit when it sees a request with no acknowledge, then raises
-  the acknowledge. The core drops the request, and the register file then
-  drops the acknowledge. A new event of the same kind during the handshake
-  is merged into it. The core's request flops reset with the core; a
-  register-file reset clears the acknowledge, so a held request is taken
-  once the register file runs again.
+- Events wait in a pending flop for each kind, on ``clk``. At every
+  ``axi_clk`` edge outside its reset the register file ORs the pending
+  bits into the sticky bits, and at the same edge the core clears them,
+  keeping only an event that arrives at that edge. Each event is taken
+  once, and an event that follows one already taken sets its bit again,
+  after a W1C clear as well. During a register reset nothing is taken and
+  the core holds its events.
+- The pending flops are cleared only while both resets are applied. The
+  event flops ahead of them (``ev_done``, ``ev_start_ignored``,
+  ``ev_load_error``, ``ev_frame_error``) have no reset, since their inputs
+  are 0 while the core is in reset. An event from a transfer completed at
+  edges 1 to 3 of a core reset thus reaches the pending flops at edge 4 or
+  5 and is kept.
+- An event flop is set at the edge after the transfer that causes it (two
+  edges after the write response for START_IGNORED), the pending flop one
+  edge later, and the sticky bit and ``irq`` at the next ``axi_clk`` edge.
+  A STATUS bit is therefore set three or four ``clk`` edges after the
+  transfer, and four after the write response for START_IGNORED.
 - Levels (BUSY, WEIGHTS_LOADED, STRIP_CYCLES, CORE_IN_RESET) are read
   directly.
 
