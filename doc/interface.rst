@@ -205,8 +205,9 @@ STATUS and IRQ_ENABLE read at that edge. Outside the register resets,
 
 STRIP_CYCLES counts ``clk`` cycles from the edge that accepts
 ``cost_first`` to the edge that transfers the strip's last aggregated beat.
-It is 0 after a core reset and saturates at 2^32 - 1. ROWS_OUT counts the
-``agg_last`` beats transferred since the last accepted ``cost_first``.
+It saturates at 2^32 - 1. ROWS_OUT counts the ``agg_last`` beats
+transferred since the last accepted ``cost_first``. Both are 0 after a
+core reset.
 
 Revisions
 ~~~~~~~~~
@@ -221,48 +222,75 @@ Strip control
 ~~~~~~~~~~~~~
 
 A START with QUADS from 1 to 30 while the tile is not busy arms a strip of
-4 x QUADS rows. BUSY rises at most four ``axi_clk`` cycles after the write
-response. The strip runs from its accepted ``cost_first`` to its last
-aggregated beat, and BUSY then falls and DONE is set. QUADS is read when
-START acts, so a later write to STRIP_CONFIG affects only the next strip.
-A START that acts sets nothing else. A START while BUSY, or with QUADS 0
-or 31, changes nothing but START_IGNORED.
+4 x QUADS rows. A STATUS read whose address is accepted at or after the
+edge that takes the START's write response shows BUSY. The strip runs
+from its accepted ``cost_first`` to its last aggregated beat, and BUSY
+then falls and DONE is set. QUADS is read when START acts, so a later
+write to STRIP_CONFIG affects only the next strip. A START that acts sets
+nothing else. A START while BUSY, or with QUADS 0 or 31, changes nothing
+but START_IGNORED.
 
 Events of the core (DONE, LOAD_ERROR, START_IGNORED, FRAME_ERROR) reach
-STATUS exactly once each. Each START write acts at most once.
+STATUS exactly once each. Unless a register reset intervenes, an event
+sets its bit, and ``irq`` where enabled, at most six ``clk`` edges after
+the transfer that causes it (for START_IGNORED, the edge where the write
+response is offered). Each START write acts at most once.
 
 Where requests meet
 -------------------
 
-=========================================== =================================================
-case                                        outcome
-=========================================== =================================================
-AXI read and write of one register at one   the read returns the value before the write
-edge
-W1C write and a new event at one edge       the event wins, so the bit stays 1
-read of IRQ_PENDING at the edge where an    the read returns the value before the event:
-event sets a STATUS bit (A1, B1)            the bit reads 0; the next read shows it
-read of IRQ_PENDING at the edge where a     the read returns the value before the write:
-W1C write clears a STATUS bit (A1, B1)      the bit reads 1 if it was pending; if an
-                                            event comes at that edge too, the event
-                                            wins and the next read shows the bit
-START while BUSY                            ignored; START_IGNORED
-START while a weight load is in progress    the strip is armed; ``cost_ready`` stays 0
-                                            until the load ends, and ``wload_ready``
-                                            stays 1 until then
-START while WEIGHTS_LOADED is 0             the strip is armed and waits for a
-                                            complete load
-``wload_first`` and ``cost_first`` offered  never both accepted; the readies are never
-within a few edges of each other            1 together, and an accepted load goes first
-weight beats offered while a strip runs     ``wload_ready`` is 0; they wait
-cost beats offered during a load            ``cost_ready`` is 0; they wait
-START during the core's reset               dropped; the core knows nothing of it
-core event during the register reset        held by the core and set in STATUS once the
-                                            register file leaves reset
-register write during the core's reset      takes effect in the register file
-bank read and bank write to one macro       the read goes first; the write waits in its
-                                            group's queue; the order is invisible outside
-=========================================== =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - AXI read and write of one register at one edge
+     - the read returns the value before the write
+   * - W1C write and a new event at one edge
+     - the event wins, so the bit stays 1
+   * - read of IRQ_PENDING at the edge where an event sets a STATUS bit
+       (A1, B1)
+     - the read returns the value before the event: the bit reads 0; the
+       next read shows it
+   * - read of IRQ_PENDING at the edge where a W1C write clears a STATUS
+       bit (A1, B1)
+     - the read returns the value before the write: the bit reads 1 if it
+       was pending; if an event comes at that edge too, the event wins
+       and the next read shows the bit
+   * - START while BUSY
+     - ignored; START_IGNORED
+   * - START and a strip's last aggregated beat
+     - a START whose write response is offered after the edge that
+       transfers the last beat arms the next strip; one offered at that
+       edge or earlier sets START_IGNORED
+   * - START while a weight load is in progress
+     - the strip is armed; ``cost_ready`` stays 0 until the load ends,
+       and ``wload_ready`` stays 1 until then
+   * - START while WEIGHTS_LOADED is 0
+     - the strip is armed and waits for a complete load
+   * - ``wload_first`` and ``cost_first`` offered within a few edges of
+       each other
+     - never both accepted; the readies are never 1 together, and an
+       accepted load goes first
+   * - weight beats offered while a strip runs
+     - ``wload_ready`` is 0; they wait
+   * - cost beats offered during a load
+     - ``cost_ready`` is 0; they wait
+   * - START around a core reset
+     - for a START whose write response is offered between the fall of
+       ``rst_n`` and edge 4 after its rise, no strip is armed after the
+       reset (one offered at edges 1 to 3 after the fall may still set
+       START_IGNORED); from edge 5 on a START acts
+   * - core event during the register reset
+     - an event that sets its bit up to edge 3 of the reset is cleared by
+       it; a later one is held by the core and set in STATUS once the
+       register file leaves reset
+   * - register write during the core's reset
+     - takes effect in the register file
+   * - bank read and bank write to one macro
+     - the read goes first; the write waits in its group's queue; the
+       order is invisible outside
 
 Resets
 ------
@@ -292,15 +320,16 @@ A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
   offered in mid-transfer is dropped by the tile. The source must not
   count a beat as sent unless valid and ready were both 1 at the edge.
 - leaves the register file and its AXI port working. STATUS shows
-  CORE_IN_RESET and BUSY at 0. STRIP_CYCLES reads 0.
+  CORE_IN_RESET and BUSY at 0.
 
 A register reset alone (``axi_rst_n`` low, ``rst_n`` high):
 
 - clears STRIP_CONFIG, IRQ_ENABLE and the sticky STATUS bits, and holds
   every AXI ready and valid and ``irq`` at 0. A transfer in progress is
-  dropped with no response.
-- leaves the core working. A running strip completes, and its DONE event
-  waits until the register file leaves reset.
+  dropped with no response. A write accepted at edges 1 to 3 may still
+  take effect, and a START among them may arm a strip, although its
+  response can be lost.
+- leaves the core working, and a running strip completes.
 
 No port accepts a transfer while the logic behind it is in reset. Each
 domain's ready and valid outputs are forced to 0 one edge before that
