@@ -310,16 +310,21 @@ which the register file takes events.
   after a W1C clear as well. During a register reset nothing is taken and
   the core holds its events.
 - The pending flops are cleared only while both resets are applied. The
-  event flops ahead of them (``ev_done``, ``ev_start_ignored``,
-  ``ev_load_error``, ``ev_frame_error``) have no reset, since their inputs
-  are 0 while the core is in reset. An event from a transfer completed at
-  edges 1 to 3 of a core reset thus reaches the pending flops at edge 4 or
-  5 and is kept.
-- An event flop is set at the edge after the transfer that causes it (two
-  edges after the write response for START_IGNORED), the pending flop one
-  edge later, and the sticky bit and ``irq`` at the next ``axi_clk`` edge.
-  A STATUS bit is therefore set three or four ``clk`` edges after the
-  transfer, and four after the write response for START_IGNORED.
+  event flops ahead of them (``out_strip_end``, ``ev_done``,
+  ``ev_start_ignored``, ``ev_load_error``, ``ev_frame_error``) have no
+  reset, since their inputs are 0 while the core is in reset. DONE is
+  qualified by ``strip_running`` as it stood one edge earlier, because the
+  output stage sees a beat taken at edge 3 of a core reset only at edge 4.
+  An event from a transfer completed at edges 1 to 3 of a core reset thus
+  reaches the pending flops and is kept.
+- A load or cost event flop is set at the edge after the transfer that
+  causes it, ``ev_done`` two edges after the last beat (the output stage
+  registers ``agg_ready``), and ``ev_start_ignored`` two edges after the
+  write response. The pending flop follows one edge later, and the sticky
+  bit and ``irq`` at the next ``axi_clk`` edge. A STATUS bit is therefore
+  set three or four ``clk`` edges after a load or cost transfer, four or
+  five after the last beat of a strip, and four after the write response
+  for START_IGNORED.
 - Levels (BUSY, WEIGHTS_LOADED, STRIP_CYCLES, CORE_IN_RESET) are read
   directly.
 
