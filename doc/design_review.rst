@@ -290,14 +290,14 @@ the plan as first drafted would have failed.
        global routes and after routing. The SRAM read classes had over
        150 ps at every stage; the class that bound was the west port
        registers, by their hold buffers.
-   * - G3. Sign-off runs the locked bench at the grade's period, and the
+   * - G3. Sign-off runs revision A's bench at the grade's period, and the
        bench places its core reset at fixed offsets after a clock edge. At
        0.833 ns the third reset-cut trial (0.88 ns) drops ``rst_n`` 47 ps
        after the next edge instead of 29 ps before it, and the short reset
        pulse (0.55 to 0.85 ns) spans an edge. The bench still passes, but
        those alignments go untested at the grade's period.
      - medium
-     - The lock stands and the grade runs the bench unchanged. The grade
+     - The grade runs revision A's bench unchanged. The grade
        keeps revision A's RTL, whose runs at 0.909 ns keep those
        alignments; the verification notes list the moved alignments; a
        catch or case lost at 0.833 ns is listed as a miss.
@@ -334,3 +334,56 @@ items (G3); ``equiv`` and ``rtl`` passed on the grade's layout netlist
 against revision A's RTL (G4). The release call of G5, ``make
 signoff-1200`` on a fresh clone, has not run yet; its steps before the
 sign-off run passed on a fresh clone, digest check included.
+
+Review of the event crossing and the supply share
+-------------------------------------------------
+
+The event crossing between the core and the register file was worked
+through again, edge by edge, for events near a core reset and for events
+of one kind that come back to back across a W1C clear, and the static
+drop was read against the split of the specification's 3% between the
+tile and the SoC grid. Each row is a case that the design before this
+change failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1. A strip's last aggregated beat, a bad one-beat load or a cost
+       beat without ``cost_first`` is transferred at edge 1, 2 or 3 after
+       ``rst_n`` falls. The core's logic reset at edge 4 clears the event
+       flops and the request on its way to the register file, so DONE,
+       LOAD_ERROR or FRAME_ERROR never reaches STATUS, and software that
+       waits for DONE waits for ever.
+     - high
+     - The event flops take no core reset (their inputs are 0 in reset),
+       DONE keeps the strip for the edge by which the reset can lead the
+       registered ready, and the pending flops clear only while both
+       resets are applied.
+     - ``reset_events``: each of the three events at every edge from F-1
+       to F+3 in both ``axi_clk`` phases, with ``irq`` within six edges.
+   * - V2. Events of one kind on every ``clk`` edge, or on every second
+       edge between ``axi_clk`` edges. The request stays 1 and the
+       acknowledge stays 1, so a new event merges into one already
+       delivered. After a W1C clear every later event is lost until the
+       events pause.
+     - medium
+     - The register file takes every pending event at each ``axi_clk``
+       edge outside its reset, and the core drops exactly what that edge
+       took, from a phase flop of the register file and a copy of it on
+       ``clk``.
+     - ``event_bursts``: LOAD_ERROR and FRAME_ERROR on every edge and on
+       every second edge in both phases, with a W1C in the middle.
+   * - V3. The tile measured 1.59% on VDD against its 1% share of the
+       3%, while every configuration checked only the whole 3%, so the SoC
+       grid was given whatever the tile left.
+     - medium
+     - The specification states the split (1% for the tile, 2% for the
+       SoC grid). Every configuration holds ``ir_drop_pct`` to 1 with a
+       goal, and M8 and M9 run at a 10.8 um pitch, so that M8 feeds each
+       M7 strap twice as often.
+     - Sign-off ``ir`` and ``goals`` in every configuration.

@@ -34,8 +34,8 @@ A single run by hand, with the models in ``tb/models/``::
 simulator, at the first clock's period from ``design.json``, with the models
 in ``tb/models/``. It prints a PASS or FAIL line per run and a closing count,
 keeps one log per run in ``build/sim/`` and exits non-zero on any failure.
-The seven runs take 18 to 28 s of wall time there, depending on the load
-of the machine. The simulator's command is kept with the other tool
+The nine runs took 10 to 11 s of wall time there at a load average of
+about 5, of which ``reset_events`` takes 3 to 4 s. The simulator's command is kept with the other tool
 commands in ``tools/``.
 
 ===================== =====================================================
@@ -100,6 +100,16 @@ run                cases               what it checks
                                        takes a read address. Ports close and reopen at the pins' own
                                        edges, the read gets no response, and the next read returns
                                        STRIP_CONFIG cleared
+``reset_events``   h4a                 a bad one-beat load, a cost beat without ``cost_first`` into an
+                                       armed strip, and a strip's last aggregated beat, each transferred
+                                       at every edge from F-1 to F+3 around the fall of ``rst_n`` (F the
+                                       last ``clk`` edge before it), with F on and between ``axi_clk``
+                                       edges: the event's bit once after the reset, ``irq`` within six
+                                       edges, and every strip's data
+``event_bursts``   h4a (weights)       LOAD_ERROR and FRAME_ERROR on every ``clk`` edge and on every
+                                       second edge in both phases, 40 events a burst, with a W1C of the
+                                       bit in the middle: the bit reads 1 after the burst. START_IGNORED
+                                       within six edges of the write response
 ================== =================== =================================================================
 
 The extreme case (rounding ties, saturation, S = 0 and S = 31) runs in
@@ -150,6 +160,40 @@ bit that stays 1. The run fails on a cleared bit without an ``irq`` pulse
 (a lost event, which is what a W1C that wins at the common edge gives), on
 a bit kept after an earlier round cleared it, and unless both outcomes
 occur. Two rounds keep the bit and ten clear it.
+
+Core events
+~~~~~~~~~~~
+
+Each event of the core must reach STATUS exactly once, also when the
+tile transferred its beat at edges 1 to 3 of a core reset, and also when
+events of one kind come back to back across a W1C clear. ``reset_events``
+holds ``rst_n`` low for 20 edges from the falling ``clk`` edge after F,
+with ``axi_rst_n`` high and IRQ_ENABLE at 0x1E. For each transfer edge it
+checks that the beat was taken at that edge and no other, that the
+event's bit is the only sticky bit after the reset and BUSY is 0, that
+``irq`` rose at most six edges after the transfer and exactly once, and
+that a W1C clears the bit and ``irq`` for 50 ``axi_clk`` cycles. Each DONE
+point costs a strip of four rows, since a strip has one last beat; the
+sink holds ``agg_ready`` at 0 on beat 2,047 until the chosen edge.
+
+``event_bursts`` paces the weight or cost source to every edge or every
+second edge, with one-beat loads or ``cost_first`` on every beat. The W1C
+lands with at least eight events on each side of it. The run checks the
+spacing of the transfers, ``irq`` within six edges of the first event,
+``irq`` at 1 on every edge from six edges after the first event that
+follows the W1C, and the bit at 1 after the burst.
+
+On the RTL before the event crossing was mended (commit ``84e33d9``) both
+runs fail, as they must. ``reset_events`` failed 17 points, among them
+``one-beat load at F+1 (F between axi_clk edges): event lost, STATUS
+00000000 after the core reset, irq never raised``. Its F-1 points, and F
+with F on an ``axi_clk`` edge, passed. ``event_bursts`` failed its
+every-edge and between-edges bursts for both kinds, for example ``STATUS
+00000000 after the run, although 20 events came after the W1C write``.
+Bursts on the ``axi_clk`` edges passed. A first mend that left
+``out_strip_end`` on the core reset failed the DONE points at F+3 in both
+phases, because the output stage registers ``agg_ready`` and sees a beat
+taken at edge 3 only at edge 4. Both runs pass on the current RTL.
 
 Resets and races
 ----------------
@@ -390,7 +434,7 @@ and print a quarter of the difference as ``FIGURE row_cycles``.
 Results
 -------
 
-All seven runs pass on the current RTL, in Verilator under sign-off
+All nine runs pass on the current RTL, in Verilator under sign-off
 (``signoff run --only lock,design,bench,coverage,mutants`` on the review
 changes) and in the four-state simulator (``make sim``), with the same
 figures in both. The release run (commit ``370bf21``) passed them again under
@@ -623,7 +667,7 @@ one word in the IN and in the HALF queue and an empty skid in every run.
 Coverage
 ~~~~~~~~
 
-The seven runs reach 99.0% of the RTL's lines (1,040 of 1,051) and 98.5%
+The nine runs reach 99.0% of the RTL's lines (1,040 of 1,051) and 98.5%
 of its branches (517 of 525), against 90% each.
 
 These lines remain unreached, and no port traffic reaches them:
@@ -939,10 +983,21 @@ Weaknesses of the test:
   strip.
 - The assertion is off in the reset window.
 
+Weaknesses of the core event runs:
+
+- Latency is seen through ``irq``, which is registered from STATUS. The
+  STATUS bit's own latency is only implied.
+- On the current RTL every W1C of ``event_bursts`` lands on an edge with
+  an event, which wins, so ``irq`` stays 1 through each burst. The runs
+  check that the bit survives the clear, not that it falls and comes back.
+- A delay of the events by two more edges is caught only by
+  ``reset_events``. DONE latency with no reset nearby, START_IGNORED
+  around a reset, and seeds other than 1 are not run.
+
 The 1.2 GHz grade
 -----------------
 
-The grade runs revision A's RTL and the bench as they stand, both locked:
+The grade runs revision A's RTL and bench as they stand:
 ``design_1200.json`` names the same RTL files, bench and plusargs as
 ``design.json``, with ``clk`` at 0.833 ns and ``axi_clk`` at 1.666 ns.
 Sign-off adds ``+period_ns=0.833`` to each run, and the bench takes both
