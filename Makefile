@@ -229,7 +229,7 @@ check-revb: $(REVB_DIR)/6_final.def
 	python3 scripts/check_revb.py $(FLOW_DIR)/6_final.def $(REVB_DIR)/6_final.def
 
 # REVISIONS A1 AND B1
-# IRQ_PENDING added to each revision's release 1.1 layout in metal and vias alone. The script
+# IRQ_PENDING added to each revision's final layout in metal and vias alone. The script
 # connects spare gates, the changed nets are routed in a copy where every other net is held as
 # special wiring, and their wiring is spliced into the patched DEF and written into the connected
 # database, whose DEF must then equal the spliced one.
@@ -674,7 +674,7 @@ signoff-g1200: g1200-final
 	signoff run -j $(SIGNOFF_1200_JOBS) $(SIGNOFF_FLAGS) $(G1200_CONFIG) || status=1; \
 	echo "1.2 GHz grade own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[G] /'
 
-# The grade's release call: A, B, A1 and B1 rebuilt and equal to their releases while the grade is
+# The grade's release call: A, B, A1 and B1 rebuilt and equal to their recorded layouts while the grade is
 # built beside them, the digest check on its bad inputs, then the grade's own checks and its
 # sign-off alone.
 signoff-1200:
@@ -739,11 +739,12 @@ signoff-b: final
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
 	echo "revision B own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[B] /'
 
-# RELEASED LAYOUTS
-# A and B are rebuilt and must equal release 1.1, and A1 and B1 release 1.2: the final database and
-# DEF of each. A's and B's are also the metal-only change's start.
-BASE_DIGESTS := runs/release-1.1.sha256
-ECO_DIGESTS := runs/release-1.2.sha256
+# RECORDED LAYOUTS
+# A and B are rebuilt and must equal the layouts that the record runs signed off, and so must A1 and
+# B1: the final database and DEF of each. A's and B's are also the metal-only change's start. The
+# digests of releases 1.1 and 1.2 stay in runs/ with their run records.
+BASE_DIGESTS := runs/digests_ab.sha256
+ECO_DIGESTS := runs/digests_a1b1.sha256
 
 check-base: final revb
 	sha256sum --check --strict $(BASE_DIGESTS)
