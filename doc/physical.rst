@@ -256,8 +256,8 @@ D is tied. Spares are named ``spare_cNNN_KIND``, and the scan exclusion
 setting covers ``spare_`` beside the reset synchronizers, so the scan swap
 and the floorplan check leave them out. A spare flop is not dont_touch,
 because the clock tree builder stops on a dont_touch sink; its placement
-status and ``make check-spares`` hold it. The cost is 68 more ``clk``
-sinks, 12,080 against 12,012 in release 1.0 (0.6%).
+status and ``make check-spares`` hold it. The cost is one more ``clk``
+sink a cluster, 77 in all (0.6%).
 
 **Amount and place.** The rule is that every logic cell lies within 40 um
 of a cluster that holds every type, and every cell of the register file,
@@ -277,10 +277,10 @@ steps:
 3. clusters for what is left, seeded south to north at the first cell out
    of reach, at the centre of the open cells within half a reach of it
 
-Cells that global placement left over a macro (839) are left out, since
-legalization moves them. Repair, the clock tree and the ECO add cells
+Cells whose centre global placement left over a macro or its 1 um halo
+(965) are left out, since legalization moves them. Repair, the clock tree and the ECO add cells
 later, anywhere on the rows, so step 3 also covers points every 5 um
-along every 18th row. Only a strip of 26 such points, the 10 um of rows
+along every 18th row. Only a strip of 22 such points, the 10 um of rows
 between the east edge and the north band, is out of reach of any span
 that can take a cluster; no logic stands there. Each cluster takes the
 free span nearest its target, site-aligned in one row segment, with the
@@ -291,19 +291,18 @@ pins and their buffers sit, and clear of taps and other clusters.
 ================================ =============================================
 figure                           value
 ================================ =============================================
-clusters                         68 (37 on the grid, 12 on the dense grid,
-                                 19 to cover the rest)
-spare cells                      680, and 136 tie cells
-cell area                        93.2 um2
-share of placed cells            1.19% of 57,119 without taps and fill
-                                 (1.43% with the ties, 1.00% with the taps)
-farthest logic cell              35.7 um; 15.1 um in the dense units
-starting utilization             51.89% of the logic, 51.98% with the spares
+clusters                         77 (35 on the grid, 16 on the dense grid,
+                                 26 to cover the rest)
+spare cells                      770, and 154 tie cells
+cell area                        105.5 um2
+share of placed cells            1.30% of 59,369 without taps and fill
+                                 (1.56% with the ties, 1.10% with the taps)
+farthest logic cell              34.1 um; 15.7 um in the dense units
+starting utilization             51.87% of the logic, 51.97% with the spares
 ================================ =============================================
 
-These figures are from the final database of commit ``a052c57``
-(``make check-spares`` and ``make check``); the release run of release 1.1
-(commit ``a5a2a4b``) rebuilt the same database and gave the same figures. The 52% starting utilization
+These figures are from the final database of revision A recorded in
+``runs/events-1.rst`` (``make check-spares`` and ``make check``). The 52% starting utilization
 stays the logic's figure, which the floorplan check holds within a point;
 the outline stays frozen at 405.27 x 272.16 um.
 
@@ -318,7 +317,7 @@ Placement repair, the clock tree, the routed-database ECO, the fill and
 revision B's ECO leave them as they are, and none of them is used, sized,
 buffered or removed. Revision B inherits revision A's spares from A's
 final database and inserts none: ``eco/revb.tcl`` sets dont_touch on all
-816 before its repair (the flops too, since B builds no clock tree).
+924 before its repair (the flops too, since B builds no clock tree).
 
 ``make spare-picture`` draws revision A's final layout with the clusters
 ringed and numbered (``runs/6_final_spares.png``).
@@ -557,7 +556,7 @@ RTL and scripts unchanged, and writes ``build/revb/``:
 - Each pin's own port buffer moves to the core edge beside it.
 - Every clock net and every cell that drives one is kept from the repair,
   and the macros stay fixed.
-- Revision A's 816 spare and tie cells are kept from the repair
+- Revision A's 924 spare and tie cells are kept from the repair
   (dont_touch) and stay in their FIRM places; B inserts none.
 - Electrical repair, setup repair to a 20 ps margin by sizing, pin swaps
   and buffers only, and hold repair to 5 ps. The moved nets are timed on
@@ -598,65 +597,63 @@ No placement, sizing, buffering or repair command runs.
 flops have only QN, and each index decode spans ten bits. The patch taps
 nets whose function the read channel already computes:
 
-- ``_052337_/Y`` (OR3) is index bits 3, 8 or 9 set, ``_052345_/Y`` (OR4)
+- ``_052383_/Y`` (OR3) is index bits 3, 8 or 9 set, ``_052391_/Y`` (OR4)
   bits 4 to 7 set, so their NOR is index below 8 and its inverse index 8
   or above.
-- ``_052346_/Y`` (AO331) is index 7 or above, the old SLVERR decode, and
-  ``rebuffer2795/Y`` carries ``read_go``. Their NAND, NORed with index 8
-  or above, is ``read_go`` with index 7 (``irq_pending_read7``).
+- ``_052392_/Y`` (AO331) is index 7 or above, the old SLVERR decode, and
+  ``_052393_/Y`` carries ``read_go``. Their NAND, NORed with index 8 or
+  above, is ``read_go`` with index 7 (``irq_pending_read7``).
 - For bit n, the NOR of the QN outputs of ``sticky[n-1]`` and
   ``irq_enable[n-1]`` is the pending bit, and its NAND with
   ``irq_pending_read7`` is low when the read returns it. At that edge the
   old data input of ``s_axi_rdata[n]`` is 0, since index 7 read 0, so an
   XOR of the old input with the term is the OR that the RTL asks for.
 - ``s_axi_rresp[1]`` takes SLVERR from index 8 or above in place of index
-  7 or above: the input A2 of its AO33 (``_052348_``) moves to that net.
-- On the write side the OA331 ``_052354_`` is "index bits 3, 8 and 9
-  clear, not all of bits 2 to 0 set, and bits 4 to 7 clear". Its input B1
+  7 or above: the input A2 of its AO33 (``_052394_``) moves to that net.
+- On the write side the OA331 ``_052398_`` is "index bits 3, 8 and 9
+  clear, not all of bits 2 to 0 set, and bits 4 to 7 clear". Its input B2
   moves from the QN of ``write_index[0]`` to the QN of ``write_index[9]``,
   which its first term already requires to be 1, so the middle term drops
   out and the gate becomes index 7 or below. The QN of ``write_index[0]``
   keeps its other loads.
 
 **Count.** Every cluster holds one NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2,
-BUFx2 and flop and two inverters. Seven clusters stand within 40 um of the
-register file's centre (283.6, 181.9 um), at 9.3 (cluster 34), 18.7 (48),
-19.2 (47), 24.3 (26), 35.5 (49), 38.2 (33) and 39.1 um (45), so seven of
-each two-input kind and fourteen inverters lie in that reach. The patch
-needs 18 cells, by using AOI22 with both tied-high inputs kept as a NOR2,
-OAI22 with both tied-low inputs kept as a NAND2, and XOR2 and XNOR2 as the
-OR.
+BUFx2 and flop and two inverters. Six clusters stand within 40 um of the
+register file's centre (280.3, 180.2 um), at 11.2 (cluster 33), 18.6 (51),
+23.4 (25), 33.6 (47), 35.3 (32) and 37.2 um (48), so six of each
+two-input kind and twelve inverters lie in that reach. The patch needs 18
+cells, by using AOI22 with both tied-high inputs kept as a NOR2, OAI22
+with both tied-low inputs kept as a NAND2, and XOR2 and XNOR2 as the OR.
 
-**Clusters.** Cluster 34, the nearest, and cluster 47 stay complete, since
-they cover the register file's own cells within the 20 um of the dense
-units. The three clusters were chosen from the fourteen nearest so that
-every logic cell keeps a complete cluster within reach, with the least
-summed distance that leaves the dense units 3 um of the reach:
-clusters 48, 26 and 44 would have left a register-file cell 19.2 um from a
-complete cluster, so cluster 18 is taken in place of 44. Timing allows the
-distance: the patched data inputs keep 199.5 ps of setup slack at SS.
+**Clusters.** Clusters 33 and 51, the nearest, stay complete, since they
+cover the register file's own cells within the 20 um of the dense units.
+Of the sets of three among the fourteen nearest clusters that leave every
+logic cell a complete cluster within reach, clusters 25, 47 and 32 have
+the least summed distance, and they leave the dense units 16.3 um from a
+complete cluster. Timing allows the distance: the patched data inputs
+keep 249.7 ps of setup slack at SS.
 
 ==================== ======= ======================================== ========= ========
 spare                cluster function                                 pins      distance
 ==================== ======= ======================================== ========= ========
-``spare_c048_nor2``  48      index below 8                            A, B      18.1 um
-``spare_c048_inv1``  48      index 8 or above                         A         18.0 um
-``spare_c048_nand2`` 48      not (``read_go`` and index 7 or above)   A, B      19.0 um
-``spare_c048_aoi22`` 48      ``read_go`` and index 7                  A1, B1    19.1 um
-``spare_c026_nor2``  26      STATUS 1 and IRQ_ENABLE 1                A, B      23.8 um
-``spare_c026_nand2`` 26      bit 1 not returned                       A, B      24.7 um
-``spare_c026_xnor2`` 26      next ``s_axi_rdata[1]``                  A, B      25.0 um
-``spare_c026_aoi22`` 26      STATUS 2 and IRQ_ENABLE 2                A1, B1    24.8 um
-``spare_c026_oai22`` 26      bit 2 not returned                       A1, B1    23.9 um
-``spare_c026_inv1``  26      bit 2 returned                           A         23.6 um
-``spare_c026_xor2``  26      next ``s_axi_rdata[2]``                  A, B      24.0 um
-``spare_c018_nor2``  18      STATUS 3 and IRQ_ENABLE 3                A, B      54.5 um
-``spare_c018_nand2`` 18      bit 3 not returned                       A, B      54.8 um
-``spare_c018_xnor2`` 18      next ``s_axi_rdata[3]``                  A, B      54.9 um
-``spare_c018_aoi22`` 18      STATUS 4 and IRQ_ENABLE 4                A1, B1    54.8 um
-``spare_c018_oai22`` 18      bit 4 not returned                       A1, B1    54.6 um
-``spare_c018_inv1``  18      bit 4 returned                           A         54.5 um
-``spare_c018_xor2``  18      next ``s_axi_rdata[4]``                  A, B      54.6 um
+``spare_c025_nor2``  25      index below 8                            A, B      22.7 um
+``spare_c025_inv1``  25      index 8 or above                         A         22.4 um
+``spare_c025_nand2`` 25      not (``read_go`` and index 7 or above)   A, B      24.0 um
+``spare_c025_aoi22`` 25      ``read_go`` and index 7                  A1, B1    24.1 um
+``spare_c047_nor2``  47      STATUS 1 and IRQ_ENABLE 1                A, B      34.6 um
+``spare_c047_nand2`` 47      bit 1 not returned                       A, B      33.2 um
+``spare_c047_xnor2`` 47      next ``s_axi_rdata[1]``                  A, B      32.8 um
+``spare_c047_aoi22`` 47      STATUS 2 and IRQ_ENABLE 2                A1, B1    33.0 um
+``spare_c047_oai22`` 47      bit 2 not returned                       A1, B1    34.5 um
+``spare_c047_inv1``  47      bit 2 returned                           A         35.0 um
+``spare_c047_xor2``  47      next ``s_axi_rdata[2]``                  A, B      34.2 um
+``spare_c032_nor2``  32      STATUS 3 and IRQ_ENABLE 3                A, B      37.2 um
+``spare_c032_nand2`` 32      bit 3 not returned                       A, B      34.3 um
+``spare_c032_xnor2`` 32      next ``s_axi_rdata[3]``                  A, B      33.4 um
+``spare_c032_aoi22`` 32      STATUS 4 and IRQ_ENABLE 4                A1, B1    34.0 um
+``spare_c032_oai22`` 32      bit 4 not returned                       A1, B1    36.9 um
+``spare_c032_inv1``  32      bit 4 returned                           A         37.8 um
+``spare_c032_xor2``  32      next ``s_axi_rdata[4]``                  A, B      36.3 um
 ==================== ======= ======================================== ========= ========
 
 The pins column lists the inputs that leave their tie net; A2 and B2 of
@@ -664,12 +661,12 @@ each AOI22 and OAI22 keep theirs. The distance is from the cell's lower
 left corner to the register file's centre. ``eco/irq_pending/gates.tcl``
 is the list that the script and the spare check read.
 
-After the change 68 of the 71 clusters are complete. Within 40 um of the
-register file, clusters 34, 47, 49, 33 and 45 remain complete, and cluster
-48 keeps its XOR2, XNOR2, OAI22, BUFx2, flop and second inverter. With used
-spares counted as used, every logic cell lies within 34.5 um of a complete
-cluster, as before, and every cell of the dense units within 17.0 um
-(15.0 um before).
+After the change 74 of the 77 clusters are complete. Within 40 um of the
+register file, clusters 33, 51 and 48 remain complete, and cluster 25
+keeps its XOR2, XNOR2, OAI22, BUFx2, flop and second inverter. With used
+spares counted as used, every logic cell lies within 34.1 um of a complete
+cluster, as before, and every cell of the dense units within 16.3 um
+(15.7 um before).
 
 **Route.** The connect step checks that each listed spare is unused and
 tied in its own cluster, clears dont_touch on it and on the tie nets that
@@ -685,10 +682,10 @@ layer  A: changed nets on it   B: changed nets on it
 M1     24                      24
 M2     24                      24
 M3     21                      21
-M4     6                       6
+M4     5                       5
 V1     24                      24
 V2     21                      21
-V3     6                       6
+V3     5                       5
 ====== ======================= =======================
 
 So the change may route on M1 to M4 and V1 to V3, and V4, M5, V5, M6, V6,
@@ -714,12 +711,12 @@ the SPEF, the spare list with used spares marked ``used``, and
 adds the GDS.
 
 In the build recorded in ``runs/events-1.rst`` both revisions routed the
-42 nets with no violation on M2 to M4 (1,096 um and 882 vias in A1, 1,098
-um and 886 vias in B1), and the spliced nets use only M1 to M4 and V1 to
-V3. The change's own timing report (``build/a1/finish.log``) gave the
-patched data inputs at least 199.5 ps of setup slack at SS (``out_rows[3]``
-to ``s_axi_rdata[3]`` through cluster 18, a 909 ps path) and 87.5 ps of
-hold slack at FF.
+42 nets with no violation on M2 to M4 (934 um and 830 vias in A1, 935 um
+and 844 vias in B1), and the spliced nets use only M1 to M4 and V1 to V3.
+The change's own timing report (``build/a1/finish.log``) gave the patched
+data inputs at least 249.7 ps of setup slack at SS (``out_rows[4]`` to
+``s_axi_rdata[4]`` through cluster 32, a 909 ps path) and 73.0 ps of hold
+slack at FF.
 
 1.2 GHz grade
 -------------
