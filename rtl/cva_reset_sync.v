@@ -35,8 +35,15 @@ always @(posedge clk) begin
     logic_stage <= port_stage;
 end
 
-// The tester drives both resets straight from the pin in test mode.
-assign logic_reset = test_mode ? ~rst_n : logic_stage;
-assign port_reset = test_mode ? ~rst_n : (port_stage | logic_stage);
+// The tester drives both resets straight from the pin in test mode. Each
+// term is kept as a net of its own, so that test_mode at 0 cuts the pin off
+// in the gates as well: synthesis may not map the choice onto a cell whose
+// consensus term lets the pin pass.
+(* keep *) wire pin_reset = test_mode & ~rst_n;
+(* keep *) wire logic_term = ~test_mode & logic_stage;
+(* keep *) wire port_term = ~test_mode & (port_stage | logic_stage);
+
+assign logic_reset = pin_reset | logic_term;
+assign port_reset = pin_reset | port_term;
 
 endmodule
