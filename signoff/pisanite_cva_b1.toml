@@ -126,4 +126,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"       # at most the nets whose connections the change alters
-max = 42
+max = 41
