@@ -197,9 +197,9 @@ tile's power figures.
 Revisions A1 and B1
 -------------------
 
-Release 1.2 adds revisions A1 and B1: A and B with the read-only register
-IRQ_PENDING at 0x01C, made in metal and vias alone on each revision's
-release 1.1 database. Pins, outline, cells and the clock tree are those of
+Revisions A1 and B1 are A and B with the read-only register IRQ_PENDING
+at 0x01C, made in metal and vias alone on each revision's final database.
+Pins, outline, cells and the clock tree are those of
 A and B, so A1 drops into A's place and B1 into B's with the same LEF
 footprint, and nothing outside the tile changes but software. A read of
 0x01C tells the revisions apart: A1 and B1 answer OKAY, A and B SLVERR
@@ -212,40 +212,28 @@ IRQ_ENABLE.
 files of the table above, and ``make check-views-a1`` and
 ``check-views-b1`` read them back. Every patched path starts and ends at
 flops inside the tile, so the ports' arcs are those of A and B. The spare
-list marks the 18 used spares ``used`` in place of a tie net.
+list marks the 17 used spares ``used`` in place of a tie net.
 
 Base for the next metal-only change
 -----------------------------------
 
-Four revisions ship: A and B of release 1.1, and A1 and B1 of release
-1.2, which carry IRQ_PENDING. Their base layers differ, since revision B's
-ECO added, moved and resized cells, and A1 and B1 connect spares. Each
-revision's final database is therefore the base of its own next change.
-
-The bases of the next metal-only change are A1's and B1's final databases
-of release 1.2, at commit ``6c45f56``, the commit of release 1.2's release
-run:
-
-- revision A1: ``build/a1/6_final.odb``, with its ``6_final.def`` and
-  ``6_final.gds``;
-- revision B1: ``build/b1/6_final.odb``, with its ``6_final.def`` and
-  ``6_final.gds``;
-
-as ``make signoff-eco``, or ``make a1`` and ``make b1``, build them from
-that commit. The release run's digests of these files are in the run
-record of release 1.2 (Base for the next metal-only change). A change of
-A or B without IRQ_PENDING would start from release 1.1's databases
-instead: commit ``a5a2a4b``, ``build/flow/6_final.odb`` and
-``build/revb/6_final.odb``, whose digests are in the run record of release
-1.1 and in ``runs/release-1.1.sha256``; ``make check-base`` shows that a
-rebuild gives the same database and DEF.
+Four revisions ship: A and B, and A1 and B1, which carry IRQ_PENDING.
+Their base layers differ, since revision B's ECO added, moved and resized
+cells, and A1 and B1 connect spares. Each revision's final database is
+therefore the base of its own next change: ``build/flow/6_final.odb``
+(A), ``build/revb/6_final.odb`` (B), ``build/a1/6_final.odb`` (A1) and
+``build/b1/6_final.odb`` (B1), each with its ``6_final.def`` and
+``6_final.gds``. Their digests are in ``runs/digests_ab.sha256`` and
+``runs/digests_a1b1.sha256``, and ``make check-base`` shows that a
+rebuild gives the same databases and DEF. The databases of earlier
+releases are rebuilt from their own commits (``README.md``, Releases).
 
 A metal-only change of a revision is held by sign-off's ``frozen`` check,
 with ``keep`` holding ``base_layers`` (the same cells in the same places,
 fill too) and ``start`` naming that revision's own final database, never
 another's, as ``signoff/pisanite_cva_a1.toml`` and
-``signoff/pisanite_cva_b1.toml`` do for release 1.2. The spares used by
-release 1.2 (``build/a1/used_spares.txt``) count as used: the spare list of
+``signoff/pisanite_cva_b1.toml`` do. The spares used by IRQ_PENDING
+(``build/a1/used_spares.txt``) count as used: the spare list of
 A1 and B1 marks them, and the reach that remains is in the physical notes
 (Metal-only change).
 

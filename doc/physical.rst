@@ -257,7 +257,7 @@ setting covers ``spare_`` beside the reset synchronizers, so the scan swap
 and the floorplan check leave them out. A spare flop is not dont_touch,
 because the clock tree builder stops on a dont_touch sink; its placement
 status and ``make check-spares`` hold it. The cost is one more ``clk``
-sink a cluster, 77 in all (0.6%).
+sink a cluster, 74 in all (0.6%).
 
 **Amount and place.** The rule is that every logic cell lies within 40 um
 of a cluster that holds every type, and every cell of the register file,
@@ -278,7 +278,7 @@ steps:
    of reach, at the centre of the open cells within half a reach of it
 
 Cells whose centre global placement left over a macro or its 1 um halo
-(965) are left out, since legalization moves them. Repair, the clock tree and the ECO add cells
+(974) are left out, since legalization moves them. Repair, the clock tree and the ECO add cells
 later, anywhere on the rows, so step 3 also covers points every 5 um
 along every 18th row. Only a strip of 22 such points, the 10 um of rows
 between the east edge and the north band, is out of reach of any span
@@ -291,14 +291,14 @@ pins and their buffers sit, and clear of taps and other clusters.
 ================================ =============================================
 figure                           value
 ================================ =============================================
-clusters                         77 (35 on the grid, 16 on the dense grid,
-                                 26 to cover the rest)
-spare cells                      770, and 154 tie cells
-cell area                        105.5 um2
-share of placed cells            1.30% of 59,369 without taps and fill
-                                 (1.56% with the ties, 1.10% with the taps)
-farthest logic cell              34.1 um; 15.7 um in the dense units
-starting utilization             51.87% of the logic, 51.97% with the spares
+clusters                         74 (36 on the grid, 14 on the dense grid,
+                                 24 to cover the rest)
+spare cells                      740, and 148 tie cells
+cell area                        101.4 um2
+share of placed cells            1.28% of 57,781 without taps and fill
+                                 (1.54% with the ties, 1.08% with the taps)
+farthest logic cell              34.9 um; 15.1 um in the dense units
+starting utilization             51.97% of the logic, 52.07% with the spares
 ================================ =============================================
 
 These figures are from the final database of revision A recorded in
@@ -317,7 +317,7 @@ Placement repair, the clock tree, the routed-database ECO, the fill and
 revision B's ECO leave them as they are, and none of them is used, sized,
 buffered or removed. Revision B inherits revision A's spares from A's
 final database and inserts none: ``eco/revb.tcl`` sets dont_touch on all
-924 before its repair (the flops too, since B builds no clock tree).
+888 before its repair (the flops too, since B builds no clock tree).
 
 ``make spare-picture`` draws revision A's final layout with the clusters
 ringed and numbered (``runs/6_final_spares.png``).
@@ -556,7 +556,7 @@ RTL and scripts unchanged, and writes ``build/revb/``:
 - Each pin's own port buffer moves to the core edge beside it.
 - Every clock net and every cell that drives one is kept from the repair,
   and the macros stay fixed.
-- Revision A's 924 spare and tie cells are kept from the repair
+- Revision A's 888 spare and tie cells are kept from the repair
   (dont_touch) and stay in their FIRM places; B inserts none.
 - Electrical repair, setup repair to a 20 ps margin by sizing, pin swaps
   and buffers only, and hold repair to 5 ps. The moved nets are timed on
@@ -597,63 +597,62 @@ No placement, sizing, buffering or repair command runs.
 flops have only QN, and each index decode spans ten bits. The patch taps
 nets whose function the read channel already computes:
 
-- ``_052383_/Y`` (OR3) is index bits 3, 8 or 9 set, ``_052391_/Y`` (OR4)
-  bits 4 to 7 set, so their NOR is index below 8 and its inverse index 8
-  or above.
-- ``_052392_/Y`` (AO331) is index 7 or above, the old SLVERR decode, and
-  ``_052393_/Y`` carries ``read_go``. Their NAND, NORed with index 8 or
-  above, is ``read_go`` with index 7 (``irq_pending_read7``).
+- The AND5 ``_054045_`` is the read side's "index 6 or below": index bits
+  3 to 9 clear (inputs A, C, D, E) and not all of bits 2 to 0 set (input
+  B, from the OR3 ``_054044_``). Its inverse ``_054046_/Y`` is the SLVERR
+  term of ``s_axi_rresp[1]``, and ``rebuffer2691/Y`` carries ``read_go``.
+- Input B of that AND5 moves from the OR3 to the QN of ``read_index[9]``,
+  which input C already takes, so the AND5 becomes index 7 or below and
+  ``_054046_/Y`` index 8 or above: ``s_axi_rresp[1]`` takes SLVERR from
+  index 8 on. The write side's AND5 ``_054054_`` moves its input B the
+  same way, to the QN of ``write_index[9]``, and its OR3 (``_054053_``) is
+  left without a load.
+- The NOR of the read OR3 and ``_054046_/Y`` is index 7, and its NAND with
+  ``read_go``, inverted, is ``read_go`` with index 7
+  (``irq_pending_read7``).
 - For bit n, the NOR of the QN outputs of ``sticky[n-1]`` and
   ``irq_enable[n-1]`` is the pending bit, and its NAND with
   ``irq_pending_read7`` is low when the read returns it. At that edge the
   old data input of ``s_axi_rdata[n]`` is 0, since index 7 read 0, so an
   XOR of the old input with the term is the OR that the RTL asks for.
-- ``s_axi_rresp[1]`` takes SLVERR from index 8 or above in place of index
-  7 or above: the input A2 of its AO33 (``_052394_``) moves to that net.
-- On the write side the OA331 ``_052398_`` is "index bits 3, 8 and 9
-  clear, not all of bits 2 to 0 set, and bits 4 to 7 clear". Its input B2
-  moves from the QN of ``write_index[0]`` to the QN of ``write_index[9]``,
-  which its first term already requires to be 1, so the middle term drops
-  out and the gate becomes index 7 or below. The QN of ``write_index[0]``
-  keeps its other loads.
 
 **Count.** Every cluster holds one NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2,
-BUFx2 and flop and two inverters. Six clusters stand within 40 um of the
-register file's centre (280.3, 180.2 um), at 11.2 (cluster 33), 18.6 (51),
-23.4 (25), 33.6 (47), 35.3 (32) and 37.2 um (48), so six of each
-two-input kind and twelve inverters lie in that reach. The patch needs 18
-cells, by using AOI22 with both tied-high inputs kept as a NOR2, OAI22
-with both tied-low inputs kept as a NAND2, and XOR2 and XNOR2 as the OR.
+BUFx2 and flop and two inverters. Five clusters stand within 40 um of the
+register file's centre (282.7, 182.1 um), at 8.1 (cluster 50), 9.2 (34),
+24.6 (25), 25.4 (49) and 31.0 um (44), so five of each two-input kind and
+ten inverters lie in that reach. The patch needs 17 cells, by using AOI22
+with both tied-high inputs kept as a NOR2, OAI22 with both tied-low inputs
+kept as a NAND2, and XOR2 and XNOR2 as the OR.
 
-**Clusters.** Clusters 33 and 51, the nearest, stay complete, since they
+**Clusters.** Clusters 50 and 34, the nearest, stay complete, since they
 cover the register file's own cells within the 20 um of the dense units.
-Of the sets of three among the fourteen nearest clusters that leave every
-logic cell a complete cluster within reach, clusters 25, 47 and 32 have
-the least summed distance, and they leave the dense units 16.3 um from a
-complete cluster. Timing allows the distance: the patched data inputs
-keep 249.7 ps of setup slack at SS.
+Of the sets of three among the other clusters that leave every logic cell
+a complete cluster within reach, clusters 25, 49 and 44 have the least
+summed distance. They leave the dense units 19.5 um from a complete
+cluster, within the 20 um reach but with little to spare; the sets that
+keep more spare reach lie 42 um away and more. Timing allows the
+distance: the patched data inputs keep 330.8 ps of setup slack at SS.
 
 ==================== ======= ======================================== ========= ========
 spare                cluster function                                 pins      distance
 ==================== ======= ======================================== ========= ========
-``spare_c025_nor2``  25      index below 8                            A, B      22.7 um
-``spare_c025_inv1``  25      index 8 or above                         A         22.4 um
-``spare_c025_nand2`` 25      not (``read_go`` and index 7 or above)   A, B      24.0 um
-``spare_c025_aoi22`` 25      ``read_go`` and index 7                  A1, B1    24.1 um
-``spare_c047_nor2``  47      STATUS 1 and IRQ_ENABLE 1                A, B      34.6 um
-``spare_c047_nand2`` 47      bit 1 not returned                       A, B      33.2 um
-``spare_c047_xnor2`` 47      next ``s_axi_rdata[1]``                  A, B      32.8 um
-``spare_c047_aoi22`` 47      STATUS 2 and IRQ_ENABLE 2                A1, B1    33.0 um
-``spare_c047_oai22`` 47      bit 2 not returned                       A1, B1    34.5 um
-``spare_c047_inv1``  47      bit 2 returned                           A         35.0 um
-``spare_c047_xor2``  47      next ``s_axi_rdata[2]``                  A, B      34.2 um
-``spare_c032_nor2``  32      STATUS 3 and IRQ_ENABLE 3                A, B      37.2 um
-``spare_c032_nand2`` 32      bit 3 not returned                       A, B      34.3 um
-``spare_c032_xnor2`` 32      next ``s_axi_rdata[3]``                  A, B      33.4 um
-``spare_c032_aoi22`` 32      STATUS 4 and IRQ_ENABLE 4                A1, B1    34.0 um
-``spare_c032_oai22`` 32      bit 4 not returned                       A1, B1    36.9 um
-``spare_c032_inv1``  32      bit 4 returned                           A         37.8 um
-``spare_c032_xor2``  32      next ``s_axi_rdata[4]``                  A, B      36.3 um
+``spare_c025_nor2``  25      index 7                                  A, B      24.1 um
+``spare_c025_nand2`` 25      not (``read_go`` and index 7)            A, B      25.1 um
+``spare_c025_inv1``  25      ``read_go`` and index 7                  A         24.0 um
+``spare_c049_nor2``  49      STATUS 1 and IRQ_ENABLE 1                A, B      27.3 um
+``spare_c049_nand2`` 49      bit 1 not returned                       A, B      24.4 um
+``spare_c049_xnor2`` 49      next ``s_axi_rdata[1]``                  A, B      23.6 um
+``spare_c049_aoi22`` 49      STATUS 2 and IRQ_ENABLE 2                A1, B1    24.1 um
+``spare_c049_oai22`` 49      bit 2 not returned                       A1, B1    26.9 um
+``spare_c049_inv1``  49      bit 2 returned                           A         27.9 um
+``spare_c049_xor2``  49      next ``s_axi_rdata[2]``                  A, B      26.4 um
+``spare_c044_nor2``  44      STATUS 3 and IRQ_ENABLE 3                A, B      32.1 um
+``spare_c044_nand2`` 44      bit 3 not returned                       A, B      30.6 um
+``spare_c044_xnor2`` 44      next ``s_axi_rdata[3]``                  A, B      30.2 um
+``spare_c044_aoi22`` 44      STATUS 4 and IRQ_ENABLE 4                A1, B1    30.4 um
+``spare_c044_oai22`` 44      bit 4 not returned                       A1, B1    32.0 um
+``spare_c044_inv1``  44      bit 4 returned                           A         32.5 um
+``spare_c044_xor2``  44      next ``s_axi_rdata[4]``                  A, B      31.7 um
 ==================== ======= ======================================== ========= ========
 
 The pins column lists the inputs that leave their tie net; A2 and B2 of
@@ -661,19 +660,19 @@ each AOI22 and OAI22 keep theirs. The distance is from the cell's lower
 left corner to the register file's centre. ``eco/irq_pending/gates.tcl``
 is the list that the script and the spare check read.
 
-After the change 74 of the 77 clusters are complete. Within 40 um of the
-register file, clusters 33, 51 and 48 remain complete, and cluster 25
-keeps its XOR2, XNOR2, OAI22, BUFx2, flop and second inverter. With used
-spares counted as used, every logic cell lies within 34.1 um of a complete
-cluster, as before, and every cell of the dense units within 16.3 um
-(15.7 um before).
+After the change 71 of the 74 clusters are complete. Within 40 um of the
+register file, clusters 50 and 34 remain complete, and cluster 25 keeps
+its AOI22, OAI22, XOR2, XNOR2, BUFx2, flop and second inverter. With used
+spares counted as used, every logic cell lies within 34.9 um of a complete
+cluster, as before, and every cell of the dense units within 19.5 um
+(15.1 um before).
 
 **Route.** The connect step checks that each listed spare is unused and
 tied in its own cluster, clears dont_touch on it and on the tie nets that
 it leaves, and makes the connections. It fails if a net of the change ends
 with no driver or no load (but a net that a moved input left) or a tie
-net with no load. 42 nets change: 18 new nets, 18 tapped or moved from, and 6 tie
-nets. Their wires are removed, and ``scripts/eco_def.py layers`` lists the
+net with no load. 41 nets change: 17 new nets, 18 tapped or moved from,
+and 6 tie nets. Their wires are removed, and ``scripts/eco_def.py layers`` lists the
 layers that they used in the start layout, in ``base_layers.txt``:
 
 ====== ======================= =======================
@@ -681,11 +680,11 @@ layer  A: changed nets on it   B: changed nets on it
 ====== ======================= =======================
 M1     24                      24
 M2     24                      24
-M3     21                      21
-M4     5                       5
+M3     21                      20
+M4     3                       4
 V1     24                      24
-V2     21                      21
-V3     5                       5
+V2     21                      20
+V3     3                       4
 ====== ======================= =======================
 
 So the change may route on M1 to M4 and V1 to V3, and V4, M5, V5, M6, V6,
@@ -693,9 +692,9 @@ M7, V7, M8, V8 and M9 are held. M1 and V1 are not held in any case, since each
 used spare's pin gains a via there. ``scripts/eco_def.py hold`` turns
 every other net of the patched DEF into special wiring with exactly its
 rectangles and vias, so that the router can neither move nor rip it. A
-scratch session reads that DEF, routes the 42 nets on M2 to M4, with the
+scratch session reads that DEF, routes the 41 nets on M2 to M4, with the
 antenna cure off (it may add cells), and must end with no violation.
-``eco_def.py splice`` puts the 42 routed nets into the patched DEF and fails
+``eco_def.py splice`` puts the 41 routed nets into the patched DEF and fails
 if any of them reaches a held layer, and writes their wiring a step a
 line. The finish step writes that wiring into the connected database,
 which keeps all else of the start database: placement status, dont_touch
@@ -711,11 +710,11 @@ the SPEF, the spare list with used spares marked ``used``, and
 adds the GDS.
 
 In the build recorded in ``runs/events-1.rst`` both revisions routed the
-42 nets with no violation on M2 to M4 (934 um and 830 vias in A1, 935 um
-and 844 vias in B1), and the spliced nets use only M1 to M4 and V1 to V3.
+41 nets with no violation on M2 to M4 (723 um and 695 vias in A1, 721 um
+and 674 vias in B1), and the spliced nets use only M1 to M4 and V1 to V3.
 The change's own timing report (``build/a1/finish.log``) gave the patched
-data inputs at least 249.7 ps of setup slack at SS (``out_rows[4]`` to
-``s_axi_rdata[4]`` through cluster 32, a 909 ps path) and 73.0 ps of hold
+data inputs at least 330.8 ps of setup slack at SS (``out_rows[4]`` to
+``s_axi_rdata[4]`` through cluster 44, a 909 ps path) and 72.6 ps of hold
 slack at FF.
 
 1.2 GHz grade
