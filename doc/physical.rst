@@ -337,6 +337,12 @@ against 19 ohm/um). The stage runs in this order:
 - Every input that drives anything but a buffer gets a ``BUFx2`` beside its
   pin, since sign-off wants a buffer between each input and the logic.
   Repair at placement buffers only the ports whose paths needed it.
+- An input whose buffers all stand more than 10 um from its pin
+  (``port_buffer_reach``) gets one beside the pin as well. Repair at
+  placement can buffer a pin far into the channel, and the wire on the pin
+  then makes the hand-off model's setup at that pin optimistic: 2.6 ps on
+  ``wload_last`` at 40 ps of input transition in revision A, over the
+  views check's 2 ps, before A took the rule from the 1.2 GHz grade.
 - The clock pins of the 18 macros come off ``clk``.
 - One tree is built for ``clk`` and one for ``axi_clk``, each rooted at a
   ``BUFx12f`` beside its pin in the middle north channel. Tree cells are
@@ -749,14 +755,6 @@ Every difference from revision A is one of these:
   the hold path through it keeps 10 ps at FF without it
   (``flow/hold_trim.tcl``). It took out 66 buffers; the flow's final
   setup went from +0.3 to +17.6 ps, and sign-off read +15.6 ps.
-- Port buffers beside every pin (``runs/g1200-2.rst``, run 2). Repair at
-  placement had buffered ``wload_valid`` 72 um from its pin, and the clock
-  tree stage buffers only inputs that drive more than buffers, so the pin
-  kept a 12.7 fF wire, on which the hand-off model's setup came out 2.7 ps
-  less than the block's own timing at 40 ps of input transition. With
-  ``port_buffer_reach`` at 10 um, an input whose buffers all stand farther
-  from its pin gets one beside the pin: 176 inputs are buffered so,
-  against 162.
 - The ECO stage's setup target, 15 ps on extracted wires against A's 0
   (run 3), since sign-off reads the west port paths about 3 ps below the
   flow. The flow's final setup came back from +10.1 to +17.6 ps after the
@@ -764,6 +762,11 @@ Every difference from revision A is one of these:
 
 Kept from revision A, with the reason where a class might have asked
 otherwise:
+
+- The port buffer beside every pin whose buffers stand more than 10 um
+  away (Clock tree), a rule first made for the grade (``runs/g1200-2.rst``,
+  run 2), where repair at placement had buffered ``wload_valid`` 72 um
+  from its pin.
 
 - Outline, macro places, pins, power grid, scan chains, routing layers and
   the clock plan. No macro moved: the SRAM read classes into the pair

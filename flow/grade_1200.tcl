@@ -15,15 +15,6 @@ set eco_trim_setup_target 30.0          ;# ps, setup slack under which a path is
 set eco_trim_hold_floor 10.0            ;# ps, hold slack at the fast corner left on the path
 set eco_trim_rounds 4
 
-# PORT BUFFERS
-# Repair at placement buffered wload_valid 72 um from its pin, at the mouth of the north pin channel,
-# and the clock tree stage, which puts a buffer beside the pin of every input that drives anything
-# but buffers, left it so. The 12.7 fF wire on the pin made the hand-off model's setup on it 2.7 ps
-# less than the block's own timing at 40 ps of input transition, over the views check's 2 ps
-# (runs/g1200-1.rst). An input whose buffers all stand farther than this from its pin gets one
-# beside the pin as well (flow/cts.tcl, PORT BUFFERS).
-set port_buffer_reach 10.0              ;# um, Manhattan, from the pin's centre to a buffer's origin
-
 # ECO SETUP TARGET
 # Sign-off read the west port paths 3.3 ps below the flow's own extracted timing in run 1 (+15.6 against
 # +18.9 ps on the same database, runs/g1200-1.rst), and with the port buffers above the worst of them,

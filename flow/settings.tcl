@@ -183,6 +183,12 @@ proc read_timing_modes {} {
 }
 
 set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# An input whose buffers all stand farther than this from its pin gets one beside the pin as well
+# (flow/cts.tcl, PORT BUFFERS). A long wire on the pin before its first buffer makes the hand-off
+# model's setup at that pin optimistic by more than the views check's 2 ps at 40 ps of input transition.
+set port_buffer_reach 10.0              ;# um, Manhattan, from the pin's centre to a buffer's origin
+
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -65,7 +65,7 @@ signoff_step() {
 
 signoff_step bench signoff/pisanite_cva.toml lock,design,bench,coverage,mutants
 signoff_step bench_a1 signoff/pisanite_cva_a1.toml lock,design,bench
-# The locked bench on revision A's RTL at the 1.2 GHz grade's period (0.833 ns).
+# The bench on revision A's RTL at the 1.2 GHz grade's period (0.833 ns).
 signoff_step bench_1200 signoff/pisanite_cva_1200.toml lock,design,bench
 
 if [ $failed -gt 0 ]; then
