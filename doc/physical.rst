@@ -295,9 +295,9 @@ clusters                         74 (36 on the grid, 14 on the dense grid,
                                  24 to cover the rest)
 spare cells                      740, and 148 tie cells
 cell area                        101.4 um2
-share of placed cells            1.28% of 57,781 without taps and fill
+share of placed cells            1.28% of 57,750 without taps and fill
                                  (1.54% with the ties, 1.08% with the taps)
-farthest logic cell              34.9 um; 15.1 um in the dense units
+farthest logic cell              34.9 um; 15.4 um in the dense units
 starting utilization             51.97% of the logic, 52.07% with the spares
 ================================ =============================================
 
@@ -634,10 +634,10 @@ kept as a NAND2, and XOR2 and XNOR2 as the OR.
 cover the register file's own cells within the 20 um of the dense units.
 Of the sets of three among the other clusters that leave every logic cell
 a complete cluster within reach, clusters 25, 49 and 44 have the least
-summed distance. They leave the dense units 19.5 um from a complete
+summed distance. They leave the dense units 19.4 um from a complete
 cluster, within the 20 um reach but with little to spare; the sets that
 keep more spare reach lie 42 um away and more. Timing allows the
-distance: the patched data inputs keep 330.8 ps of setup slack at SS.
+distance: the patched data inputs keep 313.5 ps of setup slack at SS.
 
 ==================== ======= ======================================== ========= ========
 spare                cluster function                                 pins      distance
@@ -670,8 +670,8 @@ After the change 71 of the 74 clusters are complete. Within 40 um of the
 register file, clusters 50 and 34 remain complete, and cluster 25 keeps
 its AOI22, OAI22, XOR2, XNOR2, BUFx2, flop and second inverter. With used
 spares counted as used, every logic cell lies within 34.9 um of a complete
-cluster, as before, and every cell of the dense units within 19.5 um
-(15.1 um before).
+cluster, as before, and every cell of the dense units within 19.4 um
+(15.4 um before).
 
 **Route.** The connect step checks that each listed spare is unused and
 tied in its own cluster, clears dont_touch on it and on the tie nets that
@@ -686,11 +686,11 @@ layer  A: changed nets on it   B: changed nets on it
 ====== ======================= =======================
 M1     24                      24
 M2     24                      24
-M3     21                      20
-M4     3                       4
+M3     20                      20
+M4     2                       2
 V1     24                      24
-V2     21                      20
-V3     3                       4
+V2     20                      20
+V3     2                       2
 ====== ======================= =======================
 
 So the change may route on M1 to M4 and V1 to V3, and V4, M5, V5, M6, V6,
@@ -716,11 +716,11 @@ the SPEF, the spare list with used spares marked ``used``, and
 adds the GDS.
 
 In the build recorded in ``runs/events-1.rst`` both revisions routed the
-41 nets with no violation on M2 to M4 (723 um and 695 vias in A1, 721 um
-and 674 vias in B1), and the spliced nets use only M1 to M4 and V1 to V3.
+41 nets with no violation on M2 to M4 (724 um and 697 vias in A1, 723 um
+and 696 vias in B1), and the spliced nets use only M1 to M4 and V1 to V3.
 The change's own timing report (``build/a1/finish.log``) gave the patched
-data inputs at least 330.8 ps of setup slack at SS (``out_rows[4]`` to
-``s_axi_rdata[4]`` through cluster 44, a 909 ps path) and 72.6 ps of hold
+data inputs at least 313.5 ps of setup slack at SS (``out_rows[4]`` to
+``s_axi_rdata[4]`` through cluster 44, a 909 ps path) and 80.9 ps of hold
 slack at FF.
 
 1.2 GHz grade
