@@ -51,8 +51,32 @@ foreach bterm [$block getBTerms] {
         -buffer_name port_buffer -net_name port_buffer
     incr port_buffers
 }
+
+# Outputs too must leave the tile through a buffer, and synthesis drives some straight from a gate or
+# a flop, so each such output gets a buffer beside its pin.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
+        -buffer_name port_buffer -net_name port_buffer
+    incr output_buffers
+}
 detailed_placement
-puts "cts: $port_buffers input ports buffered"
+puts "cts: $port_buffers input ports and $output_buffers output ports buffered"
 
 # SRAM CLOCK PINS
 # The tree builder would balance the macros with the flops. Their clock pins come off the net now and
