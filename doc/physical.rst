@@ -334,9 +334,10 @@ Clock wires are estimated on M5 while the trees are built, because the
 platform's default clock wire is about 2.7 times as resistive as M5 (51
 against 19 ohm/um). The stage runs in this order:
 
-- Every input that drives anything but a buffer gets a ``BUFx2`` beside its
-  pin, since sign-off wants a buffer between each input and the logic.
-  Repair at placement buffers only the ports whose paths needed it.
+- Every input that drives anything but a buffer, and every output that a
+  gate, an inverter or a flop drives, gets a ``BUFx2`` beside its pin,
+  since sign-off wants a buffer between each port and the logic. Repair at
+  placement buffers only the ports whose paths needed it.
 - An input whose buffers all stand more than 10 um from its pin
   (``port_buffer_reach``) gets one beside the pin as well. Repair at
   placement can buffer a pin far into the channel, and the wire on the pin
