@@ -17,14 +17,14 @@ Clocks and resets
   so the two clocks must arrive at the pins edge-aligned. Paths between them
   are timed as synchronous and no synchronizer stands between them.
 - The clock trees start at the pins. Sign-off measured these mean
-  arrivals at the registers in the release run (commit ``370bf21``), the
-  same in both revisions:
+  arrivals at the registers in the record runs of ``runs/events-1.rst``,
+  the same in A and B within 0.1 ps:
 
   ========================= ======== ======== ========
   clock                     SS       TT       FF
   ========================= ======== ======== ========
-  ``clk``                   304 ps   225 ps   181 ps
-  ``axi_clk``               327 ps   245 ps   196 ps
+  ``clk``                   309 ps   229 ps   185 ps
+  ``axi_clk``               335 ps   252 ps   203 ps
   ========================= ======== ======== ========
 
 - ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
@@ -83,21 +83,22 @@ interface                                    place
 Power
 -----
 
-VDD and VSS are M9 straps, 1.6 um wide at a 21.6 um pitch, which the SoC
-grid joins from above. The release run (commit ``370bf21``) measured,
-for the workload strip at TT:
+VDD and VSS are M9 straps, 1.6 um wide at a 10.8 um pitch, which the SoC
+grid joins from above. The static drop from the SoC's supply to any cell
+may be 3% per rail, split between the levels (specification, Supply).
+The SoC grid must hold its own drop, up to the tile's M9 pins, within 2%
+of the supply (14 mV at 0.7 V) at the tile's power; the tile holds its
+drop from those pins to its cells within 1%. The record runs of this build
+(``runs/events-1.rst``) measured, for the workload strip at TT:
 
-============================== ==================
-figure                         value
-============================== ==================
-power                          184.5 mW (A and B)
-static drop inside the tile    VDD 1.59%, VSS 1.39%
-drop left to the SoC grid      1.4% of the supply
-============================== ==================
+============================== ========================= =========================
+figure                         A and B (A1, B1)          1.2 GHz grade
+============================== ========================= =========================
+power                          185.1 mW                  202.5 mW
+static drop inside the tile    VDD 0.71%, VSS 0.63%      VDD 0.76%, VSS 0.63%
+============================== ========================= =========================
 
-The drop inside the tile is taken with ideal supplies at the M9 pins. The
-specification allows 3% for the tile and the SoC grid together, so the SoC
-grid must keep its own drop to those pins within the figure above.
+The drop inside the tile is taken with ideal supplies at the M9 pins.
 
 Estimates
 ---------
@@ -110,7 +111,7 @@ and are estimates:
 - the SRAM setup, hold and clock-to-output arcs at every corner, and with
   them the slack of every path to or from a macro
 - the SRAM clock lead of the clock tree (about 50 ps at FF)
-- power, of which the 18 macros are 162.5 mW in the release run
+- power, of which the 18 macros are 162.4 mW in the record run of A
 - the static drop, which the macro power feeds
 - the SRAM arcs inside the hand-off timing models
 
@@ -180,7 +181,7 @@ Note the following when the models are used:
 Spare cells
 -----------
 
-Both revisions carry 68 clusters of spare cells for a later fix in metal
+Revisions A and B carry 74 clusters of spare cells for a later fix in metal
 and vias alone; ``doc/physical.rst`` (Spare cells) gives the mix, the
 grid and the rules that keep them. The spare list of each revision's
 views names every spare, its place and the tie net that holds its inputs.
@@ -269,17 +270,16 @@ that source, with the port budgets at the same shares of the periods
 (``cost_*`` 542 ps, ``s_axi_*`` and ``irq`` 750 ps, ``agg_*`` and
 ``wload_*`` 334 ps outside the tile).
 
-Figures of the grade's record run (commit ``3c8e356``,
-``runs/release-1.3.rst``), which the SoC's own timing and power use:
+Figures of the grade's record run (``runs/events-1.rst``), which the
+SoC's own timing and power use:
 
 ============================== ==========================================
 figure                         value
 ============================== ==========================================
-``clk`` mean arrival           306 ps at SS, 227 ps at TT, 183 ps at FF
-``axi_clk`` mean arrival       308 ps at SS, 231 ps at TT, 186 ps at FF
-power, workload at TT          202.7 mW, 177.9 mW of it in the macros
-static drop inside the tile    VDD 1.75%, VSS 1.52%
-drop left to the SoC grid      1.25% of the supply
+``clk`` mean arrival           293 ps at SS, 217 ps at TT, 175 ps at FF
+``axi_clk`` mean arrival       310 ps at SS, 233 ps at TT, 187 ps at FF
+power, workload at TT          202.5 mW, 177.9 mW of it in the macros
+static drop inside the tile    VDD 0.76%, VSS 0.63%
 ============================== ==========================================
 
 The macro power is the limits' 6.6 mW for each 256x256 macro and 4.4 mW
@@ -289,6 +289,6 @@ it the power and the drop are estimates, as for revision A.
 ``make views-g1200`` writes the grade's hand-off set into
 ``build/views/grade_1200/``, the same files as revision A's (Hand-off
 views), from the grade's constraints; ``make check-views-g1200`` reads them
-back. The grade carries 71 spare clusters by revision A's rules, listed in
+back. The grade carries 72 spare clusters by revision A's rules, listed in
 its spare list; a later metal-only change of the grade would start from
 its own final database.

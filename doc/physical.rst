@@ -774,14 +774,15 @@ otherwise:
   registers and the weight bus into the array had over 150 ps of setup at
   every stage of the trial, and the band and final selects over 70 ps.
 - The spare plan and its rules. The same grid, dense grid and fill on the
-  grade's placement gave 71 clusters (38, 14 and 19) against revision A's
-  68 (37, 12 and 19), since more tiles hold 20 logic cells and the dense
-  units spread a little wider. Every logic cell is within reach;
+  grade's placement gave 72 clusters (36, 15 and 21) against revision A's
+  74 (36, 14 and 24). Every logic cell is within reach;
   ``make check-spares-g1200`` holds the grade to its own plan.
 - The SRAM clock lead and the ``axi_clk`` delay chain, built by the same
-  stage: one buffer ahead of the register tree gave a lead of 46.4 to
-  67.9 ps at FF, and eight delay buffers brought ``axi_clk`` within 9.1 ps
-  of ``clk``'s mean arrival at SS.
+  stage. On the grade's tree it added no buffer ahead of the register
+  tree (a lead of 33.4 to 53.1 ps at FF, mean 43.2 ps, against 46.1 to
+  68.2 ps with one buffer in A), and eight delay buffers brought
+  ``axi_clk`` within 8 ps of ``clk``'s mean arrival at SS. Sign-off's hold
+  check, which covers the macros' inputs, passed on both.
 - No useful skew. The west port registers arrive within 16.5 ps of the
   mean, and moving them later would cost their hold as much at FF as it
   gives setup at SS, since the ports' hold limit counts from the same

@@ -542,7 +542,7 @@ are from the bench before the reset windows of the assertion pipeline and
 the races. The sign-off run of the
 review changes (``--only lock,design,bench,coverage,mutants``) passed
 coverage and mutants again, with the same four survivors at the same
-lines (the skid tail now at ``cva_slab_writer.v:121``), in 1,196 s.
+lines (the skid tail then at ``cva_slab_writer.v:121``), in 1,196 s.
 
 Sign-off's mutant check catches 26 of the 30 mutants drawn over all modules
 (86.7% against 85%) and all 20 in control logic (100% against 70%). Ten of
@@ -571,7 +571,7 @@ Four stay survivors. The first two need an internal state that no input
 sequence reaches. The last two change a register of the read path only
 while its word cannot reach the staging registers of the window former:
 
-- ``cva_slab_writer.v:121``, the skid's tail write stuck at 0. The skid
+- ``cva_slab_writer.v:125``, the skid's tail write stuck at 0. The skid
   takes a beat only when the packer holds a full word that the IN write
   queue refuses, and the queue refuses only with two words waiting. Only L1
   reads the input rows. By the ring table of the specification, slots 0 and
@@ -633,7 +633,7 @@ while its word cannot reach the staging registers of the window former:
 
 Two mutants of the release draw over all modules and one in control logic
 change no output, and the check replaced them once its proofs showed that.
-One of them, ``cva_sequencer.v:208``, ``count2 < half_rows`` stuck at 1 in
+One of them, ``cva_sequencer.v:215``, ``count2 < half_rows`` stuck at 1 in
 ``ready[2]``, needs a proof close to the check's time limit. The term is
 redundant: ``need2`` is ``2 * count2 + 2``, so while ``count2`` is at
 least ``half_rows`` (``2 * strip_quads``) the other term asks for at least
@@ -672,10 +672,10 @@ of its branches (517 of 525), against 90% each.
 
 These lines remain unreached, and no port traffic reaches them:
 
-- The skid of ``cva_slab_writer.v`` (lines 99, 110, 111, 116 and 119) and
-  the arm of line 181 for a word that waits in the packer, because the IN
+- The skid of ``cva_slab_writer.v`` (lines 103, 114, 115, 120 and 123) and
+  the arm of line 185 for a word that waits in the packer, because the IN
   queue never refuses a word (see the first survivor above).
-- ``cva_sequencer.v:271``, a strip that ends while its last job is still
+- ``cva_sequencer.v:278``, a strip that ends while its last job is still
   out. With ``agg_ready`` at 1 the end of the strip and the last job's done
   reach the sequencer at the same edge, two edges after the last beat is
   taken (edges 488,571 and 488,573 of an earlier ``core_reset`` run, seen
@@ -711,11 +711,10 @@ Spare cell check
 
 ``make check-spares`` runs ``scripts/check_spares.tcl`` on the final
 database of each revision; ``doc/physical.rst`` (Checks) lists what it
-holds. On commit ``a052c57`` it passed on both: 68 clusters, 680 spare
-cells and 136 tie cells, 93.2 um2, every logic cell within 35.7 um of a
-cluster and every cell of the dense units within 15.1 um, and revision B's
-816 entries equal to revision A's. The release run of release 1.1 (commit
-``a5a2a4b``) passed it on both revisions with the same figures.
+holds. On the layouts of ``runs/events-1.rst`` it passed on both: 74
+clusters, 740 spare cells and 148 tie cells, 101.4 um2, every logic cell
+within 34.9 um of a cluster and every cell of the dense units within
+15.4 um, and revision B's 888 entries equal to revision A's.
 
 ``make check-spares-faults`` gives the check three bad databases written
 from revision A's final one by ``scripts/spare_faults.tcl``. The database
@@ -1018,21 +1017,20 @@ The bench passes both ways and checks the same outcomes, but at 0.833 ns
 these two runs no longer test a reset that falls just before an edge or a
 pulse that no edge samples. Revision A's runs at 0.909 ns, on the same
 RTL, keep those alignments, so the grade's RTL is covered for them by
-revision A's sign-off (release 1.1 and every later run of
-``signoff/pisanite_cva.toml``). The bench may not change in release 1.3.
+revision A's sign-off (every run of ``signoff/pisanite_cva.toml``).
 
-Results at 0.833 ns (``signoff run signoff/pisanite_cva_1200.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit ``ecbc8ec``):
+Results at 0.833 ns, from the grade's record run beside revision A's
+(``runs/events-1.rst``):
 
 =============================== ============================= =============================
 figure                          grade, 0.833 ns               revision A, 0.909 ns
 =============================== ============================= =============================
-bench runs                      11 of 11 items pass           11 of 11
+bench runs                      13 of 13 items pass           13 of 13
 cycles per slab row             61,873                        61,873
 lines                           98.96%                        99.0%
 branches                        98.48%                        98.5%
 mutants                         26 of 30, control 20 of 20    26 of 30, control 20 of 20
-survivors                       the same four                 cva_slab_writer.v:121,
+survivors                       the same four                 cva_slab_writer.v:125,
                                                               cva_act_banks.v:125, :378 (two)
 =============================== ============================= =============================
 

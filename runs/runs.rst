@@ -51,6 +51,9 @@ release 1.2, revision B1  ``6c45f56``  release         +16.7    0         +13.7 
 1.2 GHz, hold trim        ``ecbc8ec``  sign-off timing +15.6    0         +13.8    59         0     8,970
 1.2 GHz, port buffers     ``6900e4e``  ECO stage       +10.1    0         +13.7    n/a        0     n/a
 1.2 GHz, ECO target 15 ps ``3c8e356``  ECO stage       +17.6    0         +13.7    83         0     8,972
+events, record, A         ``a26acaa``  sign-off        +25.9    0         +13.5    62         0     8,993
+events, record, B         ``a26acaa``  sign-off        +23.1    0         +13.5    n/a        0     9,003
+events, record, grade     ``a26acaa``  sign-off        +23.8    0         +12.0    81         0     8,983
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -85,3 +88,9 @@ Records:
   sign-off reading and own checks of its database.
 - ``g1200-2.rst``: the grade's port buffers beside every pin, which made
   the views read back, and the ECO stage's setup target.
+- ``release-1.3.rst``: the 1.2 GHz grade's record run and the rehearsal
+  of its release call, whose release run did not run.
+- ``events-1.rst``: the event crossing mended, the static drop held to the
+  tile's 1%, every configuration laid out again, and the faults met on the
+  way (the spare plan at a macro gap, the reset synchronizer's select, the
+  port buffers); the record runs of all five configurations.
