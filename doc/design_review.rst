@@ -387,3 +387,9 @@ change failed.
        goal, and M8 and M9 run at a 10.8 um pitch, so that M8 feeds each
        M7 strap twice as often.
      - Sign-off ``ir`` and ``goals`` in every configuration.
+
+Results: ``reset_events`` and ``event_bursts`` fail on the RTL before the
+mend (17 and 8 failed checks) and pass on the current RTL in the
+simulator and in every record run of ``runs/events-1.rst`` (V1, V2). The
+record runs of A, B and the 1.2 GHz grade measured 0.71%, 0.71% and 0.76%
+on VDD and 0.63% on VSS, and their ``ir_drop_pct`` goals passed (V3).
