@@ -54,6 +54,8 @@ release 1.2, revision B1  ``6c45f56``  release         +16.7    0         +13.7 
 events, record, A         ``a26acaa``  sign-off        +25.9    0         +13.5    62         0     8,993
 events, record, B         ``a26acaa``  sign-off        +23.1    0         +13.5    n/a        0     9,003
 events, record, grade     ``a26acaa``  sign-off        +23.8    0         +12.0    81         0     8,983
+events, record, A1        ``a26acaa``  sign-off        +26.4    0         +13.5    n/a        0     8,993
+events, record, B1        ``a26acaa``  sign-off        +27.4    0         +13.5    n/a        0     9,003
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:

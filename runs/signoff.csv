@@ -28,35 +28,35 @@ pisanite_cva_1200,synth_cells,45571
 pisanite_cva_1200,timed_endpoints,70114
 pisanite_cva_1200,wire_length_um,1.07343e+06
 pisanite_cva_a1,bench_row_cycles,61873
-pisanite_cva_a1,cell_area_um2,8800.58
+pisanite_cva_a1,cell_area_um2,8993.22
 pisanite_cva_a1,core_area_um2,107390
 pisanite_cva_a1,die_area_um2,110298
 pisanite_cva_a1,eco_cells_changed,0
-pisanite_cva_a1,excepted_endpoints,14
+pisanite_cva_a1,excepted_endpoints,12
 pisanite_cva_a1,exceptions,8
-pisanite_cva_a1,hold_slack_ns,0.013792
+pisanite_cva_a1,hold_slack_ns,0.013466
 pisanite_cva_a1,max_delays_ns,2.727
 pisanite_cva_a1,period_ns,0.909
-pisanite_cva_a1,power_mw,184.712
-pisanite_cva_a1,setup_slack_ns,0.015473
-pisanite_cva_a1,synth_cells,44949
-pisanite_cva_a1,timed_endpoints,70115
-pisanite_cva_a1,wire_length_um,1.05567e+06
+pisanite_cva_a1,power_mw,185.08
+pisanite_cva_a1,setup_slack_ns,0.026359
+pisanite_cva_a1,synth_cells,45537
+pisanite_cva_a1,timed_endpoints,70114
+pisanite_cva_a1,wire_length_um,1.0628e+06
 pisanite_cva_b1,bench_row_cycles,61873
-pisanite_cva_b1,cell_area_um2,8813.74
+pisanite_cva_b1,cell_area_um2,9002.87
 pisanite_cva_b1,core_area_um2,107390
 pisanite_cva_b1,die_area_um2,110298
 pisanite_cva_b1,eco_cells_changed,0
-pisanite_cva_b1,excepted_endpoints,14
+pisanite_cva_b1,excepted_endpoints,12
 pisanite_cva_b1,exceptions,8
-pisanite_cva_b1,hold_slack_ns,0.013694
+pisanite_cva_b1,hold_slack_ns,0.013477
 pisanite_cva_b1,max_delays_ns,2.727
 pisanite_cva_b1,period_ns,0.909
-pisanite_cva_b1,power_mw,184.725
-pisanite_cva_b1,setup_slack_ns,0.016654
-pisanite_cva_b1,synth_cells,44949
-pisanite_cva_b1,timed_endpoints,70115
-pisanite_cva_b1,wire_length_um,1.06596e+06
+pisanite_cva_b1,power_mw,185.088
+pisanite_cva_b1,setup_slack_ns,0.027404
+pisanite_cva_b1,synth_cells,45537
+pisanite_cva_b1,timed_endpoints,70114
+pisanite_cva_b1,wire_length_um,1.0712e+06
 pisanite_cva_revb,bench_row_cycles,61873
 pisanite_cva_revb,cell_area_um2,9002.87
 pisanite_cva_revb,core_area_um2,107390
