@@ -38,12 +38,12 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl flow/spare_list.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: irq-sources sim-irq irq-synth check-irq-bench-faults a1 b1 check-base check-base-fault signoff-eco signoff-a1 signoff-b1 record-eco record-a1 record-b1 views-a1 views-b1 check-views-a1 check-views-b1 check-spares-a1 check-spares-b1 check-spares-faults-eco
+.PHONY: irq-sources sim-irq irq-synth equivalence-irq check-splice-faults check-irq-bench-faults a1 b1 check-base check-base-fault signoff-eco signoff-a1 signoff-b1 record-eco record-a1 record-b1 views-a1 views-b1 check-views-a1 check-views-b1 check-spares-a1 check-spares-b1 check-spares-faults-eco
 .PHONY: congestion-picture path-classes spare-picture check-spares check-spares-a check-spares-b check-spares-faults
 .PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b record record-a record-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
 all: check equivalence picture final spare-picture revb check-revb check-spares views check-views \
-    irq-sources irq-synth a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1 \
+    irq-sources irq-synth equivalence-irq check-splice-faults a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1 \
     g1200-final g1200-picture g1200-spare-picture g1200-congestion-picture g1200-path-classes views-g1200 \
     check-spares-g1200
 
@@ -568,10 +568,15 @@ $(IRQ_TB): tb/pisanite_cva_tb.sv $(IRQ_ECO)/tb.patch
 
 irq-sources: $(IRQ_RTL) $(IRQ_TB)
 
-# The patched RTL synthesized as the frozen RTL was: the netlist that the
-# sign-off of A1 and B1 compares the patched layouts with.
+# The patched RTL synthesized as the frozen RTL was. Synthesis builds the multipliers of a new
+# run in another form than those of revision A, which the patched layouts keep, so the reference
+# of A1 and B1 is spliced: revision A's netlist, with the next-state cones of the register file's
+# registers (the only ones that the patch changes) taken from this synthesis.
 IRQ_SYNTH_DIR := $(IRQ_DIR)/synth
 IRQ_SYNTH_NETLIST := $(IRQ_SYNTH_DIR)/pisanite_cva.v
+IRQ_REFERENCE_DIR := $(IRQ_DIR)/reference
+IRQ_REFERENCE := $(IRQ_REFERENCE_DIR)/pisanite_cva.v
+IRQ_SPLICED_REGISTERS := u_regs.*
 
 $(STAMPS)/irq_synth.sha: $(IRQ_RTL) FORCE
 	@$(STAMP) $@ tools/synth.tcl constraints/func.sdc $(IRQ_RTL_FILES)
@@ -582,7 +587,42 @@ $(IRQ_SYNTH_NETLIST): $(STAMPS)/irq_synth.sha
 	$(call synthesize_files,$(IRQ_SYNTH_DIR),$(IRQ_RTL_FILES)) > $(IRQ_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 20 $(IRQ_SYNTH_DIR)/synth.log; exit 1; }
 
-irq-synth: $(IRQ_SYNTH_NETLIST)
+$(IRQ_REFERENCE): $(SYNTH_NETLIST) $(IRQ_SYNTH_NETLIST) scripts/splice_cones.py
+	mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/splice_cones.py $(addprefix --lib ,$(CELL_MODEL_LIBS) $(MACRO_LIBS)) \
+	    --register '$(IRQ_SPLICED_REGISTERS)' $(SYNTH_NETLIST) $(IRQ_SYNTH_NETLIST) $@ > $(@D)/splice.log 2>&1 \
+	    || { cat $(@D)/splice.log; rm -f $@; exit 1; }
+
+irq-synth: $(IRQ_SYNTH_NETLIST) $(IRQ_REFERENCE)
+
+# The spliced reference proved equal to the patched RTL, as revision A's netlist is to the frozen RTL
+# (the equivalence target), with revision A's synthesis stages as hints.
+equivalence-irq: $(IRQ_REFERENCE) $(IRQ_RTL)
+	$(MAKE) equivalence EQUIV_DIR=build/eqcheck_irq EQUIV_NETLIST=$(IRQ_REFERENCE) \
+	    EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_RTL_FILES="$(IRQ_RTL_FILES)"
+
+# The splice on bad inputs: a register pattern that matches nothing, and a changed netlist that has
+# lost a register of the base. Each must stop with its error and leave no netlist.
+SPLICE_FAULT_DIR := $(IRQ_DIR)/splice_faults
+check-splice-faults: $(SYNTH_NETLIST) $(IRQ_SYNTH_NETLIST)
+	rm -rf $(SPLICE_FAULT_DIR)
+	mkdir -p $(SPLICE_FAULT_DIR)
+	awk '/^  DFFHQNx1_ASAP7_75t_R .u_regs.s_axi_rdata.1.\$$_DFFE_PP_  \($$/ {skip=1} !skip {print} skip && /^  \);$$/ {skip=0}' \
+	    $(IRQ_SYNTH_NETLIST) > $(SPLICE_FAULT_DIR)/changed_lost_register.v
+	! cmp -s $(IRQ_SYNTH_NETLIST) $(SPLICE_FAULT_DIR)/changed_lost_register.v
+	@status=0; for case in "no_match:u_none.*:$(IRQ_SYNTH_NETLIST):matches no register" \
+	        "lost_register:u_regs.*:$(SPLICE_FAULT_DIR)/changed_lost_register.v:registers or macros differ"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; pattern=$${rest%%:*}; rest=$${rest#*:}; changed=$${rest%%:*}; \
+	    expected=$${rest#*:}; out=$(SPLICE_FAULT_DIR)/$$name.v; \
+	    python3 scripts/splice_cones.py $(addprefix --lib ,$(CELL_MODEL_LIBS) $(MACRO_LIBS)) --register "$$pattern" \
+	        $(SYNTH_NETLIST) $$changed $$out > $(SPLICE_FAULT_DIR)/$$name.log 2>&1; code=$$?; \
+	    if [ $$code -ne 0 ] && [ ! -e $$out ] && grep -q "$$expected" $(SPLICE_FAULT_DIR)/$$name.log; then \
+	        echo "splice on $$name failed, as it should: $$(cat $(SPLICE_FAULT_DIR)/$$name.log)"; \
+	    else \
+	        echo "splice on $$name did not fail as it should (exit $$code)"; cat $(SPLICE_FAULT_DIR)/$$name.log; status=1; \
+	    fi; \
+	done; exit $$status
 
 # Every bench run of the change's design file on the patched RTL.
 sim-irq: $(IRQ_RTL) $(IRQ_TB)
@@ -777,7 +817,7 @@ check-base-fault: $(A1_DIR)/6_final.def $(B1_DIR)/6_final.def $(REVB_DIR)/6_fina
 # METAL-ONLY CHANGE SIGN-OFF
 # Then A1 and B1 run side by side, each with its own checks, its views and the sign-off command.
 signoff-eco: check-base
-	$(MAKE) irq-sources irq-synth a1 b1 $(CELL_MODELS)
+	$(MAKE) irq-sources irq-synth equivalence-irq check-splice-faults a1 b1 $(CELL_MODELS)
 	$(MAKE) -j 2 signoff-a1 signoff-b1
 
 signoff-a1: final

@@ -12,7 +12,7 @@ layout = "build/a1"
 start = "build/flow"
 
 [files]
-synth = "build/irq_pending/synth/pisanite_cva.v"
+synth = "build/irq_pending/reference/pisanite_cva.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
