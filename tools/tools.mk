@@ -60,8 +60,12 @@ define run_equivalence
 	    cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v)
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_CHECK) > check.log 2>&1; status=$$?; tail -n 3 check.log; exit $$status
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_CHECK) > check.log 2>&1; status=$$?; tail -n 3 check.log; \
+	    echo $$status > exit_status; exit $$status
 endef
+
+# The check's exit status when it found a difference; 0 is a proof, and any other status is no answer.
+EQUIV_DIFFERENCE_STATUS := 1
 
 # LAYOUT
 LAYOUT = laypnr -no_init -no_splash -exit -threads 8
