@@ -38,12 +38,12 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl flow/spare_list.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: irq-sources sim-irq irq-synth equivalence-irq check-splice-faults check-irq-bench-faults a1 b1 check-base check-base-fault signoff-eco signoff-a1 signoff-b1 record-eco record-a1 record-b1 views-a1 views-b1 check-views-a1 check-views-b1 check-spares-a1 check-spares-b1 check-spares-faults-eco
+.PHONY: irq-sources sim-irq irq-synth equivalence-irq equivalence-a1 equivalence-b1 check-equivalence-fault-a1 check-splice-faults check-irq-bench-faults a1 b1 check-base check-base-fault signoff-eco signoff-a1 signoff-b1 record-eco record-a1 record-b1 views-a1 views-b1 check-views-a1 check-views-b1 check-spares-a1 check-spares-b1 check-spares-faults-eco
 .PHONY: congestion-picture path-classes spare-picture check-spares check-spares-a check-spares-b check-spares-faults
 .PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b record record-a record-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
 all: check equivalence picture final spare-picture revb check-revb check-spares views check-views \
-    irq-sources irq-synth equivalence-irq check-splice-faults a1 b1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1 \
+    irq-sources irq-synth equivalence-irq check-splice-faults a1 b1 equivalence-a1 equivalence-b1 check-equivalence-fault-a1 check-spares-a1 check-spares-b1 views-a1 views-b1 check-views-a1 check-views-b1 \
     g1200-final g1200-picture g1200-spare-picture g1200-congestion-picture g1200-path-classes views-g1200 \
     check-spares-g1200
 
@@ -602,6 +602,26 @@ equivalence-irq: $(IRQ_REFERENCE) $(IRQ_RTL)
 	$(MAKE) equivalence EQUIV_DIR=build/eqcheck_irq EQUIV_NETLIST=$(IRQ_REFERENCE) \
 	    EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_RTL_FILES="$(IRQ_RTL_FILES)"
 
+# The final netlists of A1 and B1 proved equal to the patched RTL, with the patched synthesis's stages
+# as hints: with revision A's, the search found no relation between the register file's registers and
+# gave no answer. The bad input is A1's netlist against the frozen RTL, where a difference must be found.
+equivalence-a1 equivalence-b1: equivalence-%: $(IRQ_SYNTH_NETLIST) $(IRQ_RTL) build/%/6_final.def
+	$(MAKE) equivalence EQUIV_DIR=build/eqcheck_$* EQUIV_NETLIST=build/$*/6_final.v EQUIV_REMOVED_PORTS=scan_out \
+	    EQUIV_STAGES=$(IRQ_SYNTH_DIR)/stages EQUIV_RTL_FILES="$(IRQ_RTL_FILES)"
+
+EQUIV_FAULT_DIR := build/eqcheck_a1_frozen
+EQUIV_FAULT_NETLIST ?= $(A1_DIR)/6_final.v
+check-equivalence-fault-a1: $(A1_DIR)/6_final.def
+	@$(MAKE) equivalence EQUIV_DIR=$(EQUIV_FAULT_DIR) EQUIV_NETLIST=$(EQUIV_FAULT_NETLIST) EQUIV_REMOVED_PORTS=scan_out \
+	    > $(EQUIV_FAULT_DIR).log 2>&1; \
+	status=$$(cat $(EQUIV_FAULT_DIR)/exit_status 2>/dev/null); \
+	if [ "$$status" = "$(EQUIV_DIFFERENCE_STATUS)" ]; then \
+	    echo "$(EQUIV_FAULT_NETLIST) against the frozen RTL: a difference was found, as it should be"; \
+	else \
+	    echo "$(EQUIV_FAULT_NETLIST) against the frozen RTL: no difference found (status '$$status'), where one must be"; \
+	    tail -n 5 $(EQUIV_FAULT_DIR).log; exit 1; \
+	fi
+
 # The splice on bad inputs: a register pattern that matches nothing, and a changed netlist that has
 # lost a register of the base. Each must stop with its error and leave no netlist.
 SPLICE_FAULT_DIR := $(IRQ_DIR)/splice_faults
@@ -817,7 +837,8 @@ check-base-fault: $(A1_DIR)/6_final.def $(B1_DIR)/6_final.def $(REVB_DIR)/6_fina
 # METAL-ONLY CHANGE SIGN-OFF
 # Then A1 and B1 run side by side, each with its own checks, its views and the sign-off command.
 signoff-eco: check-base
-	$(MAKE) irq-sources irq-synth equivalence-irq check-splice-faults a1 b1 $(CELL_MODELS)
+	$(MAKE) irq-sources irq-synth equivalence-irq check-splice-faults a1 b1 equivalence-a1 equivalence-b1 \
+	    check-equivalence-fault-a1 $(CELL_MODELS)
 	$(MAKE) -j 2 signoff-a1 signoff-b1
 
 signoff-a1: final

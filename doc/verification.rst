@@ -928,6 +928,10 @@ whole sign-off runs of A1 and B1            bench, gatesim (16), coverage, mutan
 (record)                                    rtl pass in both
 whole sign-off runs of A1 and B1            the same pass in both, at the release bars; mutants
 (release call, commit ``6c45f56``)          26 of 30 and 20 of 20 (``runs/release-1.2.rst``)
+whole sign-off runs of A1 and B1 on the     bench, gatesim (20), coverage, mutants, rtl and
+new layouts (record, commit ``3c77bf2``)    equiv against the spliced reference (12,106 of
+                                            12,106 registers) pass in both; mutants 26 of 30
+                                            and 20 of 20 (``runs/events-1.rst``)
 =========================================== ===================================================
 
 The mutant draw over the patched RTL left the same four survivors as
@@ -942,11 +946,43 @@ Bad inputs, each with ``make check-irq-bench-faults``, which CI runs:
   answered 00, 10 expected", and the same for the write). The other six
   runs pass.
 
-The layout of each new revision is proved equal to the patched RTL by the
-equivalence step (``make equivalence`` with the patched RTL and netlist,
-"EQUIVALENT"), and A1's netlist against the frozen RTL was shown to fail
-it ("NOT-EQUIVALENT"). Sign-off's ``equiv`` and ``rtl`` checks compare the
-final netlists with the resynthesised patched RTL and with the patched RTL.
+Sign-off's ``rtl`` check compares the final netlists of A1 and B1 with
+the patched RTL, and its ``equiv`` check with a reference netlist,
+``build/irq_pending/reference/pisanite_cva.v``. The patched layouts keep
+revision A's synthesized multipliers, which a new synthesis of the patched
+RTL builds in another form, and against such a netlist ``equiv`` left the
+289 ``u_mac.product`` registers undecided. The reference is therefore
+spliced by ``scripts/splice_cones.py`` (``make irq-synth``): revision A's
+synthesized netlist, with the next-state cones (every input pin but the
+clock) of the 94 registers of ``u_regs``, the only logic that the patch
+changes, taken from the patched RTL's synthesis. It copies 284 cells and
+removes the 227 cells of A's that are left without a load. It reads pin
+directions from the Liberty views, and stops without writing a netlist if
+the register pattern matches nothing, if the two netlists differ in their
+registers, macros or a register's clock, or if a copied cone reaches a net
+that the base lacks.
+
+- ``make equivalence-irq`` proves the reference equal to the patched RTL
+  with the equivalence step, as ``make equivalence`` does revision A's
+  netlist and the frozen RTL, with A's synthesis stages as hints:
+  "EQUIVALENT", with ``scan_en`` at 0.
+- ``make check-splice-faults`` gives the splice a pattern that matches no
+  register, and a patched netlist with ``u_regs.s_axi_rdata[1]`` removed.
+  Each stopped with its own error and wrote no netlist.
+- ``make equivalence-a1`` and ``equivalence-b1`` prove the final netlists
+  of A1 and B1 equal to the patched RTL with the equivalence step, the scan
+  outputs left out and the patched synthesis's stages as hints: "EQUIVALENT"
+  for both. With revision A's stages as hints the same step gave no answer
+  on both netlists after about nine minutes (exit 2, no relation found
+  between the register file's registers).
+- ``make check-equivalence-fault-a1`` runs the step on A1's netlist against
+  the frozen RTL, where it must find a difference: it found one at
+  ``s_axi_bresp[1]``. Given revision A's netlist instead
+  (``EQUIV_FAULT_NETLIST``), which equals the frozen RTL, the check failed,
+  as it must.
+
+These ran on the layouts of the record runs at commit ``3c77bf2``
+(``runs/events-1.rst``).
 
 ``make check-spares-a1`` and ``check-spares-b1`` run the spare check with
 the change's gate list (``USED``): the 18 listed spares must be the only

@@ -151,10 +151,66 @@ same netlists, against the patched RTL, with 340 of 41,107 compare points
 resting on 20,000 random cycles. Every other check passed: frozen 15 of
 15, no cell added, removed, moved or resized, 41 nets rerouted, setup
 +26.4 and +27.4 ps, hold +13.5 ps, IR drop VDD 0.71% and VSS 0.63%.
-Both rows stand in ``signoff/pending``. A reference that keeps A's
-multipliers (the multiplier array synthesized as a kept module in every
-configuration, or the patched RTL synthesized against A's netlist) is the
-next step.
+Both rows stood in ``signoff/pending`` until the reference was spliced
+(below).
+
+Reference of A1 and B1 spliced, and their record runs
+-----------------------------------------------------
+
+Commit ``3c77bf2`` gives A1 and B1 a reference that keeps revision A's
+multipliers: ``scripts/splice_cones.py`` (``make irq-synth``) takes
+revision A's synthesized netlist and replaces the next-state cones of the
+94 registers of ``u_regs`` (the register file, the only logic that the
+patch changes) with those of the patched RTL's synthesis: 284 cells
+copied, 227 cells of A's left without a load removed. The splice reads the
+pin directions from the Liberty views and stops without writing a netlist
+if the pattern matches no register, if the two netlists differ in their
+registers, macros or a register's clock, or if a copied cone reaches a net
+that the base lacks. Both configurations name the spliced netlist as
+``files.synth``, and the two pending rows were removed.
+
+Checks of the reference on this build:
+
+- ``make equivalence-irq``, the equivalence step of the spliced reference
+  against the patched RTL with revision A's synthesis stages as hints:
+  "EQUIVALENT" (certificate accepted; compared with ``scan_en`` at 0).
+- ``make check-splice-faults``: a pattern that matches nothing stopped
+  with "pattern u_none.* matches no register", and the patched netlist
+  with ``u_regs.s_axi_rdata[1]`` removed stopped with "registers or macros
+  differ"; neither wrote a netlist.
+- The equivalence step of A1's and B1's final netlists against the patched
+  RTL, with ``scan_out`` left out: with revision A's synthesis stages as
+  hints it gave no answer on either after about nine minutes (exit 2: no
+  relation found between the registers; revision A's final netlist against
+  the frozen RTL, the same way, was proved in about two minutes). With the
+  patched synthesis's stages as hints both were proved "EQUIVALENT" in
+  under a minute; ``make equivalence-a1`` and ``equivalence-b1`` now run
+  it so. ``make check-equivalence-fault-a1``, A1's netlist against the
+  frozen RTL, found a difference at ``s_axi_bresp[1]``, and failed, as it
+  must, when given revision A's netlist in its place.
+
+``make record-eco`` at commit ``3c77bf2``, in a checkout whose build
+folder had been emptied, rebuilt synthesis, A, B, A1 and B1 (their final
+databases and DEF equal to ``runs/digests_ab.sha256`` and
+``runs/digests_a1b1.sha256``), then ran ``record-a1`` and ``record-b1``
+side by side, each ``signoff run -j 7 --record``, from 14:08 UTC to 15:08 (A1) and
+15:19 UTC (B1)
+with nothing else on the machine::
+
+    [A1] PASS  equiv        6 of 6 items passed, 129 s
+    [A1] SIGNOFF PASS pisanite_cva_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    [B1] PASS  equiv        6 of 6 items passed, 127 s
+    [B1] SIGNOFF PASS pisanite_cva_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``equiv`` proved 12,106 of 12,106 registers' next states, 111 of 111
+outputs and 4,678 of 4,678 macro inputs equal to the spliced reference,
+with ``scan_en`` and ``test_mode`` at 0. ``rtl`` passed as before, with
+340 of 41,107 compare points resting on random cycles. The other figures
+equal those of the runs at ``a26acaa``: setup +26.4 and +27.4 ps, hold
++13.5 ps, IR drop VDD 0.71% and VSS 0.63%, frozen 15 of 15 with no cell
+added, removed, moved or resized and 41 nets rerouted, mutants 26 of 30
+and 20 of 20 with the same four survivors. The synthesized cell count of
+``runs/signoff.csv`` is now that of the spliced reference, 46,061.
 
 Figures of the record runs beside those of the earlier layouts (releases
 1.1 and 1.2 for A and B, the grade's record run of release 1.3):

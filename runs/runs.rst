@@ -56,6 +56,8 @@ events, record, B         ``a26acaa``  sign-off        +23.1    0         +13.5 
 events, record, grade     ``a26acaa``  sign-off        +23.8    0         +12.0    81         0     8,983
 events, record, A1        ``a26acaa``  sign-off        +26.4    0         +13.5    n/a        0     8,993
 events, record, B1        ``a26acaa``  sign-off        +27.4    0         +13.5    n/a        0     9,003
+spliced reference, A1     ``3c77bf2``  sign-off        +26.4    0         +13.5    n/a        0     8,993
+spliced reference, B1     ``3c77bf2``  sign-off        +27.4    0         +13.5    n/a        0     9,003
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -95,4 +97,5 @@ Records:
 - ``events-1.rst``: the event crossing mended, the static drop held to the
   tile's 1%, every configuration laid out again, and the faults met on the
   way (the spare plan at a macro gap, the reset synchronizer's select, the
-  port buffers); the record runs of all five configurations.
+  port buffers); the record runs of all five configurations, and A1's
+  and B1's again with a spliced reference netlist.

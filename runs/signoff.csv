@@ -39,7 +39,7 @@ pisanite_cva_a1,max_delays_ns,2.727
 pisanite_cva_a1,period_ns,0.909
 pisanite_cva_a1,power_mw,185.08
 pisanite_cva_a1,setup_slack_ns,0.026359
-pisanite_cva_a1,synth_cells,45537
+pisanite_cva_a1,synth_cells,46061
 pisanite_cva_a1,timed_endpoints,70114
 pisanite_cva_a1,wire_length_um,1.0628e+06
 pisanite_cva_b1,bench_row_cycles,61873
@@ -54,7 +54,7 @@ pisanite_cva_b1,max_delays_ns,2.727
 pisanite_cva_b1,period_ns,0.909
 pisanite_cva_b1,power_mw,185.088
 pisanite_cva_b1,setup_slack_ns,0.027404
-pisanite_cva_b1,synth_cells,45537
+pisanite_cva_b1,synth_cells,46061
 pisanite_cva_b1,timed_endpoints,70114
 pisanite_cva_b1,wire_length_um,1.0712e+06
 pisanite_cva_revb,bench_row_cycles,61873

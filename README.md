@@ -26,16 +26,19 @@ that revision B's pins use (`runs/6_final_revb.png`; A1's used spares in
 
 ## Status
 
-The layouts that `make` builds at commit `a26acaa` went through record
-runs: one whole `signoff run --record` for each configuration
-(`runs/events-1.rst`). A, B and the 1.2 GHz grade are signed off; A1 and
-B1 are not, because their equivalence check is undecided (Open). Their final databases and DEF are held by
-`make check-base` (`runs/digests_ab.sha256`, `runs/digests_a1b1.sha256`).
+The layouts that `make` builds, the same from commit `a26acaa` on, went
+through record runs: one whole `signoff run --record` for each
+configuration (`runs/events-1.rst`), A, B and the 1.2 GHz grade at
+`a26acaa`, A1 and B1 at `3c77bf2`, whose reference netlist for the
+equivalence check is spliced (`doc/verification.rst`, IRQ_PENDING). All
+five are signed off. The final databases and DEF of A, B, A1 and B1 are
+held by `make check-base` (`runs/digests_ab.sha256`,
+`runs/digests_a1b1.sha256`).
 
     [A] SIGNOFF PASS pisanite_cva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     [B] SIGNOFF PASS pisanite_cva_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    [A1] SIGNOFF FAIL pisanite_cva_a1 (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
-    [B1] SIGNOFF FAIL pisanite_cva_b1 (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+    [A1] SIGNOFF PASS pisanite_cva_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    [B1] SIGNOFF PASS pisanite_cva_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     [G] SIGNOFF PASS pisanite_cva_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The own checks of every configuration passed on the same layouts (the
@@ -46,8 +49,8 @@ inputs, the digest check and its bad inputs, and the views read back
 (VIEWS PASS for all five). `.ci/run` on a fresh clone of `06c2491` with an
 empty HOME printed `ci: 14 passed, 0 failed`.
 
-Which run signs off which: the record runs above sign off A, B and the
-grade of this build. The release call, `make signoff` on a fresh clone, has not run on it; the
+Which run signs off which: the record runs above sign off all five
+configurations of this build. The release call, `make signoff` on a fresh clone, has not run on it; the
 layouts of releases 1.0 to 1.2 are signed off by their own release runs
 (Releases).
 
@@ -81,10 +84,10 @@ Targets against the record runs:
 | clocks | port registers within 30 ps of the mean | 15.7 ps; skew 29.8 ps; slew 27.4 ps | 15.6 ps; 29.8 ps; 27.4 ps | 15.7 ps; 29.8 ps; 27.4 ps | 15.6 ps; 29.8 ps; 27.4 ps | 16.9 ps; 32.5 ps; 33.9 ps | sign-off clocks, `make clock-report` |
 | throughput | at most 92,000 cycles per slab row | 61,873 | 61,873 | 61,873 | 61,873 | 61,873 (51.5 us a row) | bench workload run |
 | outline | die area at most 110,300 um2 | 110,298 um2 | the same | the same | the same | the same | sign-off goals |
-| cells | about 50,000 (limit 100,000) | 46,004 synthesized, 59,998 placed | 60,027 placed | 45,537 synthesized (patched RTL), 59,998 placed | 60,027 placed | 45,571, 59,237 | sign-off size and placement |
+| cells | about 50,000 (limit 100,000) | 46,004 synthesized, 59,998 placed | 60,027 placed | 46,061 in the reference, 59,998 placed | 60,027 placed | 45,571, 59,237 | sign-off size and placement |
 | SLVT share | at most 35% of cells | 2.9% | 2.9% | 2.9% | 2.9% | 3.9% | cell-mix check on the final DEF |
 | routing | no violation, signals on M1 to M7 | 0 violations, 1,062,141 um | 0, 1,070,550 um | 0, 1,062,800 um | 0, 1,071,202 um | 0, 1,073,434 um | sign-off routing |
-| function | bench (9 runs, 10 with IRQ_PENDING), gate-level runs, equivalence | pass | pass | bench, gatesim, rtl, crossings pass; **equiv undecided** on 289 registers | the same as A1 | pass | sign-off bench, gatesim, equiv, rtl, crossings |
+| function | bench (9 runs, 10 with IRQ_PENDING), gate-level runs, equivalence | pass | pass | pass (equiv against the spliced reference) | pass | pass | sign-off bench, gatesim, equiv, rtl, crossings |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0%, 98.5%; 26 of 30, 20 of 20 | the same | 99.0%, 98.5%; 26 of 30, 20 of 20 | the same | the same | sign-off coverage and mutants |
 | IR drop | the tile's 1% of the 3% per rail | VDD 0.71%, VSS 0.63% | 0.71%, 0.63% | 0.71%, 0.63% | 0.71%, 0.63% | 0.76%, 0.63% | sign-off ir and goals |
 | power | workload at TT | 185.08 mW (macros 162.45) | 185.09 mW | 185.08 mW | 185.09 mW | 202.48 mW (macros 177.89) | sign-off power |
@@ -100,13 +103,6 @@ grade), as `doc/integration.rst` lists.
 
 Open:
 
-- **A1 and B1 are not signed off.** Their equivalence check left 289 of
-  12,106 registers (`u_mac.product`) undecided, in two record runs each,
-  the second with the machine nearly to itself. The layout netlist keeps
-  revision A's synthesized multipliers, and the reference, the patched RTL
-  synthesized apart, has them in another form. The rtl check passes on
-  the same netlists, with 340 of 41,107 compare points resting on random
-  cycles. Every other check passed. Listed in `signoff/pending`.
 - The release call of this build, `make signoff` on a fresh clone with its
   `--release` runs, has not run. Until it does, the build is recorded, not
   released.
@@ -122,7 +118,7 @@ Open:
 - At 0.833 ns two reset alignments of the bench move across a clock edge;
   the grade's RTL is A's, whose runs keep them (`doc/verification.rst`,
   The 1.2 GHz grade).
-- `signoff/pending` holds the two equivalence rows of A1 and B1 above.
+- `signoff/pending` is empty.
 
 ## Releases
 
@@ -144,7 +140,7 @@ release run and its figures.
 placement, the floorplan checks, equivalence of the synthesized netlist,
 clock tree, routing, fill, the GDS, the pictures, revision B, the spare
 cell checks and the hand-off views of both revisions, read back, revisions
-A1 and B1, and the 1.2 GHz grade with its pictures, path classes, spare
+A1 and B1 with their reference netlist and its proof against the patched RTL, and the 1.2 GHz grade with its pictures, path classes, spare
 check and views (its views are read back by the sign-off targets). Each
 stage is redone when the content of its inputs changes. The test command
 is
@@ -183,11 +179,13 @@ Other targets:
 | `make record`, `record-a`, `record-b` | renew the rows of A and B in `runs/signoff.csv` in whole sign-off runs of their own; never beside `make signoff` |
 | `make signoff` | every configuration: revision A to GDS, then A and B side by side, each with its own checks (spare checks included), its views read back and `signoff run --release`; then A1 and B1 the same way; then the 1.2 GHz grade alone (about 7.5 hours in all) |
 | `make irq-sources`, `make sim-irq`, `make check-irq-bench-faults` | the patched RTL and bench of A1 and B1 under `build/irq_pending/`, every bench run of `eco/irq_pending/design.json` on them, and each bench on the other RTL |
+| `make irq-synth`, `make equivalence-irq`, `make check-splice-faults` | the patched RTL synthesized, and A1's and B1's reference netlist spliced from it (`scripts/splice_cones.py`: revision A's netlist with the register file's next-state cones of the patched synthesis) into `build/irq_pending/reference/`; the reference proved equal to the patched RTL; the splice on two bad inputs, where it must stop |
+| `make equivalence-a1`, `equivalence-b1`, `check-equivalence-fault-a1` | A1's and B1's final netlists proved equal to the patched RTL; A1's against the frozen RTL, where a difference must be found |
 | `make a1`, `make b1` | the metal-only change on revision A's or B's final layout into `build/a1/` or `build/b1/`, with GDS and the spare picture (`eco/irq_pending/gates.tcl`; `gates_1_2.tcl` is release 1.2's gate list, outside the build, which runs at commit `6c45f56`) |
 | `make check-spares-a1`, `check-spares-b1`, `check-spares-faults-eco` | the spare check with the change's gate list, and on three bad inputs |
 | `make views-a1`, `views-b1`, `check-views-a1`, `check-views-b1` | hand-off views of A1 and B1, read back |
 | `make check-base`, `make check-base-fault` | A's, B's, A1's and B1's final databases and DEF against the digests of the recorded build (`runs/digests_ab.sha256`, `runs/digests_a1b1.sha256`), and the check on A1's layout in A's place and a changed A1 DEF, which it must fail on exactly those three files |
-| `make signoff-eco` | the release call of A1 and B1: A and B rebuilt and checked against their recorded digests, then A1 and B1 side by side with their own checks, views and `signoff run --release` |
+| `make signoff-eco` | the release call of A1 and B1: A and B rebuilt and checked against their recorded digests, the reference netlist spliced and proved equal to the patched RTL, the splice's bad inputs, A1's and B1's netlists proved equal to the patched RTL and A1's bad input, then A1 and B1 side by side with their own checks, views and `signoff run --release` |
 | `make record-eco` | renews the rows of A1 and B1 in `runs/signoff.csv` |
 | `make g1200`, `make g1200-STAGE` | the 1.2 GHz grade into `build/g1200/`: revision A's stages with the grade's constraints and settings (STAGE is any of synth, floorplan, place, cts, global-route, route, eco, final, picture, check, cell-mix-final, spare-picture, congestion-picture, path-classes) |
 | `make own-checks-g1200` | the grade's own checks: floorplan and cell mix, cell mix on the final DEF, scan shift through all chains, four-state run, clock report, spare check, pictures, path classes, views and their read-back |
