@@ -973,8 +973,8 @@ that the base lacks.
   of A1 and B1 equal to the patched RTL with the equivalence step, the scan
   outputs left out and the patched synthesis's stages as hints: "EQUIVALENT"
   for both. With revision A's stages as hints the same step gave no answer
-  on both netlists after about nine minutes (exit 2, no relation found
-  between the register file's registers).
+  on both netlists after about nine minutes, with 89 registers of the RTL
+  left without a partner.
 - ``make check-equivalence-fault-a1`` runs the step on A1's netlist against
   the frozen RTL, where it must find a difference: it found one at
   ``s_axi_bresp[1]``. Given revision A's netlist instead

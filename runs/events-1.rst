@@ -180,9 +180,10 @@ Checks of the reference on this build:
   differ"; neither wrote a netlist.
 - The equivalence step of A1's and B1's final netlists against the patched
   RTL, with ``scan_out`` left out: with revision A's synthesis stages as
-  hints it gave no answer on either after about nine minutes (exit 2: no
-  relation found between the registers; revision A's final netlist against
-  the frozen RTL, the same way, was proved in about two minutes). With the
+  hints it gave no answer on either after about nine minutes, with 89
+  registers of the RTL left without a partner (revision A's final
+  netlist against the frozen RTL, the same way, was proved in about two
+  minutes). With the
   patched synthesis's stages as hints both were proved "EQUIVALENT" in
   under a minute; ``make equivalence-a1`` and ``equivalence-b1`` now run
   it so. ``make check-equivalence-fault-a1``, A1's netlist against the
