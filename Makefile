@@ -7,6 +7,10 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 
+# The OpenROAD-flow-scripts tree whose ASAP7 platform the flow reads; the environment's wins.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 STAMP := scripts/content_stamp.sh
 STAMPS := build/stamps
 # The functional constraints of the layout being built, and the speed grade whose settings file
