@@ -46,8 +46,9 @@ steps of `make signoff` before its sign-off runs): floorplan and cell mix,
 scan shift through all 8 chains, the four-state run, the reset
 synchronizer test, the clock report, the spare checks and their bad
 inputs, the digest check and its bad inputs, and the views read back
-(VIEWS PASS for all five). `.ci/run` on a fresh clone of `06c2491` with an
-empty HOME printed `ci: 14 passed, 0 failed`.
+(VIEWS PASS for all five). `.ci/run` on a fresh clone of `708a4c8`, with
+an empty HOME and no environment but PATH, printed `ci: 14 passed, 0
+failed` in 541 s.
 
 Which run signs off which: the record runs above sign off all five
 configurations of this build. The release call, `make signoff` on a fresh clone, has not run on it; the
