@@ -243,6 +243,45 @@ read-back, and ``own-checks-g1200``). ``.ci/run`` on a fresh clone of
 ``06c2491`` with an empty HOME printed ``ci: 14 passed, 0 failed`` (3,936 s
 at the lowest priority, beside the record runs).
 
-Not run: the release call (``make signoff`` on a fresh clone with
-``--release``). The figures of the record runs are those that it will be
-held to.
+Release call of A1 and B1
+-------------------------
+
+``make signoff-eco`` on a fresh clone of commit ``9d85511``, standing
+beside the project as a checkout does, with an empty build folder and
+nothing else running on the machine (15 cores, 47 GB). It started at
+16:04:17 UTC. Synthesis and the layouts of A and B were rebuilt, and
+``make check-base`` found their final databases and DEF, and A1's and
+B1's, equal to ``runs/digests_ab.sha256`` and ``runs/digests_a1b1.sha256``
+(8 files OK). The patched sources, their synthesis and the spliced
+reference followed, then ``equivalence-irq``, ``equivalence-a1`` and
+``equivalence-b1`` ("EQUIVALENT", all three), ``check-splice-faults`` and
+``check-equivalence-fault-a1``, whose bad inputs failed as they must. A1
+and B1 then ran side by side, each with its own checks and
+``signoff run -j 7 --release`` (from 16:17 UTC; B1 ended at 17:19, A1 at
+17:22)::
+
+    [A1] SCAN PASS: 8 chains, 1972 edges
+    [A1] XSTATE PASS
+    [A1] CLOCK REPORT PASS
+    [A1] SPARES PASS
+    [A1] VIEWS PASS
+    [A1] PASS  record       17 of 17 items passed, 0 s
+    [A1] SIGNOFF PASS pisanite_cva_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    [A1] revision A1 own checks and sign-off: exit 0
+    [B1] SCAN PASS: 8 chains, 1972 edges
+    [B1] CLOCK REPORT PASS
+    [B1] SPARES PASS
+    [B1] VIEWS PASS
+    [B1] PASS  record       17 of 17 items passed, 0 s
+    [B1] SIGNOFF PASS pisanite_cva_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    [B1] revision B1 own checks and sign-off: exit 0
+    release end 2026-12-22T17:22:07Z exit 0 wall 4670 s
+
+The spare checks' and the digest check's bad inputs failed as they must.
+The figures equal the record runs': setup +26.4 and +27.4 ps, hold +13.5
+ps, IR drop VDD 0.71% and VSS 0.63%, 41 nets rerouted, and each ``record``
+check compared its 17 figures with ``runs/signoff.csv`` and passed.
+
+Not run: the release call of A, B and the 1.2 GHz grade (``make signoff``
+as a whole, about 7.5 hours). The figures of their record runs are those
+that it will be held to; the grade's release stays deferred.

@@ -58,6 +58,8 @@ events, record, A1        ``a26acaa``  sign-off        +26.4    0         +13.5 
 events, record, B1        ``a26acaa``  sign-off        +27.4    0         +13.5    n/a        0     9,003
 spliced reference, A1     ``3c77bf2``  sign-off        +26.4    0         +13.5    n/a        0     8,993
 spliced reference, B1     ``3c77bf2``  sign-off        +27.4    0         +13.5    n/a        0     9,003
+release call, A1          ``9d85511``  release         +26.4    0         +13.5    n/a        0     8,993
+release call, B1          ``9d85511``  release         +27.4    0         +13.5    n/a        0     9,003
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -98,4 +100,5 @@ Records:
   tile's 1%, every configuration laid out again, and the faults met on the
   way (the spare plan at a macro gap, the reset synchronizer's select, the
   port buffers); the record runs of all five configurations, and A1's
-  and B1's again with a spliced reference netlist.
+  and B1's again with a spliced reference netlist, and their release
+  call.

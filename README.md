@@ -51,9 +51,12 @@ an empty HOME and no environment but PATH, printed `ci: 14 passed, 0
 failed` in 541 s.
 
 Which run signs off which: the record runs above sign off all five
-configurations of this build. The release call, `make signoff` on a fresh clone, has not run on it; the
-layouts of releases 1.0 to 1.2 are signed off by their own release runs
-(Releases).
+configurations of this build. A1 and B1 also passed their release call,
+`make signoff-eco` on a fresh clone of `9d85511` (`signoff run --release`,
+both modes and the TT corner, 30 passed each, 78 minutes; the run is
+recorded in `runs/events-1.rst`). The release call of A, B and the grade,
+`make signoff` as a whole, has not run on this build. The layouts of
+releases 1.0 to 1.2 are signed off by their own release runs (Releases).
 
 This build mends the event crossing between the core and the register
 file (`doc/microarchitecture.rst`, Crossings between clk and axi_clk) and
@@ -104,8 +107,8 @@ grade), as `doc/integration.rst` lists.
 
 Open:
 
-- The release call of this build, `make signoff` on a fresh clone with its
-  `--release` runs, has not run. Until it does, the build is recorded, not
+- The release call of A and B on this build, part of `make signoff` on a
+  fresh clone, has not run. Until it does, they are recorded, not
   released.
 - The 1.2 GHz grade's release stays deferred.
 - Four mutants survive (26 of 30 caught, the same four as before), and the
