@@ -603,17 +603,17 @@ irq-synth: $(IRQ_SYNTH_NETLIST) $(IRQ_REFERENCE)
 # The spliced reference proved equal to the patched RTL, as revision A's netlist is to the frozen RTL
 # (the equivalence target), with revision A's synthesis stages as hints.
 equivalence-irq: $(IRQ_REFERENCE) $(IRQ_RTL)
-	$(MAKE) equivalence EQUIV_DIR=build/eqcheck_irq EQUIV_NETLIST=$(IRQ_REFERENCE) \
+	$(MAKE) equivalence EQUIV_DIR=build/equiv_irq EQUIV_NETLIST=$(IRQ_REFERENCE) \
 	    EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_RTL_FILES="$(IRQ_RTL_FILES)"
 
 # The final netlists of A1 and B1 proved equal to the patched RTL, with the patched synthesis's stages
 # as hints: with revision A's, the search found no relation between the register file's registers and
 # gave no answer. The bad input is A1's netlist against the frozen RTL, where a difference must be found.
 equivalence-a1 equivalence-b1: equivalence-%: $(IRQ_SYNTH_NETLIST) $(IRQ_RTL) build/%/6_final.def
-	$(MAKE) equivalence EQUIV_DIR=build/eqcheck_$* EQUIV_NETLIST=build/$*/6_final.v EQUIV_REMOVED_PORTS=scan_out \
+	$(MAKE) equivalence EQUIV_DIR=build/equiv_$* EQUIV_NETLIST=build/$*/6_final.v EQUIV_REMOVED_PORTS=scan_out \
 	    EQUIV_STAGES=$(IRQ_SYNTH_DIR)/stages EQUIV_RTL_FILES="$(IRQ_RTL_FILES)"
 
-EQUIV_FAULT_DIR := build/eqcheck_a1_frozen
+EQUIV_FAULT_DIR := build/equiv_a1_frozen
 EQUIV_FAULT_NETLIST ?= $(A1_DIR)/6_final.v
 check-equivalence-fault-a1: $(A1_DIR)/6_final.def
 	@$(MAKE) equivalence EQUIV_DIR=$(EQUIV_FAULT_DIR) EQUIV_NETLIST=$(EQUIV_FAULT_NETLIST) EQUIV_REMOVED_PORTS=scan_out \
