@@ -46,9 +46,9 @@ steps of `make signoff` before its sign-off runs): floorplan and cell mix,
 scan shift through all 8 chains, the four-state run, the reset
 synchronizer test, the clock report, the spare checks and their bad
 inputs, the digest check and its bad inputs, and the views read back
-(VIEWS PASS for all five). `.ci/run` on a fresh clone of `708a4c8`, with
+(VIEWS PASS for all five). `.ci/run` on a fresh clone of `e56429f`, with
 an empty HOME and no environment but PATH, printed `ci: 14 passed, 0
-failed` in 541 s.
+failed` in 467 s.
 
 Which run signs off which: the record runs above sign off all five
 configurations of this build. A1 and B1 also passed their release call,
