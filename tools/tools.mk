@@ -13,14 +13,15 @@ SYNTHESIZE = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_
 synthesize_files = SYNTH_VT="$(SYNTH_VT)" gatesyn tools/synth.tcl $(1) constraints/func.sdc $(2)
 
 # The Vt choice is written to a file of the synthesis folder, rewritten only when it changes, so that
-# the stamp of the synthesis inputs follows it.
+# the stamp of the synthesis inputs follows it. Each make writes its own temporary file, so that makes
+# side by side do not remove each other's.
 SYNTH_OPTIONS = $(SYNTH_DIR)/options.txt
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_OPTIONS)
 
 $(SYNTH_OPTIONS): FORCE
 	@mkdir -p $(@D)
-	@echo "SYNTH_VT=$(SYNTH_VT)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; echo "SYNTH_VT=$(SYNTH_VT)" > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMPS)/synth.sha: $(SYNTH_OPTIONS)
 
