@@ -42,7 +42,7 @@ FINISH_INPUTS := $(FLOW_DIR)/5_2_eco.odb $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS) \
     flow/finish.tcl flow/clock_measure.tcl flow/spare_list.tcl
 GDS_INPUTS := $(FLOW_DIR)/6_final.def flow/gds.py
 
-.PHONY: irq-sources sim-irq irq-synth equivalence-irq equivalence-a1 equivalence-b1 check-equivalence-fault-a1 check-splice-faults check-irq-bench-faults a1 b1 check-base check-base-fault signoff-eco signoff-a1 signoff-b1 record-eco record-a1 record-b1 views-a1 views-b1 check-views-a1 check-views-b1 check-spares-a1 check-spares-b1 check-spares-faults-eco
+.PHONY: irq-sources sim-irq irq-synth equivalence-irq equivalence-a1 equivalence-b1 check-equivalence-fault-a1 check-splice-faults check-irq-bench-faults a1 b1 check-base check-base-fault signoff-eco signoff-a1 signoff-b1 record-eco record-a1 record-b1 views-a1 views-b1 check-views-a1 check-views-b1 check-spares-a1 check-spares-b1 check-spares-faults-eco eco-reference-proofs
 .PHONY: congestion-picture path-classes spare-picture check-spares check-spares-a check-spares-b check-spares-faults
 .PHONY: all model synth floorplan place cts global-route route eco final picture check cell-mix-final signoff signoff-a signoff-b record record-a record-b views-a views-b check-views check-views-a check-views-b scan-sim xstate reset-sim sim clock-report equivalence early bench ci views revb check-revb clean FORCE
 
@@ -760,21 +760,26 @@ ci:
 	scripts/ci_checks.sh
 
 # WHOLE SIGN-OFF
-# Revision A goes to GDS first. Then the two revisions run side by side,
-# each with its own checks, its views and the sign-off command at the
-# release bars, each pinned to SIGNOFF_JOBS parallel checks; then A1 and B1
-# side by side, and the 1.2 GHz grade alone (section 1.2 GHZ GRADE). Every
-# step runs even when one before it fails, and each line of output is
-# marked with its revision. The five take about 7.5 hours; signoff-eco and
-# signoff-1200 are the release calls of A1 and B1 and of the grade.
+# Every layout is built first and held to its recorded digests (check-base), and A1's and B1's
+# reference netlist is proved equal to the patched RTL with its bad inputs (eco-reference-proofs),
+# ahead of their sign-off runs. Then the five configurations run side by side, each with its own
+# checks, its views and the sign-off command at the release bars, each pinned to SIGNOFF_ALL_JOBS
+# parallel checks, fifteen in all on a machine of 15 cores. Every step runs even when one before it
+# fails, any failed step fails the call, and each line of a configuration's output is marked with it.
+# The call takes about two and a half hours. signoff-eco and signoff-1200 are the release calls of A1
+# and B1 and of the grade alone, whose pairs of sign-off runs take SIGNOFF_JOBS each.
 SIGNOFF_JOBS := 7
+SIGNOFF_ALL_JOBS := 3
 SIGNOFF_FLAGS ?= --release
 
 signoff: final
-	$(MAKE) -j 2 signoff-a signoff-b
-	$(MAKE) irq-sources irq-synth a1 b1 $(CELL_MODELS)
-	$(MAKE) -j 2 signoff-a1 signoff-b1
-	$(MAKE) signoff-g1200
+	status=0; \
+	$(MAKE) check-base || status=1; \
+	{ $(MAKE) eco-reference-proofs; } 2>&1 | sed -u 's/^/[A1 B1] /'; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) g1200-final $(CELL_MODELS) || status=1; \
+	$(MAKE) -k -j 5 signoff-a signoff-b signoff-a1 signoff-b1 signoff-g1200 \
+	    SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS) SIGNOFF_1200_JOBS=$(SIGNOFF_ALL_JOBS) || status=1; \
+	echo "whole sign-off: exit $$status"; exit $$status
 
 signoff-a: final
 	{ status=0; \
@@ -841,9 +846,18 @@ check-base-fault: $(A1_DIR)/6_final.def $(B1_DIR)/6_final.def $(REVB_DIR)/6_fina
 # METAL-ONLY CHANGE SIGN-OFF
 # Then A1 and B1 run side by side, each with its own checks, its views and the sign-off command.
 signoff-eco: check-base
-	$(MAKE) irq-sources irq-synth equivalence-irq check-splice-faults a1 b1 equivalence-a1 equivalence-b1 \
-	    check-equivalence-fault-a1 $(CELL_MODELS)
+	$(MAKE) irq-sources irq-synth a1 b1 eco-reference-proofs $(CELL_MODELS)
 	$(MAKE) -j 2 signoff-a1 signoff-b1
+
+# The proofs of A1's and B1's reference netlist and their bad inputs, every one run even when one
+# before it fails: the reference against the patched RTL, the splice on its bad inputs, A1's and B1's
+# final netlists against the patched RTL, and A1's netlist against the frozen RTL.
+ECO_REFERENCE_PROOFS := equivalence-irq check-splice-faults equivalence-a1 equivalence-b1 check-equivalence-fault-a1
+
+eco-reference-proofs: a1 b1
+	@status=0; for step in $(ECO_REFERENCE_PROOFS); do \
+	    echo "== $$step"; $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
+	done; echo "reference proofs of A1 and B1: exit $$status"; exit $$status
 
 signoff-a1: final
 	{ status=0; \
