@@ -183,18 +183,6 @@ spacing of the transfers, ``irq`` within six edges of the first event,
 ``irq`` at 1 on every edge from six edges after the first event that
 follows the W1C, and the bit at 1 after the burst.
 
-On the RTL before the event crossing was mended (commit ``84e33d9``) both
-runs fail, as they must. ``reset_events`` failed 17 points, among them
-``one-beat load at F+1 (F between axi_clk edges): event lost, STATUS
-00000000 after the core reset, irq never raised``. Its F-1 points, and F
-with F on an ``axi_clk`` edge, passed. ``event_bursts`` failed its
-every-edge and between-edges bursts for both kinds, for example ``STATUS
-00000000 after the run, although 20 events came after the W1C write``.
-Bursts on the ``axi_clk`` edges passed. A first mend that left
-``out_strip_end`` on the core reset failed the DONE points at F+3 in both
-phases, because the output stage registers ``agg_ready`` and sees a beat
-taken at edge 3 only at edge 4. Both runs pass on the current RTL.
-
 Resets and races
 ----------------
 
