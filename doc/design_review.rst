@@ -317,10 +317,12 @@ the plan as first drafted would have failed.
    * - G5. ``make signoff`` over five configurations takes 7.1 to 7.6
        hours in one call, too long for the release call of one grade.
      - medium
-     - The grade's release call is ``make signoff-1200``: it rebuilds A,
-       B, A1 and B1, compares them with their released digests, and builds
-       and signs off the grade alone. ``make signoff`` stays the call for
-       every configuration.
+     - ``make signoff`` runs the five sign-off runs side by side, at
+       three parallel checks each, after every layout is built and held
+       to its digests: about two and a half hours in one call. The grade's
+       own release call, ``make signoff-1200``, rebuilds A, B, A1 and B1,
+       compares them with their released digests, and builds and signs off
+       the grade alone.
      - The release run of the grade and the digest check inside it; the
        README says which run signed off which configuration.
 

@@ -26,14 +26,15 @@ that revision B's pins use (`runs/6_final_revb.png`; A1's used spares in
 
 ## Status
 
-The layouts that `make` builds, the same from commit `a26acaa` on, went
-through record runs: one whole `signoff run --record` for each
-configuration (`runs/events-1.rst`), A, B and the 1.2 GHz grade at
-`a26acaa`, A1 and B1 at `3c77bf2`, whose reference netlist for the
-equivalence check is spliced (`doc/verification.rst`, IRQ_PENDING). All
-five are signed off. The final databases and DEF of A, B, A1 and B1 are
-held by `make check-base` (`runs/digests_ab.sha256`,
-`runs/digests_a1b1.sha256`).
+**This build is not signed off.** Its release call, one `make signoff` on
+a fresh clone with an empty build folder, has not run. A, B, A1, B1 and the
+1.2 GHz grade are recorded only: each passed a whole record run
+(`signoff run --record`) on the layouts that `make` builds, the same from
+commit `a26acaa` on (`runs/events-1.rst`). A, B and the grade were
+recorded at `a26acaa`, A1 and B1 at `3c77bf2`, whose reference netlist for
+the equivalence check is spliced (`doc/verification.rst`, IRQ_PENDING).
+The final databases and DEF of A, B, A1 and B1 are held by
+`make check-base` (`runs/digests_ab.sha256`, `runs/digests_a1b1.sha256`).
 
     [A] SIGNOFF PASS pisanite_cva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     [B] SIGNOFF PASS pisanite_cva_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -46,37 +47,10 @@ steps of `make signoff` before its sign-off runs): floorplan and cell mix,
 scan shift through all 8 chains, the four-state run, the reset
 synchronizer test, the clock report, the spare checks and their bad
 inputs, the digest check and its bad inputs, and the views read back
-(VIEWS PASS for all five). `.ci/run` on a fresh clone of `e56429f`, with
-an empty HOME and no environment but PATH, printed `ci: 14 passed, 0
-failed` in 467 s.
-
-Which run signs off which: the record runs above sign off all five
-configurations of this build. A1 and B1 also passed their release call,
-`make signoff-eco` on a fresh clone of `9d85511` (`signoff run --release`,
-both modes and the TT corner, 30 passed each, 78 minutes; the run is
-recorded in `runs/events-1.rst`). The release call of A, B and the grade,
-`make signoff` as a whole, has not run on this build. The layouts of
-releases 1.0 to 1.2 are signed off by their own release runs (Releases).
-
-This build mends the event crossing between the core and the register
-file (`doc/microarchitecture.rst`, Crossings between clk and axi_clk) and
-holds the tile to its 1% share of the static drop (`doc/specification.rst`,
-Supply):
-
-- Events of the core reach STATUS exactly once when the tile transferred
-  their beat at edges 1 to 3 of a core reset, and the first event after a
-  W1C clear sets its bit again while events of one kind come back to back.
-  The bench runs `reset_events` and `event_bursts` fail on the RTL before
-  the mend and pass now (`doc/verification.rst`, Core events).
-- M8 and M9 run at a 10.8 um pitch, and every configuration holds
-  `ir_drop_pct` to 1 with a goal (`doc/physical.rst`, Power grid). The SoC
-  grid gets the other 2% as a requirement (`doc/integration.rst`, Power).
-- Every layout is new, so the metal-only change of A1 and B1 was made
-  again on the new A and B with a new gate list; release 1.2's stays
-  beside it in `eco/irq_pending/gates_1_2.tcl`, outside the build, and
-  runs at commit `6c45f56`. The reset synchronizer's test-mode select,
-  the spare plan near macro gaps and the buffers at every port were mended
-  on the way (`runs/events-1.rst`).
+(VIEWS PASS for all five). A1 and B1 also passed `make signoff-eco` on a
+fresh clone of `9d85511` (`signoff run --release`, 30 passed each;
+`runs/events-1.rst`). The layouts of releases 1.0 to 1.2 are signed off
+by their own release runs (Releases).
 
 Targets against the record runs:
 
@@ -107,10 +81,8 @@ grade), as `doc/integration.rst` lists.
 
 Open:
 
-- The release call of A and B on this build, part of `make signoff` on a
-  fresh clone, has not run. Until it does, they are recorded, not
-  released.
-- The 1.2 GHz grade's release stays deferred.
+- The release call of this build, `make signoff` on a fresh clone, has
+  not run; until it does, no configuration of this build is signed off.
 - Four mutants survive (26 of 30 caught, the same four as before), and the
   mutant proof's verdict depends on the host's load
   (`doc/verification.rst`, Mutants).
@@ -181,15 +153,16 @@ Other targets:
 | `make check-spares-faults` | the spare check on three bad copies of revision A's database, each of which it must fail |
 | `make spare-picture` | revision A's final layout with the spare clusters ringed, `build/flow/6_final_spares.png` |
 | `make record`, `record-a`, `record-b` | renew the rows of A and B in `runs/signoff.csv` in whole sign-off runs of their own; never beside `make signoff` |
-| `make signoff` | every configuration: revision A to GDS, then A and B side by side, each with its own checks (spare checks included), its views read back and `signoff run --release`; then A1 and B1 the same way; then the 1.2 GHz grade alone (about 7.5 hours in all) |
+| `make signoff` | the release call of every configuration: every layout built and held to its recorded digests (`make check-base`), A1's and B1's reference proofs with their bad inputs (`make eco-reference-proofs`), then all five side by side, each with its own checks (spare checks included), its views read back and `signoff run --release` at three parallel checks; about 2.5 hours, and it fails when any step fails |
 | `make irq-sources`, `make sim-irq`, `make check-irq-bench-faults` | the patched RTL and bench of A1 and B1 under `build/irq_pending/`, every bench run of `eco/irq_pending/design.json` on them, and each bench on the other RTL |
 | `make irq-synth`, `make equivalence-irq`, `make check-splice-faults` | the patched RTL synthesized, and A1's and B1's reference netlist spliced from it (`scripts/splice_cones.py`: revision A's netlist with the register file's next-state cones of the patched synthesis) into `build/irq_pending/reference/`; the reference proved equal to the patched RTL; the splice on two bad inputs, where it must stop |
 | `make equivalence-a1`, `equivalence-b1`, `check-equivalence-fault-a1` | A1's and B1's final netlists proved equal to the patched RTL; A1's against the frozen RTL, where a difference must be found |
+| `make eco-reference-proofs` | all five steps above from `equivalence-irq` on, each run even when one before it fails |
 | `make a1`, `make b1` | the metal-only change on revision A's or B's final layout into `build/a1/` or `build/b1/`, with GDS and the spare picture (`eco/irq_pending/gates.tcl`; `gates_1_2.tcl` is release 1.2's gate list, outside the build, which runs at commit `6c45f56`) |
 | `make check-spares-a1`, `check-spares-b1`, `check-spares-faults-eco` | the spare check with the change's gate list, and on three bad inputs |
 | `make views-a1`, `views-b1`, `check-views-a1`, `check-views-b1` | hand-off views of A1 and B1, read back |
 | `make check-base`, `make check-base-fault` | A's, B's, A1's and B1's final databases and DEF against the digests of the recorded build (`runs/digests_ab.sha256`, `runs/digests_a1b1.sha256`), and the check on A1's layout in A's place and a changed A1 DEF, which it must fail on exactly those three files |
-| `make signoff-eco` | the release call of A1 and B1: A and B rebuilt and checked against their recorded digests, the reference netlist spliced and proved equal to the patched RTL, the splice's bad inputs, A1's and B1's netlists proved equal to the patched RTL and A1's bad input, then A1 and B1 side by side with their own checks, views and `signoff run --release` |
+| `make signoff-eco` | the release call of A1 and B1: A and B rebuilt and checked against their recorded digests, the reference netlist spliced and proved equal to the patched RTL, the splice's bad inputs, A1's and B1's netlists proved equal to the patched RTL and A1's bad input, then A1 and B1 side by side with their own checks, views and `signoff run --release` at seven parallel checks each |
 | `make record-eco` | renews the rows of A1 and B1 in `runs/signoff.csv` |
 | `make g1200`, `make g1200-STAGE` | the 1.2 GHz grade into `build/g1200/`: revision A's stages with the grade's constraints and settings (STAGE is any of synth, floorplan, place, cts, global-route, route, eco, final, picture, check, cell-mix-final, spare-picture, congestion-picture, path-classes) |
 | `make own-checks-g1200` | the grade's own checks: floorplan and cell mix, cell mix on the final DEF, scan shift through all chains, four-state run, clock report, spare check, pictures, path classes, views and their read-back |
