@@ -776,7 +776,7 @@ signoff: final
 	status=0; \
 	$(MAKE) check-base || status=1; \
 	{ $(MAKE) eco-reference-proofs; } 2>&1 | sed -u 's/^/[A1 B1] /'; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	$(MAKE) g1200-final $(CELL_MODELS) || status=1; \
+	$(MAKE) irq-sources irq-synth g1200-final $(CELL_MODELS) || status=1; \
 	$(MAKE) -k -j 5 signoff-a signoff-b signoff-a1 signoff-b1 signoff-g1200 \
 	    SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS) SIGNOFF_1200_JOBS=$(SIGNOFF_ALL_JOBS) || status=1; \
 	echo "whole sign-off: exit $$status"; exit $$status
@@ -859,7 +859,7 @@ eco-reference-proofs: a1 b1
 	    echo "== $$step"; $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
 	done; echo "reference proofs of A1 and B1: exit $$status"; exit $$status
 
-signoff-a1: final
+signoff-a1: final irq-sources irq-synth
 	{ status=0; \
 	$(MAKE) a1 || status=1; \
 	DEF=$(A1_DIR)/6_final.def $(LAYOUT) scripts/cell_mix.tcl | tee $(A1_DIR)/cell_mix_final.log || status=1; \
@@ -874,7 +874,7 @@ signoff-a1: final
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(A1_CONFIG) || status=1; \
 	echo "revision A1 own checks and sign-off: exit $$status"; exit $$status; } 2>&1 | sed -u 's/^/[A1] /'
 
-signoff-b1: final revb
+signoff-b1: final revb irq-sources irq-synth
 	{ status=0; \
 	$(MAKE) b1 || status=1; \
 	DEF=$(B1_DIR)/6_final.def $(LAYOUT) scripts/cell_mix.tcl | tee $(B1_DIR)/cell_mix_final.log || status=1; \
