@@ -60,6 +60,11 @@ spliced reference, A1     ``3c77bf2``  sign-off        +26.4    0         +13.5 
 spliced reference, B1     ``3c77bf2``  sign-off        +27.4    0         +13.5    n/a        0     9,003
 release call, A1          ``9d85511``  release         +26.4    0         +13.5    n/a        0     8,993
 release call, B1          ``9d85511``  release         +27.4    0         +13.5    n/a        0     9,003
+release 1.4, A            ``7e99010``  release         +25.9    0         +13.5    62         0     8,993
+release 1.4, B            ``7e99010``  release         +23.1    0         +13.5    n/a        0     9,003
+release 1.4, A1           ``7e99010``  release         +26.4    0         +13.5    n/a        0     8,993
+release 1.4, B1           ``7e99010``  release         +27.4    0         +13.5    n/a        0     9,003
+release 1.4, grade        ``7e99010``  release         +23.8    0         +12.0    81         0     8,983
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -102,3 +107,6 @@ Records:
   port buffers); the record runs of all five configurations, and A1's
   and B1's again with a spliced reference netlist, and their release
   call.
+- ``release-1.4.rst``: release 1.4, every configuration of the mended
+  build signed off in one ``make signoff``, and the two calls before it
+  that gave no verdict.

@@ -26,33 +26,34 @@ that revision B's pins use (`runs/6_final_revb.png`; A1's used spares in
 
 ## Status
 
-**This build is not signed off.** Its release call, one `make signoff` on
-a fresh clone with an empty build folder, has not run. A, B, A1, B1 and the
-1.2 GHz grade are recorded only: each passed a whole record run
-(`signoff run --record`) on the layouts that `make` builds, the same from
-commit `a26acaa` on (`runs/events-1.rst`). A, B and the grade were
-recorded at `a26acaa`, A1 and B1 at `3c77bf2`, whose reference netlist for
-the equivalence check is spliced (`doc/verification.rst`, IRQ_PENDING).
-The final databases and DEF of A, B, A1 and B1 are held by
-`make check-base` (`runs/digests_ab.sha256`, `runs/digests_a1b1.sha256`).
+**Signed off: all five configurations of this build, as release 1.4.**
+Its release run was one `make signoff` on a fresh clone of commit
+`7e99010` with an empty build folder (`runs/release-1.4.rst`). It rebuilt
+every layout from the RTL, found A's, B's, A1's and B1's final databases
+and DEF equal to `runs/digests_ab.sha256` and `runs/digests_a1b1.sha256`
+(`make check-base`), proved A1's and B1's spliced reference netlist equal
+to their RTL with its bad inputs failing as they must
+(`make eco-reference-proofs`; `doc/verification.rst`, IRQ_PENDING), and
+ran the five configurations side by side, each with its own checks and
+`signoff run --release`. It exited 0 after 7,660 s:
 
-    [A] SIGNOFF PASS pisanite_cva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    [B] SIGNOFF PASS pisanite_cva_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    [A1] SIGNOFF PASS pisanite_cva_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    [B1] SIGNOFF PASS pisanite_cva_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    [G] SIGNOFF PASS pisanite_cva_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    [A] SIGNOFF PASS pisanite_cva: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [B] SIGNOFF PASS pisanite_cva_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    [A1] SIGNOFF PASS pisanite_cva_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    [B1] SIGNOFF PASS pisanite_cva_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    [G] SIGNOFF PASS pisanite_cva_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks of every configuration passed on the same layouts (the
-steps of `make signoff` before its sign-off runs): floorplan and cell mix,
-scan shift through all 8 chains, the four-state run, the reset
-synchronizer test, the clock report, the spare checks and their bad
+The own checks of every configuration passed in the same call: floorplan
+and cell mix, scan shift through all 8 chains, the four-state run, the
+reset synchronizer test, the clock report, the spare checks and their bad
 inputs, the digest check and its bad inputs, and the views read back
-(VIEWS PASS for all five). A1 and B1 also passed `make signoff-eco` on a
-fresh clone of `9d85511` (`signoff run --release`, 30 passed each;
-`runs/events-1.rst`). The layouts of releases 1.0 to 1.2 are signed off
-by their own release runs (Releases).
+(VIEWS PASS for all five). Each run's record check found its figures equal
+to those of the record runs (`runs/events-1.rst`), which wrote
+`runs/signoff.csv`. `.ci/run` on a fresh clone of `7e99010`, with an empty
+HOME and no environment but PATH, printed `ci: 14 passed, 0 failed` in
+486 s. Later commits change documents only.
 
-Targets against the record runs:
+Targets, from the release run of release 1.4:
 
 | target | goal | A | B | A1 | B1 | 1.2 GHz grade | from |
 |---|---|---|---|---|---|---|---|
@@ -72,7 +73,7 @@ Targets against the record runs:
 | LVS, DRC | every pin on its net; no error beyond a stock block's | pass | pass | pass | pass | pass | sign-off lvs and drc |
 | revision B ECO | at most 3% of cells added or moved; clock tree and macros fixed | | 0.30% (29 added, 153 moved); frozen passes | | | | sign-off frozen and goals, `make check-revb` |
 | metal-only change | no cell added, removed, moved or resized; at most the 41 changed nets rerouted; V4 to M9 held | | | 0, 0, 0, 0; 41 rerouted; frozen passes | 0, 0, 0, 0; 41; frozen passes | | sign-off frozen and goals |
-| spare cells | every logic cell within 40 um of a complete cluster, the dense units within 20 um | 74 clusters; 34.9 um, 15.4 um | the same | 17 used; 34.9 um, 19.4 um | 17 used; 34.9 um, 19.4 um | 72 clusters; 33.7 um, 15.7 um | `make check-spares*` |
+| spare cells | every logic cell within 40 um of a complete cluster, the dense units within 20 um | 74 clusters; 34.8 um, 15.4 um | the same | 17 used; 34.8 um, 19.4 um | 17 used; 34.8 um, 19.4 um | 72 clusters; 33.7 um, 15.7 um | `make check-spares*` |
 | hand-off views | read back equal to the routed design | VIEWS PASS, 686 items | VIEWS PASS | VIEWS PASS | VIEWS PASS | VIEWS PASS | `make check-views*` |
 
 Estimates. SRAM timing, power and IR drop rest on the typical-only macro
@@ -81,8 +82,6 @@ grade), as `doc/integration.rst` lists.
 
 Open:
 
-- The release call of this build, `make signoff` on a fresh clone, has
-  not run; until it does, no configuration of this build is signed off.
 - Four mutants survive (26 of 30 caught, the same four as before), and the
   mutant proof's verdict depends on the host's load
   (`doc/verification.rst`, Mutants).
@@ -98,16 +97,17 @@ Open:
 
 ## Releases
 
-The releases below were signed off on their own layouts, before this
-build; each commit rebuilds its layouts, and its run record gives the
-release run and its figures.
+Each release was signed off on its own layouts by its release run; each
+commit rebuilds its layouts, and its run record gives the release run and
+its figures. Release 1.4 is this build.
 
 | release | commit | what it signed off | record |
 |---|---|---|---|
 | 1.0 | `370bf21` | revisions A and B | `runs/release-1.rst` |
 | 1.1 | `a5a2a4b` | A and B with spare cells | `runs/release-1.1.rst`, `runs/release-1.1.sha256` |
 | 1.2 | `6c45f56` | A1 and B1, IRQ_PENDING in metal and vias on 1.1's databases | `runs/release-1.2.rst`, `runs/release-1.2.sha256` |
-| 1.3 | not released | the 1.2 GHz grade, recorded at `3c8e356`; its release run did not run and the release is deferred | `runs/release-1.3.rst` |
+| 1.3 | not released | the 1.2 GHz grade, recorded at `3c8e356`; its release run did not run, and the grade is released with 1.4 | `runs/release-1.3.rst` |
+| 1.4 | `7e99010` | A, B, A1, B1 and the 1.2 GHz grade with the event crossing mended and the tile's 1% share of the static drop, in one `make signoff` | `runs/release-1.4.rst` |
 
 
 ## Building
@@ -153,7 +153,7 @@ Other targets:
 | `make check-spares-faults` | the spare check on three bad copies of revision A's database, each of which it must fail |
 | `make spare-picture` | revision A's final layout with the spare clusters ringed, `build/flow/6_final_spares.png` |
 | `make record`, `record-a`, `record-b` | renew the rows of A and B in `runs/signoff.csv` in whole sign-off runs of their own; never beside `make signoff` |
-| `make signoff` | the release call of every configuration: every layout built and held to its recorded digests (`make check-base`), A1's and B1's reference proofs with their bad inputs (`make eco-reference-proofs`), then all five side by side, each with its own checks (spare checks included), its views read back and `signoff run --release` at three parallel checks; about 2.5 hours, and it fails when any step fails |
+| `make signoff` | the release call of every configuration: every layout built and held to its recorded digests (`make check-base`), A1's and B1's reference proofs with their bad inputs (`make eco-reference-proofs`), then all five side by side, each with its own checks (spare checks included), its views read back and `signoff run --release` at three parallel checks; 7,660 s in release 1.4's run, and it fails when any step fails |
 | `make irq-sources`, `make sim-irq`, `make check-irq-bench-faults` | the patched RTL and bench of A1 and B1 under `build/irq_pending/`, every bench run of `eco/irq_pending/design.json` on them, and each bench on the other RTL |
 | `make irq-synth`, `make equivalence-irq`, `make check-splice-faults` | the patched RTL synthesized, and A1's and B1's reference netlist spliced from it (`scripts/splice_cones.py`: revision A's netlist with the register file's next-state cones of the patched synthesis) into `build/irq_pending/reference/`; the reference proved equal to the patched RTL; the splice on two bad inputs, where it must stop |
 | `make equivalence-a1`, `equivalence-b1`, `check-equivalence-fault-a1` | A1's and B1's final netlists proved equal to the patched RTL; A1's against the frozen RTL, where a difference must be found |
