@@ -1465,6 +1465,41 @@ module pisanite_cva_tb;
   endtask
 
   // TESTS
+  // SCHEDULE
+  // Cycles from the edge that takes the workload strip's cost_first to the
+  // last beat of each of its 24 output rows, as the runs of this RTL print
+  // them; the last is the strip's STRIP_CYCLES. The specification bounds the
+  // throughput but fixes no cycle count, so this table is a record of the
+  // schedule, not a requirement: a job that ends or starts one edge early or
+  // late moves every later row, and a deliberate change of the schedule
+  // renews the table from the run's "row N" lines. With the cost port at full
+  // rate, agg_ready at 1 and the tile idle at cost_first, every entry counts
+  // clk edges alone and does not depend on the clock period.
+  localparam int SCHEDULE_ROWS = 24;
+  localparam longint WORKLOAD_ROW_END [0:SCHEDULE_ROWS-1] = '{
+    487086, 710148, 715807, 728919, 734578, 957640, 963299, 976411,
+    982070, 1205132, 1210791, 1223903, 1229562, 1383419, 1389078, 1402190,
+    1407849, 1430206, 1435865, 1448977, 1454636, 1470052, 1475711, 1485978};
+
+  task automatic check_schedule();
+    longint cycles;
+    int moved = 0;
+    if (slot_quads[0] * 4 != SCHEDULE_ROWS) begin
+      fail($sformatf("the schedule record holds %0d rows and the workload case %0d", SCHEDULE_ROWS,
+                     slot_quads[0] * 4));
+      return;
+    end
+    for (int row = 0; row < SCHEDULE_ROWS; row++) begin
+      cycles = row_end_edge[row] - strip_start_edge;
+      if (cycles != WORKLOAD_ROW_END[row]) begin
+        moved++;
+        fail($sformatf("row %0d ended %0d cycles after cost_first, %0d in the recorded schedule (%0d)",
+                       row, cycles, WORKLOAD_ROW_END[row], cycles - WORKLOAD_ROW_END[row]));
+      end
+    end
+    $display("schedule: %0d of %0d rows at their recorded cycle", SCHEDULE_ROWS - moved, SCHEDULE_ROWS);
+  endtask
+
   // Full rate, no gaps. Output row 4k+1 needs L1 rows up to 4k+13, so rows 1
   // to 12 leave while L1 still works on the strip and later rows belong to
   // the drain. Rows 5 and 9 both lie in that steady span away from its ends.
@@ -1494,6 +1529,7 @@ module pisanite_cva_tb;
       $display("rows 5 to 9: %0d cycles", span);
       $display("FIGURE row_cycles %0d", (span + 2) / 4);
     end
+    check_schedule();
   endtask
 
   task automatic run_stalls();

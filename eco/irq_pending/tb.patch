@@ -81,7 +81,7 @@
    end
  
    // AXI MASTER
-@@ -2270,7 +2330,7 @@
+@@ -2306,7 +2366,7 @@
      logic [31:0] enable_before;
      logic [31:0] status_before;
      logic [31:0] rows_before_value;
@@ -90,7 +90,7 @@
      load_case(0, "h4a");
      watchdog_edges = 300000 + longint'(slot_quads[0]) * 4 * 100000;
      reset_tile();
-@@ -2283,6 +2343,7 @@
+@@ -2319,6 +2379,7 @@
      expect_register(ADDR_STATUS, 32'h0, "STATUS");
      expect_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
      expect_register(ADDR_STRIP_CYCLES, 32'h0, "STRIP_CYCLES");
@@ -98,7 +98,7 @@
  
      step = "register fields";
      write_register(ADDR_STRIP_CONFIG, 32'hFFFF_FFFF);
-@@ -2325,7 +2386,7 @@
+@@ -2361,7 +2422,7 @@
      expect_register(ADDR_STRIP_CONFIG, 32'h11, "write with address bits 1 and 0 set");
  
      step = "unmapped addresses";
@@ -107,7 +107,7 @@
      write_register(ADDR_IRQ_ENABLE, 32'h0A);
      read_register(ADDR_STRIP_CONFIG, config_before);
      read_register(ADDR_IRQ_ENABLE, enable_before);
-@@ -2446,6 +2507,457 @@
+@@ -2482,6 +2543,457 @@
      register_reset_sweep();
    endtask
  
@@ -565,7 +565,7 @@
    // RUN
    task automatic finish_run();
      if (failures == 0) begin
-@@ -2478,6 +2990,7 @@
+@@ -2514,6 +3026,7 @@
        "test_mode": run_test_mode();
        "reset_events": run_reset_events();
        "event_bursts": run_event_bursts();
