@@ -46,8 +46,9 @@ step irq_bench_faults make check-irq-bench-faults
 # BENCH
 # The mutant check proves some mutants equivalent within a CPU-time limit,
 # so the benches run alone, after the flow, to keep the flow's jobs from
-# slowing the proofs. The second is the patched bench of revisions A1 and B1
-# on their patched RTL, and the third the grade's.
+# slowing the proofs. The first also plants the faults of tests/faults/ in a
+# copy of the project, where the bench must fail. The second is the patched
+# bench of revisions A1 and B1 on their patched RTL, and the third the grade's.
 signoff_step() {
     local name=$1 config=$2 checks=$3
     local start=$SECONDS
@@ -63,7 +64,7 @@ signoff_step() {
     grep -E "^(PASS|FAIL|OPEN) |FIGURE|figures:" "build/ci/$name.log" || true
 }
 
-signoff_step bench signoff/pisanite_cva.toml lock,design,bench,coverage,mutants
+signoff_step bench signoff/pisanite_cva.toml lock,design,bench,coverage,mutants,faults
 signoff_step bench_a1 signoff/pisanite_cva_a1.toml lock,design,bench
 # The bench on revision A's RTL at the 1.2 GHz grade's period (0.833 ns).
 signoff_step bench_1200 signoff/pisanite_cva_1200.toml lock,design,bench

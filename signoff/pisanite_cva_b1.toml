@@ -127,3 +127,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"       # at most the nets whose connections the change alters
 max = 41
+
+# FAULTS
+# dp_busy without the packer's output valids: a job that ends with an output
+# beat is taken as idle one edge early. The data stay right and only the
+# schedule moves, which the workload run's schedule check sees.
+[[fault]]
+patch = "tests/faults/dp_busy_and.patch"
+fails = "bench:run/test=workload"

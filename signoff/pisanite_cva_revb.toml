@@ -120,3 +120,11 @@ reason = "revision B moves the agg_* pins to the south edge by an ECO on revisio
 figure = "eco_changed_pct"     # standard cells added or moved by the ECO, in percent of the placed cells
 value = "100.0 * (cells_added + cells_moved) / placed_cells"
 max = 3.0
+
+# FAULTS
+# dp_busy without the packer's output valids: a job that ends with an output
+# beat is taken as idle one edge early. The data stay right and only the
+# schedule moves, which the workload run's schedule check sees.
+[[fault]]
+patch = "tests/faults/dp_busy_and.patch"
+fails = "bench:run/test=workload"

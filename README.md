@@ -123,14 +123,14 @@ is
 
     make ci
 
-which runs the reference model, the bench with coverage and mutants
-through the sign-off command, the flow through placement with its checks,
-equivalence of the placed netlist to the RTL, the scan shift, four-state
-and reset synchronizer simulations, the early sign-off of the placed
-design, the patched bench of revisions A1 and B1 on their patched RTL
-(in the simulator, under the sign-off command, and each bench on the other
-RTL, where it must fail), and the 1.2 GHz grade's lock, design and bench
-checks at 0.833 ns. It prints `ci: N passed, N failed`.
+which runs the reference model, the bench with coverage, mutants and the
+planted faults of `tests/faults/` through the sign-off command, the flow
+through placement with its checks, equivalence of the placed netlist to
+the RTL, the scan shift, four-state and reset synchronizer simulations,
+the early sign-off of the placed design, the patched bench of revisions
+A1 and B1 on their patched RTL (in the simulator, under the sign-off
+command, and each bench on the other RTL, where it must fail), and the
+1.2 GHz grade's lock, design and bench checks at 0.833 ns. It prints `ci: N passed, N failed`.
 
 Other targets:
 
@@ -146,7 +146,7 @@ Other targets:
 | `make revb`, `make check-revb` | revision B's ECO on the final layout into `build/revb/`, and its pin check |
 | `make equivalence` | equivalence of a netlist to the RTL |
 | `make early` | `signoff run --early` on the placed design |
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants,faults` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC (`views-a`, `views-b` for one revision) |
 | `make check-views` | reads each revision's views back and compares them with its routed design, the spare list with the DEF |
 | `make check-spares` | each revision's spare cells against the placement stage's plan, revision B's against revision A's |
@@ -187,6 +187,7 @@ repository outside `tools/` names the four project tools directly.
 | `tb/` | the self-checking testbench and the simulation models of the macros and the clock gate |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs and expected outputs written by the model |
+| `tests/faults/` | faults that sign-off's faults check plants in a copy of the project, each with the bench run that must fail on it |
 | `constraints/` | SDC by mode, and the 1.2 GHz grade's own (`func_1200.sdc`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts and their settings, and the grade's settings file (`grade_1200.tcl`) |
 | `eco/` | revision B's ECO script on revision A's routed database, and the metal-only change of revisions A1 and B1 (`eco/irq_pending/`, with release 1.2's gate list kept beside the current one) |
