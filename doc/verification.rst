@@ -58,7 +58,8 @@ Runs
 run                cases               what it checks
 ================== =================== =================================================================
 ``workload``       workload            full-rate strip of H = 24 with no gaps and ``agg_ready`` at 1,
-                                       ``FIGURE row_cycles``, QUADS read when START acts
+                                       ``FIGURE row_cycles``, QUADS read when START acts, each output
+                                       row's last beat at its recorded cycle (Schedule below)
 ``stalls +seed=1`` h8b                 random gaps on the weight source, cost gaps at a rate redrawn
                                        every 64 beats (0, 30 or 80%), random ``agg_ready`` with stalls
                                        of 200 to 1,200 cycles, random AXI valid delays and ready,
@@ -418,6 +419,51 @@ Output row 4k + 1 needs L1 rows up to 4k + 13, so rows 1 to 4, 5 to 8 and
 and row 0 leaves early, alone. We therefore measure between the last beats
 of rows 5 and 9, which lie in the steady span away from both of its ends,
 and print a quarter of the difference as ``FIGURE row_cycles``.
+
+Schedule
+--------
+
+The ``workload`` run also holds its strip to a record of the schedule. For
+each of the 24 output rows the bench holds the ``clk`` edges from the edge
+that takes ``cost_first`` to the edge that takes the row's last beat
+(``WORKLOAD_ROW_END``); the last entry, 1,485,978, is the strip's
+STRIP_CYCLES. The run fails on every row that ends at another edge and
+prints the difference, and then prints ``schedule: N of 24 rows at their
+recorded cycle``.
+
+The specification bounds the throughput (92,000 cycles a slab row) and
+fixes no cycle count, so the table is not a requirement. It is the
+schedule of this RTL, taken from the run's ``row N`` lines less the edge
+of ``cost_first`` (the last beat's edge less STRIP_CYCLES), and it makes
+every change of the schedule visible: a job that ends or starts one edge
+early or late moves every later row by that edge. A deliberate change of
+the schedule (pipeline depth, job order, the wait between jobs) renews the
+table in the same commit and says why. The cost port runs at full rate,
+``agg_ready`` is 1 and the tile is idle when ``cost_first`` is taken, so
+the entries count ``clk`` edges alone: the register traffic on ``axi_clk``
+and the clock period do not enter them. The four-state simulator gave the
+same 24 rows at 0.909 and 0.833 ns, and Verilator under sign-off gave them
+at 0.909 ns.
+
+The check sees a change that keeps every beat's data and order and every
+register and event as the specification states them, and moves only the
+edge where a job starts. After the last step of a job the sequencer waits
+for ``dp_busy`` at 0 and ``act_wr_empty`` at 1 (microarchitecture notes,
+Bank writes), and ``dp_busy`` covers a step from M1 to the packer's
+output. Without the packer's output valids (``rq_wr_valid`` and
+``beat_valid``) in ``dp_busy``, a job that ends with a bank write still
+waits, because its last word is then in a write queue and
+``act_wr_empty`` is 0. A job that ends with an output beat, the L7 job of
+each output row, is taken as idle one edge early, and so is the start of
+the next job. On such a copy of ``cva_requant.v`` every beat, register and
+event of the nine runs is as expected; the workload strip ends 23 edges
+early (row 1 one edge early, row 23 23 edges) with ``row_cycles`` 61,872,
+within the goal, and only the schedule check fails, on rows 1 to 23.
+
+That copy is kept as ``tests/faults/dp_busy_and.patch`` and planted by
+sign-off's faults check in every configuration (the ``[[fault]]`` entry of
+each file under ``signoff/``): the workload run must pass on the project
+and fail on the copy. ``make ci`` runs the faults check of revision A.
 
 Results
 -------
@@ -1066,6 +1112,10 @@ clock report on the grade's routed database with its own constraints.
 Not covered
 -----------
 
+- A schedule record for any strip but the workload's. The other runs
+  compare STRIP_CYCLES with the edges they count themselves, so a change
+  that moves jobs only under gaps, back-pressure or resets is seen by no
+  check unless it also moves the workload strip.
 - Strips of 12 to 20 rows and taller than 24 rows (QUADS 3 to 5 and 7 to
   30). A strip of 28 rows would take about 13 s of the 40 s budget.
 - The saturation of STRIP_CYCLES, which needs 2^32 cycles.
