@@ -319,8 +319,9 @@ the plan as first drafted would have failed.
      - medium
      - ``make signoff`` runs the five sign-off runs side by side, at
        three parallel checks each, after every layout is built and held
-       to its digests: 7,660 s in one call (release 1.4's run,
-       ``runs/release-1.4.rst``). The grade's
+       to its digests: 7,660 s in one call in release 1.4's run
+       (``runs/release-1.4.rst``) and 8,191 s in release 1.5's
+       (``runs/release-1.5.rst``). The grade's
        own release call, ``make signoff-1200``, rebuilds A, B, A1 and B1,
        compares them with their released digests, and builds and signs off
        the grade alone.
@@ -335,8 +336,8 @@ routing (G2); the bench, coverage and mutant checks at 0.833 ns caught the
 same 26 of 30 and 20 of 20 mutants as revision A, with 11 of 11 bench
 items (G3); ``equiv`` and ``rtl`` passed on the grade's layout netlist
 against revision A's RTL (G4). The grade of the current build was signed
-off at the release bars by release 1.4's ``make signoff`` at commit
-``7e99010`` (29 passed, ``runs/release-1.4.rst``), which held A, B, A1
+off at the release bars by release 1.5's ``make signoff`` at commit
+``854fe38`` (30 passed, ``runs/release-1.5.rst``), which held A, B, A1
 and B1 to their digests in the same call (G5). ``make signoff-1200`` alone
 has not run to its verdict.
 

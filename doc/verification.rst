@@ -442,8 +442,9 @@ table in the same commit and says why. The cost port runs at full rate,
 ``agg_ready`` is 1 and the tile is idle when ``cost_first`` is taken, so
 the entries count ``clk`` edges alone: the register traffic on ``axi_clk``
 and the clock period do not enter them. The four-state simulator gave the
-same 24 rows at 0.909 and 0.833 ns, and Verilator under sign-off gave them
-at 0.909 ns.
+same 24 rows at 0.909 and 0.833 ns, and so did Verilator under sign-off in
+all five configurations of release 1.5's release run (commit ``854fe38``,
+``runs/release-1.5.rst``).
 
 The check sees a change that keeps every beat's data and order and every
 register and event as the specification states them, and moves only the
@@ -463,7 +464,9 @@ within the goal, and only the schedule check fails, on rows 1 to 23.
 That copy is kept as ``tests/faults/dp_busy_and.patch`` and planted by
 sign-off's faults check in every configuration (the ``[[fault]]`` entry of
 each file under ``signoff/``): the workload run must pass on the project
-and fail on the copy. ``make ci`` runs the faults check of revision A.
+and fail on the copy. ``make ci`` runs the faults check of revision A. In
+release 1.5's release run the faults check passed in all five
+configurations, each catching the copy at row 1 of the schedule.
 
 Results
 -------

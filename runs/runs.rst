@@ -65,6 +65,11 @@ release 1.4, B            ``7e99010``  release         +23.1    0         +13.5 
 release 1.4, A1           ``7e99010``  release         +26.4    0         +13.5    n/a        0     8,993
 release 1.4, B1           ``7e99010``  release         +27.4    0         +13.5    n/a        0     9,003
 release 1.4, grade        ``7e99010``  release         +23.8    0         +12.0    81         0     8,983
+release 1.5, A            ``854fe38``  release         +25.9    0         +13.5    62         0     8,993
+release 1.5, B            ``854fe38``  release         +23.1    0         +13.5    n/a        0     9,003
+release 1.5, A1           ``854fe38``  release         +26.4    0         +13.5    n/a        0     8,993
+release 1.5, B1           ``854fe38``  release         +27.4    0         +13.5    n/a        0     9,003
+release 1.5, grade        ``854fe38``  release         +23.8    0         +12.0    81         0     8,983
 ========================= ============ =============== ======== ========= ======== ========== ===== ===========
 
 Records:
@@ -110,3 +115,6 @@ Records:
 - ``release-1.4.rst``: release 1.4, every configuration of the mended
   build signed off in one ``make signoff``, and the two calls before it
   that gave no verdict.
+- ``release-1.5.rst``: release 1.5, release 1.4's layouts signed off again
+  in one ``make signoff`` with the workload run's schedule record and the
+  planted fault of ``dp_busy`` in every configuration's faults check.

@@ -26,22 +26,27 @@ that revision B's pins use (`runs/6_final_revb.png`; A1's used spares in
 
 ## Status
 
-**Signed off: all five configurations of this build, as release 1.4.**
+**Signed off: all five configurations of this build, as release 1.5.**
 Its release run was one `make signoff` on a fresh clone of commit
-`7e99010` with an empty build folder (`runs/release-1.4.rst`). It rebuilt
+`854fe38` with an empty build folder (`runs/release-1.5.rst`). It rebuilt
 every layout from the RTL, found A's, B's, A1's and B1's final databases
 and DEF equal to `runs/digests_ab.sha256` and `runs/digests_a1b1.sha256`
 (`make check-base`), proved A1's and B1's spliced reference netlist equal
 to their RTL with its bad inputs failing as they must
 (`make eco-reference-proofs`; `doc/verification.rst`, IRQ_PENDING), and
 ran the five configurations side by side, each with its own checks and
-`signoff run --release`. It exited 0 after 7,660 s:
+`signoff run --release`. It exited 0 after 8,191 s:
 
-    [A] SIGNOFF PASS pisanite_cva: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    [B] SIGNOFF PASS pisanite_cva_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    [A1] SIGNOFF PASS pisanite_cva_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    [B1] SIGNOFF PASS pisanite_cva_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    [G] SIGNOFF PASS pisanite_cva_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [A] SIGNOFF PASS pisanite_cva: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    [B] SIGNOFF PASS pisanite_cva_revb: 31 passed; not applicable: antenna, rebuilt, levels
+    [A1] SIGNOFF PASS pisanite_cva_a1: 31 passed; not applicable: antenna, rebuilt, levels
+    [B1] SIGNOFF PASS pisanite_cva_b1: 31 passed; not applicable: antenna, rebuilt, levels
+    [G] SIGNOFF PASS pisanite_cva_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each run's faults check planted `tests/faults/dp_busy_and.patch`, a
+`dp_busy` that leaves out the packer's output valids and moves only the
+schedule, and the workload run failed on it at its schedule record
+(`doc/verification.rst`, Schedule).
 
 The own checks of every configuration passed in the same call: floorplan
 and cell mix, scan shift through all 8 chains, the four-state run, the
@@ -49,11 +54,12 @@ reset synchronizer test, the clock report, the spare checks and their bad
 inputs, the digest check and its bad inputs, and the views read back
 (VIEWS PASS for all five). Each run's record check found its figures equal
 to those of the record runs (`runs/events-1.rst`), which wrote
-`runs/signoff.csv`. `.ci/run` on a fresh clone of `7e99010`, with an empty
+`runs/signoff.csv`. `.ci/run` on a fresh clone of `854fe38`, with an empty
 HOME and no environment but PATH, printed `ci: 14 passed, 0 failed` in
-486 s. Later commits change documents only.
+647 s. Later commits change documents only.
 
-Targets, from the release run of release 1.4:
+Targets, from the release run of release 1.5 (equal to release 1.4's, on
+the same layouts):
 
 | target | goal | A | B | A1 | B1 | 1.2 GHz grade | from |
 |---|---|---|---|---|---|---|---|
@@ -67,6 +73,7 @@ Targets, from the release run of release 1.4:
 | SLVT share | at most 35% of cells | 2.9% | 2.9% | 2.9% | 2.9% | 3.9% | cell-mix check on the final DEF |
 | routing | no violation, signals on M1 to M7 | 0 violations, 1,062,141 um | 0, 1,070,550 um | 0, 1,062,800 um | 0, 1,071,202 um | 0, 1,073,434 um | sign-off routing |
 | function | bench (9 runs, 10 with IRQ_PENDING), gate-level runs, equivalence | pass | pass | pass (equiv against the spliced reference) | pass | pass | sign-off bench, gatesim, equiv, rtl, crossings |
+| planted fault | the workload run fails on `dp_busy` without the packer's output valids, at its schedule record | caught | caught | caught | caught | caught | sign-off faults |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.0%, 98.5%; 26 of 30, 20 of 20 | the same | 99.0%, 98.5%; 26 of 30, 20 of 20 | the same | the same | sign-off coverage and mutants |
 | IR drop | the tile's 1% of the 3% per rail | VDD 0.71%, VSS 0.63% | 0.71%, 0.63% | 0.71%, 0.63% | 0.71%, 0.63% | 0.76%, 0.63% | sign-off ir and goals |
 | power | workload at TT | 185.08 mW (macros 162.45) | 185.09 mW | 185.08 mW | 185.09 mW | 202.48 mW (macros 177.89) | sign-off power |
@@ -93,13 +100,17 @@ Open:
 - At 0.833 ns two reset alignments of the bench move across a clock edge;
   the grade's RTL is A's, whose runs keep them (`doc/verification.rst`,
   The 1.2 GHz grade).
+- The schedule is recorded for the workload strip alone, as this RTL's
+  cycles rather than a figure of the specification; a change that moves
+  jobs only under gaps, back-pressure or resets reaches no record
+  (`doc/verification.rst`, Schedule and Not covered).
 - `signoff/pending` is empty.
 
 ## Releases
 
 Each release was signed off on its own layouts by its release run; each
 commit rebuilds its layouts, and its run record gives the release run and
-its figures. Release 1.4 is this build.
+its figures. Release 1.5 is this build.
 
 | release | commit | what it signed off | record |
 |---|---|---|---|
@@ -108,6 +119,7 @@ its figures. Release 1.4 is this build.
 | 1.2 | `6c45f56` | A1 and B1, IRQ_PENDING in metal and vias on 1.1's databases | `runs/release-1.2.rst`, `runs/release-1.2.sha256` |
 | 1.3 | not released | the 1.2 GHz grade, recorded at `3c8e356`; its release run did not run, and the grade is released with 1.4 | `runs/release-1.3.rst` |
 | 1.4 | `7e99010` | A, B, A1, B1 and the 1.2 GHz grade with the event crossing mended and the tile's 1% share of the static drop, in one `make signoff` | `runs/release-1.4.rst` |
+| 1.5 | `854fe38` | release 1.4's five configurations on the same layouts, with the workload run's schedule record and a planted fault in every faults check | `runs/release-1.5.rst` |
 
 
 ## Building
@@ -153,7 +165,7 @@ Other targets:
 | `make check-spares-faults` | the spare check on three bad copies of revision A's database, each of which it must fail |
 | `make spare-picture` | revision A's final layout with the spare clusters ringed, `build/flow/6_final_spares.png` |
 | `make record`, `record-a`, `record-b` | renew the rows of A and B in `runs/signoff.csv` in whole sign-off runs of their own; never beside `make signoff` |
-| `make signoff` | the release call of every configuration: every layout built and held to its recorded digests (`make check-base`), A1's and B1's reference proofs with their bad inputs (`make eco-reference-proofs`), then all five side by side, each with its own checks (spare checks included), its views read back and `signoff run --release` at three parallel checks; 7,660 s in release 1.4's run, and it fails when any step fails |
+| `make signoff` | the release call of every configuration: every layout built and held to its recorded digests (`make check-base`), A1's and B1's reference proofs with their bad inputs (`make eco-reference-proofs`), then all five side by side, each with its own checks (spare checks included), its views read back and `signoff run --release` at three parallel checks; 8,191 s in release 1.5's run, and it fails when any step fails |
 | `make irq-sources`, `make sim-irq`, `make check-irq-bench-faults` | the patched RTL and bench of A1 and B1 under `build/irq_pending/`, every bench run of `eco/irq_pending/design.json` on them, and each bench on the other RTL |
 | `make irq-synth`, `make equivalence-irq`, `make check-splice-faults` | the patched RTL synthesized, and A1's and B1's reference netlist spliced from it (`scripts/splice_cones.py`: revision A's netlist with the register file's next-state cones of the patched synthesis) into `build/irq_pending/reference/`; the reference proved equal to the patched RTL; the splice on two bad inputs, where it must stop |
 | `make equivalence-a1`, `equivalence-b1`, `check-equivalence-fault-a1` | A1's and B1's final netlists proved equal to the patched RTL; A1's against the frozen RTL, where a difference must be found |
